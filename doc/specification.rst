@@ -1,0 +1,565 @@
+lumihist specification
+======================
+
+lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-pad quadrant. Each of the luminometer's
+four back-end chips carries one. It is a flat block in IHP SG13G2 with eight single-port SRAMs of 1024 x 64 bits
+(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um each).
+
+The LHC orbit has 3564 crossing slots, numbered 0 to 3563 by the bunch crossing number (BCN). For every slot and for each
+of four groups of 16 pads, the block counts the orbits in which the group saw no hit. A luminosity section lasts 2^N
+orbits, with N from 1 to 15 (12 to 15 in operation, which is 0.36 s to 2.9 s). In the last orbit of a section the counts
+are read and cleared, converted to the mean number of interactions mu = -ln(empty / 2^N), corrected for afterglow and
+written to four result SRAMs. During the next section the results stream out over a 64-bit valid/ready result link.
+
+What the ports and registers show is specified in *lumihist interface*. The views, budgets and supply that the chip
+needs are in *lumihist integration notes*.
+
+Data flow
+---------
+
+A crossing enters on the west edge with its 64-bit hit map, its BCN and the orbit marker. The input stage masks the pads,
+reduces each group to an empty flag and writes one entry per slot into an eight-entry asynchronous FIFO. On the core side
+the sequencer pops the entries, counts orbits and sections, and hands each crossing to the bank updaters, which increment
+the empty counts in the four counter SRAMs.
+
+The four groups form two group pairs, pair p holding groups 2p and 2p+1. Each pair is one lane from the counters to the
+results: two bank updaters (one per half of the slot range), one log converter, one afterglow unit and one result writer.
+In a last orbit the updaters hand the final counts to the log converter, whose mu values pass through the afterglow unit
+into the result writer. The stream reader then reads the four result SRAMs in stream order and feeds a small output FIFO
+at the pins.
+
+===================  ========  =====  ==============================================================
+unit                 clock     count  role
+===================  ========  =====  ==============================================================
+input stage          bx_clk    1      mask, empty flags, slot counter locked to the orbit marker
+input FIFO           bx, core  1      eight entries of 20 bits, bx_clk to core_clk
+sequencer            core_clk  1      pops entries, sweeps, counts orbits and sections
+bank updater         core_clk  4      read-modify-write of one counter SRAM with a one-cycle forward
+log converter        core_clk  2      empty count to mu, one count per cycle
+afterglow unit       core_clk  2      tail subtraction, two groups interleaved
+result writer        core_clk  2      packs four values into a word of a result SRAM
+stream reader        core_clk  1      header and words of a finished section, overrun check
+output FIFO          core_clk  1      four words, drives the ``res_*`` pins from flops
+register interface   sc_clk    1      sc side of the register port
+register file        core_clk  1      registers, mask load, coefficient snapshot
+===================  ========  =====  ==============================================================
+
+Clocks
+------
+
+=========  ================================================  ======================================
+clock      frequency                                         drives
+=========  ================================================  ======================================
+core_clk   100 MHz base (10 ns), 104 MHz final (9.615 ns)    core logic and all eight SRAMs
+bx_clk     40.079 MHz (24.95 ns)                             input stage, one crossing slot a cycle
+sc_clk     20 MHz (50 ns)                                    register interface
+=========  ================================================  ======================================
+
+The three clocks are mutually asynchronous. In scan shift every clock runs at 25 MHz (40 ns).
+
+The core takes at most one crossing every second cycle, which is 50 MHz at 100 MHz and 52 MHz at 104 MHz. Crossings
+arrive at 40.079 MHz, so the core has 2.495 cycles per crossing at 100 MHz (2.59 at 104 MHz) and the input FIFO never
+fills in operation. A bx_clk above 50 MHz keeps it full, and the core then pops exactly one entry every two cycles.
+
+Resets
+------
+
+``core_rst_n``, ``bx_rst_n`` and ``sc_rst_n`` are active low. Each goes through a ``reset_sync`` of two flops in its own
+domain, so a reset asserts asynchronously and releases on the second edge of its clock. The input stage, the input FIFO
+and the mask-load handshake between the bx and core domains share the link reset. It is the AND of the two raw resets
+``core_rst_n`` and ``bx_rst_n``, synchronized once in the bx domain and once in the core domain, so it is asserted when
+either pin reset is. It asserts on both sides at once and releases two cycles later in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 35 53
+
+   * - reset
+     - clears
+     - afterwards
+   * - ``core_rst_n``
+     - the whole core domain (register file back to its defaults, sequencer, updaters, pipelines, stream reader,
+       output FIFO) and everything on the link reset
+     - The current section and any stream in progress are lost. The core sweeps the counters, requests a mask load
+       with the default mask and starts a new section (number 0) at the next orbit marker after the input stage has
+       locked. The sc side is not reset.
+   * - ``bx_rst_n``
+     - everything on the link reset
+     - The core abandons the current section (it is neither converted nor streamed), sweeps, reloads the committed
+       mask and starts a new section once the input stage has locked again. The register file keeps N, the mask and
+       the coefficients. A stream in progress continues.
+   * - ``sc_rst_n``
+     - the sc side of the register interface
+     - Core registers keep their values. A write already handed to the core takes effect whole or not at all, because
+       its address and data stay in sc flops without reset.
+
+With all clocks running, ``core_rst_n`` and ``bx_rst_n`` must be held low for at least 100 ns and ``sc_rst_n`` for at
+least 200 ns. A reset clears state that two-flop synchronizers in another domain are sampling (the FIFO pointers, the
+mask-load toggles and the register handshake levels). The reset must last until those synchronizers have seen the
+cleared value, so that nothing from before the reset is taken after its release. 100 ns is four bx_clk cycles and ten
+core_clk cycles, and 200 ns is four sc_clk cycles.
+
+In scan mode (``scan_mode`` = 1) every ``reset_sync`` output is held released, so that scan controls every flop. The
+reset pins then have no effect inside the block.
+
+Units and pipeline
+------------------
+
+Input stage
+~~~~~~~~~~~
+
+The hit inputs are registered at the pins with no logic in front. The input stage keeps its own copy of the 64-bit mask
+(bit i = 1 masks pad i, which is ``hit_map[i]``). The empty flag of group g is set when no unmasked pad of the group was
+hit::
+
+    empty[g] = ~|(hit_map[16g+15:16g] & ~mask[16g+15:16g])
+
+A slot counter ``expected`` runs from 0 to 3563, advancing every bx_clk cycle whether or not the slot was valid. The
+stage locks to the orbit marker, relocks to a moved marker and decides for every slot whether it is counted, by the
+rules of *lumihist interface*, Hit stream. Once locked it writes one FIFO entry per slot, counted or not, so that every
+slot reaches the core once per orbit.
+
+=======  ======  ==========================================================================
+bits     name    meaning
+=======  ======  ==========================================================================
+[19]     lost    at least one entry was dropped on a full FIFO since the last one written
+[18]     relock  this crossing is a moved marker, and the counter restarted at 0
+[17:6]   slot    slot number, 0 to 3563
+[5]      start   orbit start (slot = 0)
+[4]      count   the slot is counted
+[3:0]    empty   empty flags of groups 3 to 0
+=======  ======  ==========================================================================
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO holds eight entries in flops of the bx domain. Its 4-bit pointers are Gray-coded and cross through two-flop
+synchronizers in each direction. The core reads the head entry combinationally, qualified by the synchronized write
+pointer. A write into a full FIFO drops the entry and sets ``lost`` in the next entry written. At the full crossing rate
+the FIFO holds only the few entries covered by the pointer synchronizers.
+
+Sequencer
+~~~~~~~~~
+
+A phase flop toggles every core cycle, and the sequencer pops an entry only on phase 0, so at most one entry every two
+cycles. Every popped entry increments the CROSSINGS counter (modulo 2^32), whatever the sequencer is doing.
+
+After a core reset, after the link reset ends, and on a popped entry with ``lost`` = 1 or ``relock`` = 1, the sequencer
+restarts. It sweeps zero into all 1024 words of the four counter SRAMs, one word a cycle in all four at once (1024 cycles,
+10.2 us at 100 MHz), dropping the entries it pops meanwhile (about 410 of them at the full rate). It then waits for an
+entry with slot 0, which starts a new section. A restart in the middle of a section abandons that section. It is neither
+converted nor streamed, and its section number is skipped in the stream.
+
+A section takes N from CONTROL at its start (N_section). The orbit counter starts at 0 and increments at each later slot-0
+entry. The orbit with number 2^N_section - 1 is the last orbit, and the slot-0 entry after it starts the next section.
+SECTION counts section starts since the core reset, restarts included, and the first section is number 0.
+
+When the slot-0 entry of the last orbit is popped, the sequencer takes a snapshot for the conversion of this section:
+N_section, every coefficient, the section number and the section flags. The snapshot travels with the section's values
+through the pipeline, so the last slots of a section and the first of the next are never converted with mixed settings.
+A write after the snapshot applies to the next section (N at its start, the coefficients at its last orbit).
+
+The section flags are sticky for the section. BCN_ERROR is set when an entry with ``count`` = 0 is popped during the
+section. CONFIG_CHANGED is set by a mask commit or by a mask load that the core sees applied during the section. Each
+flag also sets its sticky STATUS bit. The header of the stream carries the flags as captured by the snapshot, which covers
+the entries up to the slot-0 entry of the last orbit, that entry included. A later event in the last orbit shows in
+STATUS only.
+
+Bank updater
+~~~~~~~~~~~~
+
+Each counter SRAM has its own updater. The updater of C_ph takes the crossings whose slot lies in half h and updates the
+fields of groups 2p and 2p+1. Every crossing therefore touches exactly C_0h and C_1h, with one read and one write in
+each. Reads fall only on odd edges and writes only on even edges counted from the pop, so the single port never sees
+both on one edge.
+
+=====  =======================================================================================================
+edge   action
+=====  =======================================================================================================
+E0     The crossing is popped into the issue register, and its word address is compared with that of the
+       previous crossing.
+E1     SRAM read, with the address from the issue register.
+E2     A_DOUT is captured in ``rd_q``, with no logic in front.
+E3     ``wr_q`` takes the word with this slot's two fields updated. The base word is ``rd_q``, or ``wr_q`` when the
+       previous crossing was popped two cycles earlier and hit the same word (the forward).
+E4     SRAM write of ``wr_q``.
+=====  =======================================================================================================
+
+Take slots 10 and 11, which share word 5. Slot 10 is popped at E0, reads at E1 and writes at E4. Slot 11 is popped at
+E2 and reads at E3, before that write, so at its own E3 (edge E5) it takes slot 10's word from ``wr_q``. A crossing
+popped four or more cycles after the previous one reads after that write and needs no forward. Only the immediately
+preceding crossing can be in flight to the same word, so one forward path is enough.
+
+The read-to-write distance must stay exactly three edges. With one more stage between ``wr_q`` and the SRAM, the write
+of slot 10 would fall on E5, where the crossing popped at E4 reads. With two, slot 11 popped at E4 after a one-slot gap
+would read at E5, before slot 10's write at E6, and overwrite its increment. A transport stage, if the floorplan ever
+needs one, therefore goes between the issue register and the SRAM address, which moves the read and the write together.
+Even then a crossing is written five edges after its pop, within the six that counting allows.
+
+A field is incremented when the crossing is counted and the group's empty flag is set. The increment saturates at 0xFFFF,
+which lies above the longest section (2^15 orbits). In the last orbit the two fields of the slot are written as zero, and
+the updated values (the stored count plus this orbit's increment) go to the log converter at E3 as the final counts. The
+sweep writes zero words.
+
+Log converter
+~~~~~~~~~~~~~
+
+Each pair has one log converter, fed by the final counts of its two updaters (only one half is active at a time). It
+takes group a of a crossing and then group b on the next cycle, one count a cycle, fully pipelined. With e the empty count
+and N the N_section of the snapshot, the result is defined bit-exactly as::
+
+    LOG2_TABLE[j] = floor(log2(1 + j/64) * 65536 + 0.5)   for j = 0 .. 64   (LOG2_TABLE[64] = 65536)
+    LN2_Q16       = 45426                                 (ln 2 * 65536, rounded)
+
+    if e == 0:
+        mu = 0xFFFF                                       (saturated, no crossing was empty)
+    else:
+        p    = floor(log2(e))                             (position of the leading one, 0 .. 15)
+        m    = (e << (15 - p)) & 0x7FFF                   (mantissa, 15 fraction bits)
+        i    = m >> 9
+        r    = m & 0x1FF
+        frac = LOG2_TABLE[i] + (((LOG2_TABLE[i+1] - LOG2_TABLE[i]) * r) >> 9)
+        l2   = (p << 16) + frac                           (log2 e)
+        d    = max((N << 16) - l2, 0)
+        mu   = min((d * LN2_Q16 + (1 << 19)) >> 20, 0xFFFE)
+
+===============  ==========  ==============================================
+quantity         bits        format
+===============  ==========  ==============================================
+e                16          unsigned integer, 0 to 2^N
+LOG2_TABLE[j]    17          unsigned Q1.16, 0 to 65536
+m, i, r          15, 6, 9    mantissa, table index, remainder
+frac             16          unsigned Q0.16
+l2, d            20          unsigned Q4.16
+d * LN2_Q16      36          unsigned Q4.32
+mu               16          unsigned Q4.12 (LSB 1/4096), 0xFFFF saturated
+===============  ==========  ==============================================
+
+e = 2^N gives exactly 0. The largest finite value is 42,587 (0xA65B) at N = 15 and e = 1, so the clamp at 0xFFFE only
+keeps a finite result apart from the saturated code. e cannot exceed 2^N in operation, because every slot reaches the
+core once per orbit. If it did, d would clamp to 0 and mu would be 0.
+
+=======  ==  ===============  ==============  =====================================
+e        N   mu               mu / 4096       -ln(e / 2^N) * 4096
+=======  ==  ===============  ==============  =====================================
+4096     12  0                0               0
+2048     12  2839 (0x0B17)    0.693           2839.13
+1000     12  5775 (0x168F)    1.410           5775.40
+1        15  42587 (0xA65B)   10.397          42586.96
+0        12  0xFFFF           saturated
+=======  ==  ===============  ==============  =====================================
+
+.. Placeholder until the model's measured error bound is entered here.
+
+The measured bound is given in the model's test output.
+
+Afterglow unit
+~~~~~~~~~~~~~~
+
+Each pair has one afterglow unit, which subtracts a sum-of-exponentials tail from mu. Each group has TAIL_TERMS = K
+terms (a parameter from 1 to 3, planned 2). Term k has a state T_k on the scale of mu, a decay per slot d_k and a weight
+w_k. The coefficients come from the register file through the last-orbit snapshot. For the slots of a last orbit, in slot
+order 0 to 3563, each group is processed as::
+
+    at slot 0:  T_k = 0 for every k      (the recursion restarts at the orbit boundary, after the abort gap)
+
+    S = sum over k of T_k
+    if mu == 0xFFFF:
+        c  = 0xFFFF
+        cf = 0xFFFF                      (a saturated value stays saturated and feeds the tail as 65535)
+    else:
+        c  = max(mu - S, 0)
+        cf = c
+    output c
+    T_k = min((d_k * T_k + w_k * cf + 0x8000) >> 16, 0xFFFF)   for every k, from the old T_k
+
+====================  =====  ====================================================
+quantity              bits   format
+====================  =====  ====================================================
+mu, c, cf, T_k        16     unsigned Q4.12 (c is at most 0xFFFE unless saturated)
+d_k, w_k              16     unsigned Q0.16, per group and term
+S                     18     unsigned Q6.12
+d_k T_k, w_k cf       32     unsigned Q4.28
+sum with 0x8000       33     rounded to nearest, then shifted by 16 and clamped
+====================  =====  ====================================================
+
+For example, with one term of d = 0x8000 (0.5) and w = 0x4000 (0.25) and mu = 4096 in slots 0 to 3, the outputs are
+4096, 3072, 2816 and 2752, and T goes 1024, 1280, 1344, 1360. A saturated slot 0 followed by mu = 4096 gives 0xFFFF, then
+0, 0 and 0, while T decays from 16384 through 8192 and 4096.
+
+The loop closes in two core cycles. The first computes the sum, the subtraction, the clamp and the partial products, and
+the second the final additions, the rounding and the saturation into T_k. Each unit alternates its two groups cycle by
+cycle, so it delivers one value a cycle, which matches the log converter. The recursion cannot be pipelined further,
+because each slot needs the corrected value of the slot before.
+
+Result writers and stream reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each result writer collects the four corrected values of a word (slots 2w and 2w+1, groups a and b) in the field order of
+the memory map, and writes R_ph word w when the fourth value (slot 2w+1, group b) arrives. Slot 3563 is odd, so word 757
+of half 1 is complete when that slot arrives.
+
+The stream of a section starts when word 757 of both R_01 and R_11 has been written, which is when slot 3563 of both
+pairs is done. The stream reader owns the ports of the four result SRAMs. Writer requests win, and they never meet stream
+reads, because the stream of a section must end before the next last orbit starts writing. The reader captures the
+snapshot's section number, N and flags for the header, and then reads one word a cycle in stream order while the output
+FIFO has room, counting the reads in flight against it. A_DOUT is captured in a register with no logic in front.
+
+The reader always keeps back the newest word it has read until its successor is read, so it knows which word is the last
+it sends. At the start of each last orbit it checks whether the previous stream has ended. If it has not, the held word
+goes out marked as the last and the stream stops (*lumihist interface*, Result stream). A section whose last orbit was
+cut by a restart is not streamed.
+
+The output FIFO holds four words, enough for one read a cycle with the credit count. ``res_data``, ``res_valid`` and
+``res_last`` come straight from its flops, and ``res_ready`` feeds only local logic, because it arrives late in the cycle.
+
+Memory map
+----------
+
+Slot s of group pair p lives in the counter SRAM C_ph and the result SRAM R_ph of half h = s / 2048, at word
+w = (s mod 2048) / 2. Half 0 uses words 0 to 1023 and half 1 words 0 to 757.
+
+=======  ==========  =====  ========  ==========  =========
+SRAM     instance    pair   groups    slots       words
+=======  ==========  =====  ========  ==========  =========
+C_00     u_cmem_00   0      0, 1      0..2047     0..1023
+C_01     u_cmem_01   0      0, 1      2048..3563  0..757
+C_10     u_cmem_10   1      2, 3      0..2047     0..1023
+C_11     u_cmem_11   1      2, 3      2048..3563  0..757
+R_00     u_rmem_00   0      0, 1      0..2047     0..1023
+R_01     u_rmem_01   0      0, 1      2048..3563  0..757
+R_10     u_rmem_10   1      2, 3      0..2047     0..1023
+R_11     u_rmem_11   1      2, 3      2048..3563  0..757
+=======  ==========  =====  ========  ==========  =========
+
+=========  ==============================
+bits       field
+=========  ==============================
+[15:0]     slot 2w, group 2p (group a)
+[31:16]    slot 2w, group 2p+1 (group b)
+[47:32]    slot 2w+1, group a
+[63:48]    slot 2w+1, group b
+=========  ==============================
+
+Counter words hold 16-bit empty counts and result words hold 16-bit corrected values in Q4.12. For example, slot 2050 of
+group 3 is in pair 1, half 1, word 1, bits [31:16], so its count is in C_11 and its result in R_11. Every SRAM sits behind
+the ``sram_1024x64`` wrapper, which ties the BIST port inactive, the bit mask to all ones and A_DLY to 1, and holds A_MEN
+low while ``scan_en`` = 1.
+
+Clock domain crossings
+----------------------
+
+=========================================  ============  =============================================
+signal                                     direction     scheme
+=========================================  ============  =============================================
+FIFO write pointer, 4-bit Gray             bx to core    two-flop synchronizer
+FIFO read pointer, 4-bit Gray              core to bx    two-flop synchronizer
+FIFO storage, 8 x 20 bits                  bx to core    qualified by the synchronized write pointer
+mask load request toggle                   core to bx    two-flop synchronizer
+mask transfer register, 64 bits            core to bx    qualified by the toggle, held while pending
+mask applied toggle                        bx to core    two-flop synchronizer
+register request level                     sc to core    two-flop synchronizer
+register address, write flag, write data   sc to core    qualified by the request, held by the handshake
+register acknowledge level                 core to sc    two-flop synchronizer
+register read data, 32 bits                core to sc    qualified by the acknowledge, held
+core reset seen by the sc side             core to sc    ``reset_sync``, used as data
+pin resets and the link reset              each domain   ``reset_sync``
+=========================================  ============  =============================================
+
+Every crossing and every asynchronous input is bounded by a maximum delay of 8.0 ns, with the clock latency ignored and
+no hold check. The bound is shorter than one period of the fastest clock (9.615 ns), so qualified data has settled at the
+far side before its qualifier leaves the two-flop synchronizer.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_mode``.
+The flops that always run (status, handshake, counters) stay on the ungated clock.
+
+=====================================  ======================================================================
+gated group                            enable
+=====================================  ======================================================================
+log converters and afterglow units     a last orbit, or a valid value at the input or in any stage
+stream reader                          a stream running or being closed, or a writer request pending
+mask registers, staged and committed   their write
+coefficient registers                  their write
+snapshot registers                     the snapshot strobe
+=====================================  ======================================================================
+
+A pipeline's gate stays open while any of its stages holds a valid value. Slot 3563 of a last orbit reaches the log
+converter after the slot-0 entry of the next section has been popped, so a gate driven by the last orbit alone would
+freeze slots 3560 to 3563 in the pipe. In operation the log and afterglow logic runs in one orbit out of 4096 or more.
+
+The design has full scan with ten chains: eight balanced chains on core_clk, one on bx_clk and one on sc_clk. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains are stitched in the flow (``scan_out`` is tied low in the
+RTL). A chain holds at most about 500 flops, so a pattern shifts in 20 us at 25 MHz. No chain ends on the first stage of
+a synchronizer. ``scan_mode`` releases the internal resets and opens the clock gates, and ``scan_en`` selects shift. The
+SRAMs are not accessed while ``scan_en`` is high.
+
+Timing budget at 104 MHz
+------------------------
+
+The core clock is judged at 9.615 ns at the slow corner (1.08 V, 125 C) with a 5% derate. The setup uncertainty of 0.3 ns
+leaves 9.32 ns for a register-to-register path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 32 18
+
+   * - path
+     - estimate
+     - margin
+   * - SRAM clock to ``rd_q``
+     - 7.41 ns x 1.05 + 0.3 ns of setup and wire = 8.1 ns
+     - 1.2 ns
+   * - forward (``rd_q`` or ``wr_q``, mux, 16-bit saturating increment, clear)
+     - about 3 ns
+     - about 6 ns
+   * - afterglow, first cycle (subtract the tail sum, partial products, compression)
+     - about 6 ns
+     - about 3 ns
+   * - afterglow, second cycle (final adder, add d_k T_k)
+     - about 5 ns
+     - about 4 ns
+   * - ``res_ready`` to the output FIFO
+     - 5.31 ns input budget + about 1 ns of logic
+     - about 3 ns
+
+The SRAM read path binds. We tap the SRAM clock pins early from the tree, 0.3 to 0.8 ns ahead of the flops, which adds
+that much to the read path's margin. It costs the SRAM input setup the same amount, which it can spare (about 5 ns), and
+it helps the SRAM input hold, which at the slow corner needs up to 1.05 ns on data and 0.85 ns on the address. The rest
+of that hold is met by buffers on the SRAM inputs. Synthesis must keep the 16-bit adders and the multipliers fast. The
+``res_ready`` input arrives at 55.2% of the period (5.31 ns at 104 MHz), so it reaches only registers next to the pin.
+
+At the 100 MHz base every one of these paths gains 0.385 ns.
+
+Size
+----
+
+======================================  ===========  ============
+unit                                    flops        cells
+======================================  ===========  ============
+input stage and FIFO                    250          1,200
+sequencer                               150          1,000
+bank updaters, four                     650          3,600
+log converters, two                     500          3,600
+afterglow units, two, two terms         800          12,800
+result writers, stream reader, output   500          2,500
+register interface and file             550          2,500
+total logic                             about 3,400  about 27,200
+======================================  ===========  ============
+
+The kit has no adder cells, so a 16 x 16 multiplier takes about 1,200 cells. Each term needs two multipliers per unit
+(w_k cf and d_k T_k), which is four in the two units, so each tail term adds or removes about 5,400 cells. The clock
+tree, the hold buffers (several hundred on the SRAM inputs) and timing repair add 15 to 20%. That gives about 32,000
+placed cells with two terms and 26,000 with one, in about 0.47 mm2 with two terms (the 3,400 scan flops take about
+0.22 mm2 of it at 64 um2 each). At the first synthesis the placed count is estimated from the synthesized one, and
+TAIL_TERMS is set to the value from 1 to 3 that comes nearest 30,000.
+
+These figures are estimates. For the measured counts, see the run records.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is an L, a W x H box without its north-east corner, which is W/3 wide and 0.4 H tall and belongs to the link
+serializer at the optical driver pads. Utilization, counted as (standard-cell area + macro area) / L core area, is 52% at
+floorplan with the scan flops included. The outline is derived from the estimates:
+
+* macros: 8 x 784.48 um x 336.46 um = 2.11 mm2
+* standard cells: about 0.47 mm2
+* L core area: (2.11 + 0.47) mm2 / 0.52 = 4.96 mm2, about 5.0 mm2
+* box: the L is 1 - (1/3)(0.4) = 0.867 of the box, so the box is 4.96 / 0.867 = 5.7 mm2, about 5.8 mm2
+
+The macro groups set the aspect ratio. The counter sandwich needs 2 x 336.46 + 180 = 853 um of height in the upper leg,
+which is 0.4 H tall, so H must be at least 2130 um, and we take 2200 um to leave margins. The box area then gives
+W = 5.8 mm2 / 2.2 mm = 2640 um, and the leg's 2W/3 = 1760 um holds the 2 x 784.48 + 40 = 1609 um of the counter sandwich
+with 90 um at the west edge for the input stage. This first sketch puts the notch at x > 1760 um and y > 1320 um
+(880 x 880 um). It gives a box of 5.81 mm2, an L of 5.03 mm2 and 51% utilization at the estimates. Every figure here is
+an estimate until the first placement, and the outline is fixed then.
+
+Nothing is placed or routed in the notch. The layout's outline, rows and abstract follow the L, and the abstract carries
+an OVERLAP polygon. If the tools cannot carry a rectilinear die, the box is the die and the notch is a full placement and
+routing blockage, which the floorplan check proves empty.
+
+Macros
+~~~~~~
+
+The macros block Metal1 to Metal4, and Metal5 runs horizontally, so a macro can only be crossed east to west on Metal5.
+All their pins are on one long edge. They are placed in two sandwiches, each two macros wide and two high, with the pin
+edges facing a horizontal channel of about 180 um that holds the logic at the pins. The top row is in R0 and the bottom
+row in MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - sandwich
+     - place (about)
+     - channel holds
+   * - counters, C_00 and C_01 on top, C_10 and C_11 below
+     - north-west in the upper leg, x 90 to 1700 um, y 1330 to 2190 um
+     - the four bank updaters
+   * - results, R_00 and R_01 on top, R_10 and R_11 below
+     - south-east under the notch floor, x 1000 to 2590 um, y 390 to 1250 um
+     - the two result writers and the stream reader
+
+Pair 0 is the top row and pair 1 the bottom row, so both updaters of a crossing (C_0h and C_1h) face the same channel.
+The data flows west to east and then north. Hits enter on the west edge beside the input stage, and the sequencer feeds
+the counter channel from its west end. The counts leave the channel through a 40 um spine between C_10 and C_11 into the
+open south-west region, where the log converters, the afterglow units and the register file sit. The corrected values
+enter the result channel from its west end, and the stream leaves through an east corridor to the output stage under the
+notch floor, which drives the ``res_*`` pins. North-south traffic never crosses a macro, only the corridors and the
+spine.
+
+Each SRAM pin row has about 340 pins over 784 um, so each updater and writer is laid along its macro's pin edge, and
+``rd_q`` sits within tens of microns of A_DOUT.
+
+Pins
+~~~~
+
+============  ==============================================================  ==================
+edge          ports                                                           layers
+============  ==============================================================  ==================
+west          ``hit_*``, ``bx_clk``, ``bx_rst_n``                             Metal3, Metal5
+notch floor   ``res_data``, ``res_valid``, ``res_last``, ``res_ready``        Metal2, Metal4
+south         ``reg_*``, ``core_clk``, ``core_rst_n``, ``sc_clk``,            Metal2, Metal4
+              ``sc_rst_n``, ``scan_*``
+============  ==============================================================  ==================
+
+Signal pins use the horizontal layers on the west edge and the vertical layers on the others. The supply pins are on
+TopMetal1.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pins along the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1
+straps are the block's supply pins, which the chip joins from its TopMetal2 grid. Signals stay on Metal1 to Metal5.
+
+Metal5 straps over each macro join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which go to VDD, VDD and VSS.
+64 of the 68 ``VDD!`` ports of a macro lie only in the 38.8 um band along its pin edge, which is at the top of an MX
+macro and at the bottom of an R0 one. A coarse pitch would reach that band only at a few straps, so each macro gets one
+Metal5 ``VDD!`` strap and one ``VSS!`` strap inside the band, on the channel side. Over the array the pitch for
+``VDDARRAY!`` and ``VSS!`` stays coarse, so that Metal5 keeps tracks for the crossings. The floorplan check counts the
+vias on every macro supply port.
+
+Static IR drop must stay within 3% of the supply on each rail. We feed the grid at the crossings of the block's
+TopMetal1 straps with an assumed chip grid of horizontal TopMetal2 straps at a 100 um pitch, which the chip has yet to
+confirm. In a hierarchy the 3% is shared between the levels, because the drops of the chip grid and of the block grid
+add.
+
+Timing ECO to 104 MHz
+---------------------
+
+The RTL freezes at 100 MHz, and the base database is built and repaired at the 10 ns clock with a small setup margin for
+the flow's correlation with sign-off. Its logic depth is already judged at 9.615 ns from the first placement, so that
+the ECO only has to size and buffer.
+
+The 104 MHz database is made by timing ECO rounds on the routed base database. A round may resize, buffer, add or move
+standard cells, up to 4% of the base's instances in all (about 1,300 at 32,000 cells). Function, macros, pins, outline
+and grid stay frozen. Each round is proved equivalent to the base netlist and signed off, and its WNS, TNS, hold slack
+and the instances it touched are recorded. The ECO has its own sign-off configuration with the same limits, a frozen
+table and two goals of its own: a core period of at most 9.615 ns, and at most 4% of the base's instances added, resized
+or moved. Both databases ship with identical pins and outline.

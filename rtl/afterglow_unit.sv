@@ -1,8 +1,7 @@
 // Afterglow correction of one group pair. Each group keeps TAIL_TERMS decaying tail states,
 // and every mu has the current tail sum subtracted before it feeds the tails again. The
-// recursion closes in two cycles, so the two groups of the pair take turns cycle by cycle.
-// The first cycle subtracts and reduces the products d * T + w * c of every term to a sum
-// and a carry row, and the second adds the rows, rounds and saturates into the new states.
+// recursion closes in two cycles, so the two groups take turns cycle by cycle. We keep the
+// products in carry-save form until the second cycle, which rounds and saturates them.
 module afterglow_unit #(
     parameter int TAIL_TERMS = 2
 ) (
@@ -197,5 +196,8 @@ module afterglow_unit #(
             tail_sum[update_group] <= sum_next;
         end
     end
+
+    // A group comes back no sooner than two cycles later
+    assert property (@(posedge clk) !(mu_valid && update_valid && mu_group == update_group));
 
 endmodule

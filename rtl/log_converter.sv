@@ -229,8 +229,8 @@ module log_converter (
     end
 
     // Stage 7: rounding to Q4.12
-    // The distance is at most 15 * 2^16, so mu stays below 42589 and the 0xFFFE limit never
-    // acts. Only the saturated code of a zero count is selected here.
+    // The distance is at most 15 * 2^16, so mu never exceeds 42587 and the 0xFFFE limit is
+    // left out. Only the saturated code of a zero count is selected here.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -250,5 +250,8 @@ module log_converter (
             mu_value <= zero_6 ? 16'hFFFF : product[35:20];
         end
     end
+
+    // Crossings arrive at most every second cycle
+    assert property (@(posedge clk) !(in_valid && second_pending));
 
 endmodule

@@ -43,9 +43,13 @@ module output_fifo (
             read_pointer  <= '0;
             queued        <= '0;
         end else begin
-            if (to_queue) begin
+            // Storing every push keeps res_ready off the queue's enables. The entry at the
+            // write pointer is free whenever a push is allowed, and only a queued push claims it.
+            if (push) begin
                 queue[write_pointer] <= {push_last, push_data};
-                write_pointer        <= next_pointer(write_pointer);
+            end
+            if (to_queue) begin
+                write_pointer <= next_pointer(write_pointer);
             end
             if (from_queue) begin
                 read_pointer <= next_pointer(read_pointer);

@@ -1,0 +1,29 @@
+# Placement of lumihist: global placement, buffering, detailed placement
+source flow/settings.tcl
+read_views
+read_db $build_dir/pdn.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# The repair leaves nets under case analysis alone, so scan_en is set free
+# here to get its buffer tree
+unset_case_analysis [get_ports scan_en]
+
+# Global placement
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Tie cells beside their loads, then slew, capacitance and fanout repair
+repair_tie_fanout -separation 2 [join $tie_low /]
+repair_tie_fanout -separation 2 [join $tie_high /]
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/placed.odb
+write_verilog $build_dir/placed.v

@@ -15,14 +15,9 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_master.lef
 
-# Liberty by corner: the standard cells and the SRAM views share a role
-set corners {slow typical fast}
+# Synthesis and placement are judged at the slow corner
 set liberty(slow) [list $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
-set liberty(typical) [list $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
-set liberty(fast) [list $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 
 set routing_layers {Metal2 Metal5}
 set pin_layers_horizontal {Metal3 Metal5}
@@ -30,15 +25,12 @@ set pin_layers_vertical {Metal2 Metal4}
 set supply_pin_layer TopMetal1
 set all_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
-# Constraints: the core period comes from the environment, so the
-# same SDC serves the 10.0 ns base and the 9.615 ns judgement
+# The functional SDC takes the core period from CORE_PERIOD (10.0 ns unless set)
 set sdc_func constraints/lumihist_func.sdc
-set sdc_shift constraints/lumihist_shift.sdc
 
 # Synthesis
 set scan_flop sg13g2_sdfrbpq_1
 set scan_flop_set sg13g2_sdfbbp_1
-set clock_gate_cell sg13g2_slgcp_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -72,27 +64,28 @@ set notch_pin_window {0.05 0.95}
 
 # Power grid
 set rail_width 0.44
-set core_strap_width 2.0
-set core_strap_pitch 75.6
 set top_strap_width 4.0
 set top_strap_spacing 4.0
 set top_strap_pitch 50.4
 set top_strap_offset 10.0
+# SRAM straps on Metal5: a VDD and VSS pair in the band of VDD! ports at
+# the pin edge, and a coarse pitch over the array, where VDDARRAY! starts
+# 45.465 um from the pin edge. BAND_STRAPS=0 leaves the pair out, for the
+# floorplan check's own test.
 set band_strap_width 5.0
 set band_strap_spacing 2.0
 set band_strap_inset 4.0
 set array_strap_width 4.0
 set array_strap_spacing 4.0
 set array_strap_pitch 84.0
-set band_height 38.825
 set array_start 45.465
 set band_straps [expr {[info exists ::env(BAND_STRAPS)] ? $::env(BAND_STRAPS) : 1}]
 
 # Placement
 set place_density 0.60
 
-# OpenROAD sessions read the technology, the cells and the macro, and the
-# slow corner's Liberty, which is the one that placement is judged at
+# OpenROAD sessions read the technology, the cells, the macro and the slow
+# corner's Liberty
 proc read_views {} {
     global tech_lef cell_lef sram_lef liberty threads
     set_thread_count $threads

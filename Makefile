@@ -16,8 +16,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-# Sources: the design's own list once the top is in, else the block's
-# helpers and a local stand-in top under the build folder
+# Sources. The design's own list serves once the top is in, and until
+# then the block's modules with a local stand-in top under the build folder.
 ifneq ($(wildcard rtl/lumihist.sv),)
 RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.sv))
 else

@@ -1,4 +1,4 @@
-# Floorplan of lumihist: L-shaped outline, macro sandwiches, keep-outs and pins
+# Floorplan of lumihist
 source flow/settings.tcl
 read_views
 read_verilog $build_dir/synth.v
@@ -9,6 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
+}
+
+proc snap_down {value origin step} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
 # Cell and macro area of the netlist
@@ -64,17 +68,21 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 
 # Macro sandwiches. A macro named u_Xmem_RC sits in row R (0 on top, in R0,
-# with its pins facing down; 1 below, mirrored, pins facing up) and column C.
+# with its pins facing down, 1 below it, mirrored, with its pins facing up)
+# and column C. Counters take the north-west corner of the upper leg, and
+# results the south-east, under the notch floor.
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
-set group_width [expr {2.0 * $macro_width + $macro_spine}]
-set group_height [expr {2.0 * $macro_height + $macro_channel}]
+set row_pitch [snap_down [expr {$macro_height + $macro_channel}] 0.0 $row_height]
+set column_pitch [snap_down [expr {$macro_width + $macro_spine}] 0.0 $site_width]
+set group_width [expr {$column_pitch + $macro_width}]
+set group_height [expr {$row_pitch + $macro_height}]
 
-set counter_x [expr {$core_x0 + [snap $counter_west_margin $site_width]}]
-set counter_y [expr {$core_y1 - $group_height}]
-set result_x [expr {$core_x1 - [snap $result_east_corridor $site_width] - $group_width}]
-set result_y [expr {$core_notch_y - $result_notch_clearance - $group_height}]
+set counter_x [snap_down [expr {$core_x0 + $counter_west_margin}] 0.0 $site_width]
+set counter_y [snap_down [expr {$core_y1 - $group_height}] $core_y0 $row_height]
+set result_x [snap_down [expr {$core_x1 - $result_east_corridor - $group_width}] 0.0 $site_width]
+set result_y [snap_down [expr {$core_notch_y - $result_notch_clearance - $group_height}] $core_y0 $row_height]
 
 if {$counter_x + $group_width + $macro_halo > $core_notch_x} {
     error "the counter macros reach into the notch: widen the outline"
@@ -85,17 +93,6 @@ if {$result_x - $macro_halo < $core_x0 || $result_y - $macro_halo < $core_y0} {
 if {$result_y + $group_height + 2.0 * $macro_halo > $counter_y && $result_x < $counter_x + $group_width} {
     error "the result and counter macros overlap: raise the aspect ratio"
 }
-
-proc snap_down {value origin step} {
-    return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
-}
-
-set row_pitch [snap_down [expr {$macro_height + $macro_channel}] 0.0 $row_height]
-set column_pitch [snap_down [expr {$macro_width + $macro_spine}] 0.0 $site_width]
-set counter_x [snap_down $counter_x 0.0 $site_width]
-set counter_y [snap_down $counter_y $core_y0 $row_height]
-set result_x [snap_down $result_x 0.0 $site_width]
-set result_y [snap_down $result_y $core_y0 $row_height]
 
 set placed 0
 foreach inst $macros {

@@ -6,7 +6,7 @@ set input [expr {[info exists ::env(PDN_INPUT)] ? $::env(PDN_INPUT) : "$build_di
 set output [expr {[info exists ::env(PDN_OUTPUT)] ? $::env(PDN_OUTPUT) : "$build_dir/pdn.odb"}]
 read_db $input
 
-# Supply nets: the SRAM periphery and array both run from VDD
+# Supply nets, with the SRAM periphery and array both on VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
@@ -27,9 +27,10 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# Standard-cell grid: follow-pins joined straight to the TopMetal1 straps,
-# which are the block's supply pins. Metal5 carries no core straps, so
-# that it keeps its tracks for the routes across the macros.
+# Standard-cell grid. The follow-pins join the TopMetal1 straps, which are
+# the block's supply pins, by stacked vias. Metal5 carries no core straps
+# and keeps its tracks for the routes across the macros. (Core straps on
+# Metal5 also left the grid's channel repair stuck, PDN-0179.)
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $supply_pin_layer -width $top_strap_width \

@@ -1,4 +1,4 @@
-# Placement of lumihist: global placement, buffering, detailed placement
+# Placement of lumihist
 source flow/settings.tcl
 read_views
 read_db $build_dir/pdn.odb

@@ -35,6 +35,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set abc_script flow/abc_delay.script
+# ABC maps for the period at which the logic depth is judged
 set abc_target_ns 9.615
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 

@@ -12,9 +12,13 @@ foreach lib $liberty(slow) {
 read_slang --threads $threads --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Coarse and fine synthesis, flat, with Booth multipliers and
-# Kogge-Stone carry lookahead for the adders
-synth -top $design -flatten -booth -extra-map $adder_map -noabc
+# Flat synthesis with Kogge-Stone carry lookahead in the adders. Booth
+# multipliers made the log converter 0.4 ns slower, so they stay off.
+synth -top $design -flatten -extra-map $adder_map -noabc
+
+# Assertions and prints belong to simulation
+chformal -remove
+delete t:\$print
 opt_clean -purge
 
 # Registers keep their RTL names, so the proofs match them one to one
@@ -26,14 +30,15 @@ dfflegalize -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01 -cell \$_DFF_P_ 01
 techmap -map flow/scan_flops.v
 opt_clean
 
+# Every SCE joins scan_en until the chains are stitched
 yosys cd $design
 foreach cell [split [string trim [tee -q -s result.string select -list t:$scan_flop t:$scan_flop_set]] "\n"] {
     connect -port [lindex [split $cell /] end] SCE scan_en
 }
 yosys cd
 
-# Mapping for delay; buffering is left to placement, so the cell
-# counts below hold no ABC buffers
+# Mapping for delay. The script leaves buffering to placement, so the
+# cell counts below hold no ABC buffers.
 setundef -zero
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"

@@ -1,8 +1,4 @@
 # Floorplan and scan targets of lumihist, held on the placed database
-#
-# Reads CHECK_DB (default: the placed database) and the floorplan database
-# beside it, prints one PASS or FAIL line per check, and exits with 1 when
-# any check fails or cannot measure what it needs.
 source flow/settings.tcl
 
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/placed.odb"}]

@@ -128,6 +128,8 @@ module register_file #(
     logic load_queued;
     logic load_pending;
     logic load_issue;
+    logic commit_queued;
+    logic commit_in_flight;
     logic transfer_clk;
 
     sync_bit #(.WIDTH(1)) u_applied_sync (
@@ -139,17 +141,23 @@ module register_file #(
 
     assign load_pending = load_toggle ^ applied_synced;
     assign load_issue   = load_queued & ~load_pending;
-    assign config_event = commit | (applied_synced ^ applied_seen);
+    // The reload after a link reset is not a configuration change, so only a load that
+    // carries a commit flags the section when it is applied
+    assign config_event = commit | ((applied_synced ^ applied_seen) & commit_in_flight);
 
     always_ff @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            load_toggle  <= 1'b0;
-            load_queued  <= 1'b1;
-            applied_seen <= 1'b0;
+            load_toggle      <= 1'b0;
+            load_queued      <= 1'b1;
+            applied_seen     <= 1'b0;
+            commit_queued    <= 1'b0;
+            commit_in_flight <= 1'b0;
         end else begin
-            load_toggle  <= load_toggle ^ load_issue;
-            load_queued  <= commit | (load_queued & ~load_issue);
-            applied_seen <= applied_synced;
+            load_toggle      <= load_toggle ^ load_issue;
+            load_queued      <= commit | (load_queued & ~load_issue);
+            applied_seen     <= applied_synced;
+            commit_queued    <= commit | (commit_queued & ~load_issue);
+            commit_in_flight <= load_issue ? commit_queued : commit_in_flight;
         end
     end
 

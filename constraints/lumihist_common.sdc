@@ -18,28 +18,33 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The three clocks are asynchronous. The input FIFO's Gray pointers, its
-# storage read under the synchronized write pointer, the mask load
-# handshake and the register handshake all pass through two-flop
-# synchronizers or are held stable while the other side samples them, so
-# each crossing is bounded to 8.0 ns of data path and has no hold check.
+# The three clocks are asynchronous, and every signal between them either
+# passes a two-flop synchronizer or is held stable while the other side
+# samples it. Each crossing is therefore bounded to 8.0 ns of data path,
+# and carries no hold check.
+
+# Input FIFO entries, their Gray write pointer and the mask-applied toggle,
+# bx to core. The core reads an entry only under the synchronized pointer.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks bx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks bx_clk] -to [get_clocks core_clk]
 
-# Mask transfer register and the FIFO's read pointer, core to bx
+# Gray read pointer, mask transfer register and request toggle, core to bx.
+# The transfer register is held while its load is pending.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bx_clk]
 
-# Register payload and request level, sc to core
+# Register payload and request level, sc to core. The payload is held
+# while the request level is high.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks core_clk]
 
-# Read data, acknowledge and the core's reset state, core to sc
+# Held read data, acknowledge level and the core's reset state, core to sc.
+# The read data is held from the acknowledge until the next request.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sc_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sc_clk]
 
 # The resets assert asynchronously and are released through a reset_sync
-# in each domain, so the pins carry no budget, only an 8.0 ns bound and no
-# hold check
+# in each domain. Their pins carry no budget, only the 8.0 ns bound, and no
+# hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n bx_rst_n sc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n bx_rst_n sc_rst_n}]

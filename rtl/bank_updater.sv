@@ -180,7 +180,8 @@ module bank_updater #(
         end
     end
 
-    // Write back (E4), clearing the slot's fields in a last orbit and every field in a sweep
+    // Write back (E4). wr_q keeps the counts for the final outputs, while the SRAM and the
+    // forward see the word with the slot's fields cleared in a last orbit and all of it in a sweep.
     assign keep_even    = ~(sweep | (write_last & ~write_odd));
     assign keep_odd     = ~(sweep | (write_last & write_odd));
     assign written_word = wr_q & {{32{keep_odd}}, {32{keep_even}}};

@@ -19,8 +19,11 @@ repair_tie_fanout -separation 2 [join $tie_high /]
 estimate_parasitics -placement
 repair_design
 
+# Setup repair at the base period, with a small margin for the flow's
+# correlation with sign-off
+repair_timing -setup -setup_margin $setup_margin
+
 # Detailed placement
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 global_connect

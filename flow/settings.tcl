@@ -86,6 +86,7 @@ set band_straps [expr {[info exists ::env(BAND_STRAPS)] ? $::env(BAND_STRAPS) : 
 
 # Placement
 set place_density 0.60
+set setup_margin 0.1
 
 # OpenROAD sessions read the technology, the cells, the macro and the slow
 # corner's Liberty

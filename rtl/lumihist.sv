@@ -1,6 +1,6 @@
 // Zero-counting luminosity histogrammer of one 64-pad quadrant
 module lumihist #(
-    parameter int TAIL_TERMS = 2
+    parameter int TAIL_TERMS = 1
 ) (
     input  logic [63:0] hit_map,
     input  logic [11:0] hit_bcn,

@@ -125,8 +125,7 @@ bits       header field
 [63:38]    zero
 =========  ==================================================
 
-The header flags cover the section's slots up to slot 0 of its last orbit, that slot included. A later event in the last
-orbit shows in STATUS only.
+The header flags cover every slot of the section, its last orbit included.
 
 Data word j covers slots 2q and 2q+1 of group pair p, with q = (j - 1) / 2 (rounded down) and p = (j - 1) mod 2.
 

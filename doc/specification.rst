@@ -161,9 +161,8 @@ A write after the snapshot applies to the next section (N at its start, the coef
 
 The section flags are sticky for the section. BCN_ERROR is set when an entry with ``count`` = 0 is popped during the
 section. CONFIG_CHANGED is set by a mask commit or by a mask load that the core sees applied during the section. Each
-flag also sets its sticky STATUS bit. The header of the stream carries the flags as captured by the snapshot, which covers
-the entries up to the slot-0 entry of the last orbit, that entry included. A later event in the last orbit shows in
-STATUS only.
+flag also sets its sticky STATUS bit. The snapshot's copy of the flags keeps collecting through the last orbit and holds from the
+next section's start, so the header of the stream carries the flags of every entry of the section.
 
 Bank updater
 ~~~~~~~~~~~~

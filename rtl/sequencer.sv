@@ -178,11 +178,21 @@ module sequencer (
         if (!rst_n) begin
             conv_section_log2 <= '0;
             conv_section      <= '0;
-            conv_flags        <= '0;
         end else begin
             conv_section_log2 <= section_length;
             conv_section      <= section_number;
-            conv_flags        <= {config_changed_next, bcn_error_next};
+        end
+    end
+
+    // The header flags keep collecting through the last orbit, so they cover every entry of
+    // the section, and hold from the next section's start until the following last orbit
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            conv_flags <= '0;
+        end else if (last_orbit_start) begin
+            conv_flags <= {config_changed_next, bcn_error_next};
+        end else if (last_orbit && !section_start && !restart) begin
+            conv_flags <= conv_flags | {config_event, set_bcn_error};
         end
     end
 

@@ -1,4 +1,4 @@
-# lumihist flow: synthesis to placement, and the floorplan checks
+# Flow of lumihist from synthesis to placement, with the floorplan checks
 
 SHELL := /bin/bash
 THREADS ?= 8
@@ -44,7 +44,7 @@ place: $(BUILD)/placed.odb timing
 timing: $(REPORTS)/place_timing_10p0.txt $(REPORTS)/place_timing_9p615.txt
 ci-flow: place check-floorplan check-floorplan-selftest
 
-# A stage runs again when the content of its inputs changes: each stamp
+# A stage runs again when the content of its inputs changes. Each stamp
 # holds the hash of its stage's inputs and is rewritten only when it differs.
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -96,7 +96,7 @@ check-floorplan: $(BUILD)/placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -E '^(PASS|FAIL) |^check_floorplan'; \
 	exit $${PIPESTATUS[0]}
 
-# The floorplan check must fail on a grid without the SRAM band straps: the
+# The floorplan check must fail on a grid without the SRAM band straps. The
 # placed design gets its grid again without them, and the check must then
 # find the bare VDD! ports.
 SELFTEST_DB := $(BUILD)/selftest/placed_without_band_straps.odb

@@ -15,8 +15,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name bx_clk -period 24.95 [get_ports bx_clk]
 create_clock -name sc_clk -period 50.0 [get_ports sc_clk]
 
-# Scan is off in operation: scan_mode holds the resets and the clock gates'
-# test enables in their functional state, and scan_en selects capture
+# Scan is off in operation. scan_mode holds the resets and the clock gates'
+# test enables in their functional state, and scan_en selects capture.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -48,7 +48,7 @@ set_input_delay {*}$sc_edge -min 0.0 $register_inputs
 set_output_delay {*}$sc_edge -max 22.0 $register_outputs
 set_output_delay {*}$sc_edge -min 0.0 $register_outputs
 
-# Scan chains: eight on core_clk, then one on bx_clk and one on sc_clk
+# Scan chains, eight on core_clk, then one on bx_clk and one on sc_clk
 foreach {chains edge period} [list {0 1 2 3 4 5 6 7} $core_edge $core_period 8 $bx_edge 24.95 9 $sc_edge 50.0] {
     foreach chain $chains {
         set_input_delay {*}$edge -max [expr {0.4 * $period}] [get_ports "scan_in\[$chain\]"]

@@ -1,4 +1,4 @@
-# Scan shift mode of lumihist: every clock at 25 MHz
+# Scan shift mode of lumihist, every clock at 25 MHz
 
 set shift_period 40.0
 
@@ -7,7 +7,7 @@ create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name bx_clk -period $shift_period [get_ports bx_clk]
 create_clock -name sc_clk -period $shift_period [get_ports sc_clk]
 
-# Shift: scan_mode releases the resets and opens the clock gates, and
+# In shift, scan_mode releases the resets and opens the clock gates, and
 # scan_en selects the scan data of every flop and holds the SRAMs idle
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]

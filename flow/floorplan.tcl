@@ -110,9 +110,13 @@ if {$placed != 8} {
     error "found $placed macros, expected eight"
 }
 
-# Keep-outs: no rows under the macros and their halos, and a hard
-# placement blockage over each halo for the global placer
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Keep-outs. No rows run under the macros and their halos, and a hard
+# placement blockage covers each halo for the global placer. A row piece
+# left between macros must hold a TopMetal1 strap of each net, or its
+# follow-pins are cut off from the grid, so shorter pieces go too (the
+# spines and the narrow corridors carry routes only).
+set row_min_width [expr {$top_strap_pitch + 2.0 * $top_strap_width + $top_strap_spacing}]
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 foreach inst $macros {
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
@@ -139,8 +143,8 @@ proc ports_matching {block patterns} {
 }
 
 # Spreads pins evenly from (x0, y0) to (x1, y1) along one edge, on tracks,
-# alternating the two layers given. Sides: west, south or floor (the notch
-# floor, whose pins reach down into the die).
+# alternating the two layers given. The side is west, south or floor (the
+# notch floor, whose pins reach down into the die).
 proc place_edge_pins {pins side layers x0 y0 x1 y1} {
     set tech [[ord::get_db] getTech]
     set dbu [$tech getDbUnitsPerMicron]
@@ -173,10 +177,10 @@ proc place_edge_pins {pins side layers x0 y0 x1 y1} {
     }
 }
 
-# Pins: hits on the west edge beside the input stage, the result link on
-# the notch floor, and the register port, clocks, resets and scan on the
-# south edge. They are placed one by one, because the pin placer cannot
-# take edge windows on an L-shaped die.
+# Pins. Hits enter on the west edge beside the input stage, the result
+# link leaves from the notch floor, and the register port, clocks, resets
+# and scan sit on the south edge. They are placed one by one, because the
+# pin placer crashes on edge windows of an L-shaped die.
 set west_ports [ports_matching $block {hit_* bx_clk bx_rst_n}]
 set south_ports [ports_matching $block {reg_* core_clk core_rst_n sc_clk sc_rst_n scan_*}]
 set floor_ports [ports_matching $block {res_*}]

@@ -38,7 +38,8 @@ add_pdn_stripe -grid core -layer $supply_pin_layer -width $top_strap_width \
 add_pdn_connect -grid core -layers [list Metal1 $supply_pin_layer]
 
 # SRAM grids, one per orientation, since the band of VDD! ports lies at
-# the pin edge: at the bottom of an R0 macro and at the top of an MX one.
+# the pin edge, which is at the bottom of an R0 macro and at the top of an
+# MX one.
 # Each macro gets a VDD and VSS strap pair inside the band on the channel
 # side, and a coarse pitch over the array for VDDARRAY! and VSS!.
 set sram [[ord::get_db] findMaster $sram_master]
@@ -75,8 +76,9 @@ if {$existing} {
 }
 pdngen
 
-# Feed points for the IR-drop run: where the chip's TopMetal2 straps, at the
-# pitch that the integration notes assume, cross the block's TopMetal1 straps
+# Feed points for the IR-drop run, where the chip's TopMetal2 straps, at
+# the pitch that the integration notes assume, cross the block's TopMetal1
+# straps
 set sources [open $report_dir/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net_name {VDD VSS} offset [list [expr {$chip_strap_pitch / 4.0}] [expr {3.0 * $chip_strap_pitch / 4.0}]] {

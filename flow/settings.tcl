@@ -39,7 +39,7 @@ set abc_script flow/abc_delay.script
 set abc_target_ns 9.615
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Floorplan: an L-shaped outline whose box loses its north-east corner
+# Floorplan, on an L-shaped outline whose box loses its north-east corner
 set target_utilization 0.52
 set aspect_ratio 1.2
 set notch_width_share [expr {1.0 / 3.0}]
@@ -49,7 +49,7 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 
-# Macro sandwiches: two macros wide, two high, pin edges facing a channel
+# Macro sandwiches, two macros wide and two high, pin edges facing a channel
 set macro_channel 180.0
 set macro_spine 40.0
 set macro_halo 10.0
@@ -57,8 +57,8 @@ set counter_west_margin 80.0
 set result_east_corridor 40.0
 set result_notch_clearance 70.0
 
-# Pin windows as shares of their edge: the west edge from the south, the
-# south edge and the notch floor from the west
+# Pin windows as shares of their edge, counted from the south on the west
+# edge and from the west on the others
 set west_pin_window {0.40 0.60}
 set south_pin_window {0.08 0.40}
 set notch_pin_window {0.05 0.95}
@@ -69,9 +69,9 @@ set top_strap_width 4.0
 set top_strap_spacing 4.0
 set top_strap_pitch 50.4
 set top_strap_offset 10.0
-# SRAM straps on Metal5: a VDD and VSS pair in the band of VDD! ports at
-# the pin edge, and a coarse pitch over the array, where VDDARRAY! starts
-# 45.465 um from the pin edge. BAND_STRAPS=0 leaves the pair out, for the
+# SRAM straps on Metal5. Each macro gets a VDD and VSS pair in the band of
+# VDD! ports at the pin edge, and a coarse pitch over the array, where
+# VDDARRAY! starts 45.465 um from the pin edge. BAND_STRAPS=0 leaves the pair out, for the
 # floorplan check's own test.
 set band_strap_width 5.0
 set band_strap_spacing 2.0

@@ -26,7 +26,7 @@ proc report {status name message} {
     }
 }
 
-# Runs one check: its body returns a message and fails by an error whose
+# Runs one check. Its body returns a message, and fails by an error whose
 # text starts with FAIL. Any other error means the check could not measure.
 proc check {name body} {
     if {[catch {uplevel 1 $body} result]} {
@@ -76,8 +76,8 @@ proc polygon_points {polygon} {
     return $points
 }
 
-# The L: its box, the notch corner (xn, yn) and the area, from the outline's
-# six corners. The notch is the box's north-east corner.
+# Reads an L outline as {x0 y0 x1 y1 xn yn area}, where (xn, yn) is the
+# corner of the notch, which must be the box's north-east corner
 proc l_shape {polygon} {
     set points [polygon_points $polygon]
     if {[llength $points] != 6} {
@@ -99,8 +99,8 @@ proc l_shape {polygon} {
     return [list $x0 $y0 $x1 $y1 $xn $yn $area]
 }
 
-# The core L: the core's box without the notch, inset from the die's notch
-# by the core's margins on the east and north
+# The core L is the core's box without the notch, inset from the die's
+# notch by the core's east and north margins
 proc core_shape {block} {
     lassign [l_shape [$block getDieAreaPolygon]] x0 y0 x1 y1 xn yn
     set core [$block getCoreArea]

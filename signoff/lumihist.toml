@@ -1,10 +1,13 @@
 # Sign-off of the lumihist base database (core_clk at 10 ns)
-include = "signoff/lumihist.limits.toml"
+include = ["signoff/lumihist.limits.toml", "signoff/lumihist.power.toml"]
 design = "design.json"
+
+[vars]
+database = "build/lumihist/final.odb"
 
 [files]
 synth = "build/lumihist/synth.v"
-odb = "build/lumihist/final.odb"
+odb = "$database"
 gds = "build/lumihist/final.gds"
 
 [[mode]]
@@ -31,10 +34,11 @@ from = ["core_rst_n", "bx_rst_n", "sc_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters its domains through reset_sync chains"
 
-# Hit FIFO, bx_clk to core_clk and back
+# Hit FIFO, bx_clk to core_clk and back. Synthesis names the pointer flops after the nets they
+# drive, and the read pointer's top Gray bit is the binary counter's top bit.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*"]
+from = ["u_fifo.u_write_pointer_sync.d*", "u_fifo.read_gray*", "u_fifo.read_binary[3]"]
 reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
@@ -45,21 +49,21 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 # Mask load, core_clk to bx_clk and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.load_toggle", "u_input_stage.applied_toggle"]
+from = ["load_toggle", "applied_toggle"]
 reason = "mask-load request and applied toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.load_mask*"]
-reason = "the transfer register is held while a load is pending and is sampled only when the synchronized toggle shows one"
+from = ["load_mask"]
+reason = "the transfer register is held while a load is pending and is sampled only at a marker when the synchronized toggle shows one"
 
 # Register port, sc_clk to core_clk and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_interface.req_level", "u_registers.ack_level"]
+from = ["req_level", "ack_level"]
 reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_interface.req_addr*", "u_reg_interface.req_write", "u_reg_interface.req_wdata*", "u_registers.rdata*"]
+from = ["req_addr", "req_write", "req_wdata", "core_rdata"]
 reason = "request payload and read data are held by the handshake while the other side samples them"

@@ -38,7 +38,7 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - Medium
      - N accepts 1 to 15 and a write of 0 is refused. At N = 1 the link needs ``res_ready`` high at least 40% of the time.
      - The bench's configuration run writes N = 0, and its backpressure run streams N = 1 sections with ``res_ready`` at
-       about 40%.
+       45%, the nearest duty with margin over the 41% that a stream needs in practice.
    * - R4
      - A crossing lost in a last orbit leaves its slot unread and uncleared, so its count carries into the next section,
        where the empty count exceeds 2^N and mu wraps.

@@ -163,8 +163,8 @@ into the first orbit of section k+1. It must end before the last orbit of sectio
 ample.
 
 At N = 1 the window is a single orbit, 88.9 us or about 8,890 core cycles at 100 MHz, for 3565 words. ``res_ready`` must
-therefore be 1 in at least 40% of the cycles (3565 / 8,890 = 40.1%), and a little more in practice because the stream
-starts some cycles into the orbit. At 104 MHz the orbit has about 9,250 cycles, which needs 38.5%. N = 0 would leave no
+therefore be 1 in at least 40% of the cycles (3565 / 8,890 = 40.1%). The stream starts about 50 cycles into the
+orbit, so 41% is the practical minimum at 100 MHz. At 104 MHz the orbit has about 9,250 cycles, which needs 38.5%. N = 0 would leave no
 window at all and is refused.
 
 Stream overrun

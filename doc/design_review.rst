@@ -22,23 +22,23 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - Medium
      - A transport stage may only go between the issue register and the SRAM address. The read-to-write distance stays
        three edges.
-     - Bounded proof of the bank updater against a counting model with and without the transport stage
-       (``formal/bank_updater.sby``), and the bench's forward run.
+     - ``formal/bank_updater.sby`` tasks transport0 and transport1 (the noforward task must fail), and the bench run
+       ``test=forward``.
    * - R2
      - A clock gate enabled by "last orbit" closes while slots 3560 to 3563 are still in the log and afterglow pipelines,
        so word 757 of both R_p1 SRAMs is never written and the stream never starts.
      - High
      - Each gate stays open while any stage of its pipeline holds a valid value. The stream starts only after word 757 of
        both R_p1 SRAMs is written.
-     - The bench's sections run checks every slot and group of every section, slots 3560 to 3563 included, and that every
-       section streams.
+     - The bench runs ``test=sections`` and ``test=long``, which check every slot and group of every section, slots 3560 to
+       3563 included, and that every section streams.
    * - R3
      - With a one-orbit section the next last orbit starts writing results about 14 cycles after the previous stream ends,
        so every stream overruns.
      - Medium
      - N accepts 1 to 15 and a write of 0 is refused. At N = 1 the link needs ``res_ready`` high at least 40% of the time.
-     - The bench's configuration run writes N = 0, and its backpressure run streams N = 1 sections with ``res_ready`` at
-       45%, the nearest duty with margin over the 41% that a stream needs in practice.
+     - The bench run ``test=config`` writes N = 0, and ``test=backpressure`` streams N = 1 sections with ``res_ready`` at 45%,
+       the nearest duty with margin over the 41% that a stream needs in practice.
    * - R4
      - A crossing lost in a last orbit leaves its slot unread and uncleared, so its count carries into the next section,
        where the empty count exceeds 2^N and mu wraps.
@@ -46,59 +46,62 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - The input stage keeps its own slot counter locked to the orbit marker and writes one entry per slot, so every slot
        reaches the core once per orbit. A missing or mismatching crossing is not counted and flags the section. A relock
        or a FIFO reset restarts the core with a sweep.
-     - The bench's error run drops crossings, sends a wrong BCN and moves the marker, in a last orbit and elsewhere, and
-       checks the next section.
+     - The bench run ``test=errors``, which drops crossings, sends a wrong BCN and moves or drops the marker, in a last orbit
+       and elsewhere, and checks the following sections.
    * - R5
      - A bx reset alone returns the input stage's mask copy to its reset value while the register still reads the
        programmed mask, so masked pads count again without a flag.
      - High
      - After a bx or core reset the core raises a mask load from its register, and the input stage writes no entry until
        that load is applied. The transfer register is held while a load is pending.
-     - The bench's mask-through-reset run, with a bx reset alone and a core reset alone.
+     - The bench run ``test=mask_resets``, with a bx reset alone and a core reset alone.
    * - R6
      - The core resets after ``reg_ack`` rose for a read of A, serves A again, and the master takes that late acknowledge
        as the answer to its next read.
      - Medium
      - ``reg_ack`` is state of the sc side that rises once per request and falls only after ``reg_req`` falls. An access
        caught by a core reset is served once after the reset ends.
-     - The bench's register-port run, with a core reset started in each cycle of a transfer and a slow master.
+     - The bench run ``test=register_reset``, with a core reset stepped over every half cycle of four kinds of access and a
+       slow master.
    * - R7
      - The marker of a new section pops before slot 3563 of the old one is converted, so a change of N or of the
        coefficients at the boundary converts the last slots with the new values.
      - Medium
      - N and the coefficients that convert a section are captured when its last orbit starts and travel with its values.
-     - The bench's configuration run, which writes N and the coefficients during a last orbit.
+     - The bench run ``test=config``, which writes N and the coefficients during a last orbit.
    * - R8
      - At the full 40.079 MHz rate the FIFO never backlogs, so the workload measures 2.495 core cycles per crossing and
        can't show the rate of one crossing per two cycles.
      - High
      - Two figures: crossings lost in the workload at the full rate, and cycles per crossing in a separate run with bx_clk
        above 50 MHz and the FIFO backlogged.
-     - The bench's workload run (``FIGURE crossings_lost``) and backlog run (``FIGURE cycles_per_crossing``).
+     - The bench runs ``test=workload`` (``FIGURE crossings_lost``) and ``test=backlog`` (``FIGURE cycles_per_crossing``).
    * - R9
      - 55% of the 9.615 ns period is 5.288 ns, below the 5.3 ns stated for ``res_ready`` at 104 MHz.
      - Medium
      - The budget is 55.2% of the core period (5.31 ns at 104 MHz, 5.52 ns at 100 MHz).
-     - The sdc check of the sign-off, in both configurations.
+     - The sdc check of ``signoff run --early`` on the placed database, in CI.
    * - R10
      - Nothing held the ECO to 104 MHz or to its cap of 4% of the instances, and a base repaired with no margin would
        spend the cap on small slack.
      - Medium
      - The ECO configuration carries the period of at most 9.615 ns and the cap as its goals. The RTL's logic depth is
        judged at 9.615 ns from the first placement.
-     - Placement timing reports at 10.0 ns and 9.615 ns, and the ECO configuration's goals at every round.
+     - Placement timing reports at 10.0 ns and 9.615 ns (``make timing``), and the ECO configuration's goals at every round
+       once the ECO exists.
    * - R11
      - The size estimate counted half of the multipliers of the tail terms.
      - Medium
      - The estimate is corrected, and TAIL_TERMS is set from the first synthesis to the value nearest 30,000 placed cells.
-     - The first synthesis run and its record under ``runs/``.
+     - The sizing run, ``runs/sizing.rst``.
    * - R12
      - 64 of the 68 ``VDD!`` pins of a macro lie in the 38.8 um band at its pin edge, so a coarse Metal5 pitch reaches the
        periphery supply only at a few stripes.
      - Medium
      - One Metal5 ``VDD!`` and one ``VSS!`` strap inside each macro's band, on the channel side, plus the coarse pitch over
        the array. The floorplan check counts the vias on every macro supply pin.
-     - The power-grid stage, the floorplan check (seen to fail on a grid without the band straps) and the IR drop run.
+     - The power-grid stage and the floorplan check (``make check-floorplan``, seen to fail on a grid without the band straps
+       by ``make check-floorplan-selftest``). The IR drop run has not been made yet.
    * - S1
      - The mask takes two 32-bit writes. The low half starts a load of the old high half and the new low half, the high
        half arrives while that load is pending, and the input stage keeps the half-applied mask while the register reads
@@ -107,25 +110,26 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - A low-half write is only staged, and the high-half write commits both halves. A commit during a pending load is
        acknowledged at once, and its load follows when the input stage returns that the first one was applied (a toggle
        from bx to core).
-     - The bench's configuration run (mask halves) and mask-through-reset run.
+     - The bench runs ``test=config`` (staged low half, commit on the high half, a commit during a pending load) and
+       ``test=mask_resets``.
    * - S2
      - An overrun can't mark the last word sent with ``res_last`` once that word has gone, and changing a stalled word
        breaks valid/ready.
      - Medium
      - Words in the output FIFO are always sent unchanged. The reader holds back the newest word it has read until its
        successor is read or an overrun is declared, and then pushes it with the right ``res_last``.
-     - The bench's backpressure run with a forced overrun.
+     - The bench run ``test=backpressure`` with a forced overrun.
    * - S3
      - An sc reset during a write frees ``reg_addr`` and ``reg_wdata`` while the request is still in the core's
        synchronizer, so the core can capture a changing payload.
      - Medium
      - Address, direction and data sit in sc flops without reset, loaded only at the launch of a request. A write caught
        by an sc reset takes effect whole or not at all.
-     - The bench's reset run, with an sc reset stepped over the cycles of a register write.
+     - The bench run ``test=resets``, with each reset stepped over the cycles of register transfers and mask loads.
    * - S4
      - A FIFO overflow in a last orbit loses a slot's entry, so its count is neither converted nor cleared and the next
        section can exceed 2^N.
      - High
      - The input stage marks the next entry it writes after a loss, and the sequencer then sweeps the counters and starts
        a new section at the next orbit marker.
-     - The bench's backlog run, which overflows the FIFO, and its error checks of the following section.
+     - The bench run ``test=backlog``, which overflows the FIFO and then checks the following section.

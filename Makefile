@@ -1,4 +1,4 @@
-# Flow of lumihist from synthesis to placement, with the floorplan checks
+# Flow of lumihist from synthesis to GDS, with its checks
 
 SHELL := /bin/bash
 THREADS ?= 8
@@ -33,16 +33,34 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)
 PDN_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl $(SDC) $(SETTINGS)
 TIMING_INPUTS := $(BUILD)/placed.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
+SCAN_INPUTS := $(BUILD)/placed.odb flow/scan.tcl $(SDC) $(SETTINGS)
+CTS_INPUTS := $(BUILD)/scanned.odb flow/cts.tcl $(SDC) $(SETTINGS)
+CLOCK_REPORT_INPUTS := $(BUILD)/cts.odb scripts/report_clocks.tcl $(SDC) $(SETTINGS)
+CTS_TIMING_INPUTS := $(BUILD)/cts.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl $(SDC) $(SETTINGS)
+FINISH_INPUTS := $(BUILD)/routed.odb flow/finish.tcl $(SETTINGS)
+GDS_INPUTS := $(BUILD)/final.def flow/gds.py
+FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(SDC) $(SETTINGS)
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
-.PHONY: synth floorplan pdn place timing ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: synth floorplan pdn place timing scan cts cts-timing route finish gds picture final-timing \
+    ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
+    project-checks signoff clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb timing
 timing: $(REPORTS)/place_timing_10p0.txt $(REPORTS)/place_timing_9p615.txt
-ci-flow: place check-floorplan check-floorplan-selftest
+scan: $(BUILD)/scanned.odb
+cts: $(BUILD)/cts.odb cts-timing
+cts-timing: $(REPORTS)/cts_timing_slow.txt $(REPORTS)/cts_timing_fast.txt
+route: $(BUILD)/routed.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/layout.png
+final-timing: $(REPORTS)/final_timing_slow.txt $(REPORTS)/final_timing_fast.txt
+ci-flow: place check-floorplan check-floorplan-selftest cts check-clocks check-clocks-selftest
 
 # A stage runs again when the content of its inputs changes. Each stamp
 # holds the hash of its stage's inputs and is rewritten only when it differs.
@@ -58,6 +76,14 @@ INPUTS_pdn := PDN_INPUTS
 INPUTS_place := PLACE_INPUTS
 INPUTS_timing := TIMING_INPUTS
 INPUTS_selftest := SELFTEST_INPUTS
+INPUTS_scan := SCAN_INPUTS
+INPUTS_cts := CTS_INPUTS
+INPUTS_clock_report := CLOCK_REPORT_INPUTS
+INPUTS_cts_timing := CTS_TIMING_INPUTS
+INPUTS_route := ROUTE_INPUTS
+INPUTS_finish := FINISH_INPUTS
+INPUTS_gds := GDS_INPUTS
+INPUTS_final_timing := FINAL_TIMING_INPUTS
 
 $(STAMPS)/synth.sha256: $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS)
@@ -65,6 +91,14 @@ $(STAMPS)/pdn.sha256: $(PDN_INPUTS)
 $(STAMPS)/place.sha256: $(PLACE_INPUTS)
 $(STAMPS)/timing.sha256: $(TIMING_INPUTS)
 $(STAMPS)/selftest.sha256: $(SELFTEST_INPUTS)
+$(STAMPS)/scan.sha256: $(SCAN_INPUTS)
+$(STAMPS)/cts.sha256: $(CTS_INPUTS)
+$(STAMPS)/clock_report.sha256: $(CLOCK_REPORT_INPUTS)
+$(STAMPS)/cts_timing.sha256: $(CTS_TIMING_INPUTS)
+$(STAMPS)/route.sha256: $(ROUTE_INPUTS)
+$(STAMPS)/finish.sha256: $(FINISH_INPUTS)
+$(STAMPS)/gds.sha256: $(GDS_INPUTS)
+$(STAMPS)/final_timing.sha256: $(FINAL_TIMING_INPUTS)
 
 # Runs one stage with its log and its run time in seconds
 define run_stage
@@ -92,6 +126,36 @@ $(REPORTS)/place_timing_10p0.txt $(REPORTS)/place_timing_9p615.txt &: $(STAMPS)/
 	$(call run_stage,timing_10p0,env CORE_PERIOD=10.0 $(OPENROAD) flow/report_timing.tcl)
 	$(call run_stage,timing_9p615,env CORE_PERIOD=9.615 $(OPENROAD) flow/report_timing.tcl)
 
+# Scan chains by location, with the chain order for the shift simulation
+$(BUILD)/scanned.odb: $(STAMPS)/scan.sha256
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# Clock trees, SRAM taps and repair at both corners
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+# Timing after the tree, one corner a session
+$(REPORTS)/cts_timing_slow.txt $(REPORTS)/cts_timing_fast.txt &: $(STAMPS)/cts_timing.sha256
+	$(call run_stage,cts_timing_slow,env TIMING_DB=$(BUILD)/cts.odb TREE=1 CORNER=slow LABEL=cts_timing_slow $(OPENROAD) flow/report_timing.tcl)
+	$(call run_stage,cts_timing_fast,env TIMING_DB=$(BUILD)/cts.odb TREE=1 CORNER=fast LABEL=cts_timing_fast $(OPENROAD) flow/report_timing.tcl)
+
+# Global and detailed route with antenna repair and fill
+$(BUILD)/routed.odb: $(STAMPS)/route.sha256
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/finish.sha256
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sha256
+	$(call run_stage,gds,klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/gds.py)
+
+$(BUILD)/layout.png: $(BUILD)/final.def scripts/draw_layout.py
+	$(call run_stage,picture,env DEF=$(BUILD)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
+
+$(REPORTS)/final_timing_slow.txt $(REPORTS)/final_timing_fast.txt &: $(STAMPS)/final_timing.sha256
+	$(call run_stage,final_timing_slow,env TIMING_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef TREE=1 CORNER=slow LABEL=final_timing_slow $(OPENROAD) flow/report_timing.tcl)
+	$(call run_stage,final_timing_fast,env TIMING_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef TREE=1 CORNER=fast LABEL=final_timing_fast $(OPENROAD) flow/report_timing.tcl)
+
 check-floorplan: $(BUILD)/placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -E '^(PASS|FAIL) |^check_floorplan'; \
 	exit $${PIPESTATUS[0]}
@@ -114,8 +178,55 @@ $(REPORTS)/check_floorplan_selftest.txt: $(STAMPS)/selftest.sha256
 	    grep -E '^(PASS|FAIL) |^check_floorplan' $(BUILD)/selftest/check.log; } > $@.new && mv $@.new $@
 	@cat $@
 
+# Clock report of the tree at every corner, in both modes: the tree
+# database with estimated wires, the final one with its extracted ones
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift
+
+define clock_report
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    report=$(REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	    env CLOCK_DB=$(2) SPEF=$(3) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/report_clocks.tcl \
+	        > $$report.log 2>&1 || status=1; \
+	    sed -n '/^clock report/,$$p' $$report.log > $$report; \
+	    grep -E '^FAIL|^report_clocks' $$report.log || { echo "report_clocks: no verdict at $$corner in $$mode"; status=1; }; \
+	done; done; exit $$status
+endef
+
+check-clocks: $(STAMPS)/clock_report.sha256
+	$(call clock_report,clocks_cts,$(BUILD)/cts.odb,)
+
+check-clocks-final: $(BUILD)/final.odb $(BUILD)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_final,$(BUILD)/final.odb,$(BUILD)/final.spef)
+
+# The clock report must fail on a database without a tree, whose SRAMs
+# sit on the clock port's net with the flops
+check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
+	@mkdir -p $(BUILD)/selftest
+	@if env CLOCK_DB=$(BUILD)/scanned.odb $(OPENROAD) scripts/report_clocks.tcl > $(BUILD)/selftest/clocks.log 2>&1; then \
+	    echo "report_clocks passed a database without a clock tree"; exit 1; fi
+	@grep -q '^FAIL .*A_CLK is .* ahead, outside' $(BUILD)/selftest/clocks.log || \
+	    { echo "report_clocks failed, but not on the SRAM taps"; cat $(BUILD)/selftest/clocks.log; exit 1; }
+	@echo "report_clocks on a database without a tree failed as it must:"; grep -E '^FAIL|^report_clocks' $(BUILD)/selftest/clocks.log
+
+# Sign-off from the checkout to GDS, then the project's own checks: the
+# clock report on the final layout, and the scan shift and four-state
+# simulations that scripts/checks.mk provides
+PROJECT_CHECKS ?= check-scan check-xprop
+-include scripts/checks.mk
+
+signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
+	@status=0; \
+	signoff run signoff/lumihist.toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	tail -40 $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory check-clocks-final || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 FORCE:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/selftest \
-	    $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed.v
+	    $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed.v \
+    $(BUILD)/scanned.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/final.odb $(BUILD)/final.def \
+    $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds $(BUILD)/layout.png

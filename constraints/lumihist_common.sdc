@@ -5,6 +5,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Clock paths. The tree is built to this slew at the slow corner, and the
+# flow's clock report reads it at every tree pin, corner and mode.
+set_max_transition -clock_path 0.6 [all_clocks]
+
 # Margins
 set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.75 [get_clocks bx_clk]

@@ -13,11 +13,12 @@ unset_case_analysis [get_ports scan_en]
 # Global placement
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
-# Tie cells beside their loads, then slew, capacitance and fanout repair
+# Tie cells beside their loads, then slew, capacitance and fanout repair.
+# Long wires are buffered too, since the SRAM outputs allow only 64 fF.
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Setup repair at the base period, with a small margin for the flow's
 # correlation with sign-off

@@ -1,16 +1,32 @@
-# Slow-corner timing of the placed database at the period in CORE_PERIOD
+# Timing of one database at one corner: the placed one at the slow corner
+# and a given period, or a later one with its tree
 source flow/settings.tcl
-read_views
-read_db $build_dir/placed.odb
+set database [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : "$build_dir/placed.odb"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set label [expr {[info exists ::env(LABEL)] ? $::env(LABEL) : "place_timing_[string map {. p} $::env(CORE_PERIOD)]"}]
+
+read_views $corner
+read_db $database
+if {[info exists ::env(TREE)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
-set label [string map {. p} $core_period]
-set summary $report_dir/place_timing_$label.txt
+set summary $report_dir/$label.txt
 report_worst_slack -max -digits 3 > $summary
-report_tns -digits 3 >> $summary
+report_tns -max -digits 3 >> $summary
+report_worst_slack -min -digits 3 >> $summary
+report_tns -min -digits 3 >> $summary
 report_checks -path_delay max -group_path_count 1 -format end >> $summary
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 > $report_dir/place_paths_$label.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical_$label.txt
+    -digits 3 > $report_dir/[string map {timing paths} $label].txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 \
+    > $report_dir/[string map {timing hold_paths} $label].txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/[string map {timing electrical} $label].txt

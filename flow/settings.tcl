@@ -18,6 +18,11 @@ set sram_lef $sram_dir/lef/$sram_master.lef
 # Synthesis and placement are judged at the slow corner
 set liberty(slow) [list $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+# The clock tree and later stages repair both corners at once
+set liberty(fast) [list $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set liberty(typ) [list $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 set routing_layers {Metal2 Metal5}
 set pin_layers_horizontal {Metal3 Metal5}
@@ -33,7 +38,9 @@ set scan_flop sg13g2_sdfrbpq_1
 set scan_flop_set sg13g2_sdfbbp_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The weakest buffer left 1.5 ns edges on the routed fanout trees of this
+# die, so repair starts at sg13g2_buf_2
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set abc_script flow/abc_delay.script
 # ABC maps for the period at which the logic depth is judged
 set abc_target_ns 9.615
@@ -87,16 +94,72 @@ set band_straps [expr {[info exists ::env(BAND_STRAPS)] ? $::env(BAND_STRAPS) : 
 # Placement
 set place_density 0.60
 set setup_margin 0.1
+set max_wire_length 400
 
-# OpenROAD sessions read the technology, the cells, the macro and the slow
-# corner's Liberty
-proc read_views {} {
+# Scan, eight chains on core_clk and one each on bx_clk and sc_clk
+set scan_clocks {core_clk bx_clk sc_clk}
+set core_chains 8
+set synchronizer_first_stages {*stage1*}
+
+# Clock tree, inside the kit's fanout limit of 8
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_fanout_limit 8
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+# The SRAM clock pins are tapped 0.3 to 0.8 ns ahead of the flops, which
+# helps both the read path and the SRAM input hold. The tap estimate is a
+# buffer's delay and a wire delay per micron.
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_early 0.55
+set sram_clock_window_min 0.3
+set sram_clock_window_max 0.8
+set sram_tap_delay 0.15
+set sram_tap_wire_delay 0.0002
+set sram_tap_tries 8
+set sram_tap_reach 1000
+# A register clock pin slower than this, at the worst corner, gets a
+# buffer of its own
+set clock_sink_slew 0.12
+set clock_sink_buffer sg13g2_buf_4
+set clock_split_buffer sg13g2_buf_8
+# A tree buffer input slower than this gets a buffer halfway along its
+# branch, to keep the tree inside the SDC's clock-path limit of 0.6 ns
+set clock_branch_slew 0.45
+set hold_margin 0.08
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The detailed routes read up to 0.6 ns slower and 0.08 ns less hold than
+# the global ones, so the repair on the global routes keeps that margin
+set route_setup_margin 0.3
+set route_hold_margin 0.15
+set route_slew_margin 20
+set route_cap_margin 20
+set antenna_rounds 3
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# OpenROAD sessions read the technology, the cells, the macro and the
+# Liberty of the corners given, the slow one alone by default
+proc read_views {{corners slow}} {
     global tech_lef cell_lef sram_lef liberty threads
     set_thread_count $threads
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    foreach lib $liberty(slow) {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib $liberty($corners) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $liberty($corner) {
+            read_liberty -corner $corner $lib
+        }
     }
 }

@@ -465,6 +465,18 @@ module lumihist #(
         .section_done (section_done[1])
     );
 
+    // The stream reader sees the last orbit's start one cycle late. That keeps the FIFO head
+    // decode off the paths into the output FIFO across the die, and the first result write of
+    // that orbit comes many cycles after it.
+    logic last_orbit_started;
+
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            last_orbit_started <= 1'b0;
+        else
+            last_orbit_started <= last_orbit_start;
+    end
+
     stream_reader u_stream (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
@@ -477,7 +489,7 @@ module lumihist #(
         .conv_section      (conv_section),
         .conv_section_log2 (conv_section_log2),
         .conv_flags        (conv_flags),
-        .last_orbit_start  (last_orbit_start),
+        .last_orbit_start  (last_orbit_started),
         .mem_enable        (rmem_enable),
         .mem_write         (rmem_write),
         .mem_addr          (rmem_addr),

@@ -141,22 +141,26 @@ module sequencer (
     assign bcn_error_next      = section_start ? ~cross_counted : bcn_error | set_bcn_error;
     assign config_changed_next = section_start ? config_event : config_changed | (config_event & counting);
 
-    // Section and crossing counters
-    logic section_started;
+    // Section and crossing counters. The next section number is kept ready in a register, so
+    // that no adder follows the section start decode; sections start at least an orbit apart.
+    logic        section_started;
+    logic [31:0] section_following;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            section_started <= 1'b0;
-            section_number  <= '0;
-            crossings       <= '0;
-            bcn_error       <= 1'b0;
-            config_changed  <= 1'b0;
+            section_started   <= 1'b0;
+            section_number    <= '0;
+            section_following <= 32'd1;
+            crossings         <= '0;
+            bcn_error         <= 1'b0;
+            config_changed    <= 1'b0;
         end else begin
             if (section_start) begin
                 section_started <= 1'b1;
                 if (section_started)
-                    section_number <= section_number + 32'd1;
+                    section_number <= section_following;
             end
+            section_following <= section_number + 32'd1;
             if (pop)
                 crossings <= crossings + 32'd1;
             bcn_error      <= bcn_error_next;

@@ -1,0 +1,51 @@
+Mutants run
+===========
+
+``signoff run signoff/lumihist.toml --only mutants -j 4`` at commit ebaf3de passed both bars: 26 of 30 mutants caught
+over all modules (bar 26) and 16 of 20 in control logic (bar 14). A repeat at the same commit drew the same mutants and
+gave the same result. 21 further mutants were set aside by the tool's rule (idle SRAM pins, unused reads, scan mode) and
+redrawn. The margin on the first bar is zero, so a change that loses one catch fails it.
+
+Each survivor was applied by hand to a copy of the RTL and run through all twelve bench runs, and every run passed. None
+can be caught at the ports within the bench's time budget, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutant
+     - Why no run at the ports shows it
+   * - 5
+     - ``u_log_0.in_count_b[13]`` stuck at 0 (``rtl/log_converter.sv``)
+     - Bit 13 of a count is only set after 8192 empty orbits in one section (N of 13 or more). A scratch run of one such
+       section caught it in 245 s of simulation, far beyond the budget of the bench.
+   * - 23
+     - ``u_update_00.updated_word[45]`` stuck at 0 (``rtl/bank_updater.sv``)
+     - The same: bit 13 of a count needs 8192 orbits. The scratch N = 13 run caught it too.
+   * - 20
+     - the clamp of the log distance at zero removed (``rtl/log_converter.sv``)
+     - The clamp only acts when a count exceeds 2^N, which the counters can't reach: a section has 2^N orbits, the last
+       orbit clears the fields and a restart sweeps them.
+   * - 11
+     - ``u_output.queued`` without reset (``rtl/output_fifo.sv``)
+     - During a core reset no word is pushed and ``res_valid`` is held low, so the queue of at most three words drains one
+       a cycle, and a reset of the minimum length lasts at least ten core cycles.
+   * - 90
+     - the log converter's clock-gate enable stuck at 1 (``rtl/log_converter.sv``)
+     - It only keeps the gate open. The extra edges move data whose valid bit is low, so it costs power and nothing else.
+   * - 98
+     - the enable of R_10 stuck at 1 (``rtl/stream_reader.sv``)
+     - It adds reads of R_10 while nothing writes it. The reader captures each word before an extra read takes effect, so
+       the streamed data is the same.
+   * - 101
+     - ``u_input_stage.orbit_q`` without reset (``rtl/input_stage.sv``)
+     - ``orbit_q`` is only used together with ``valid_q``, which is reset, and it reloads from the pin in the first cycle
+       after the release.
+   * - 108
+     - ``u_update_01`` loads ``wr_q`` in every cycle (``rtl/bank_updater.sv``)
+     - The extra load falls in the idle cycle between two updates and recomputes the same word. It could only differ after
+       three crossings in a row on one word, and a word holds two slots.
+
+The bench therefore leaves counts of 8192 and more untested. The operating range N = 12 to 15 is covered by the reference
+model's self-test and by the bank updater proof, whose fields are 16 bits wide, but not by a run of the whole block.

@@ -47,5 +47,7 @@ can be caught at the ports within the bench's time budget, for the reasons below
      - The extra load falls in the idle cycle between two updates and recomputes the same word. It could only differ after
        three crossings in a row on one word, and a word holds two slots.
 
-The bench therefore leaves counts of 8192 and more untested. The operating range N = 12 to 15 is covered by the reference
-model's self-test and by the bank updater proof, whose fields are 16 bits wide, but not by a run of the whole block.
+The bench therefore leaves counts of 8192 and more untested at the block level. The bank updater proof starts from
+arbitrary SRAM contents, so it covers the updater at every count up to saturation. The log converter was simulated alone
+over every count for N = 12 to 15 while it was written, but that simulation is not a committed test; the committed
+log vectors of the reference model hold a few hundred counts for each N.

@@ -64,7 +64,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -10,8 +10,9 @@ set_dont_use $dont_use
 # here to get its buffer tree
 unset_case_analysis [get_ports scan_en]
 
-# Global placement
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Global placement, timing driven: without it the output FIFO's queue drifted toward the
+# stream reader, and the res_ready paths crossed 400 um of wire after a weak gate
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Tie cells beside their loads, then slew, capacitance and fanout repair.
 # Long wires are buffered too, since the SRAM outputs allow only 64 fF.

@@ -190,9 +190,12 @@ module lumihist #(
     logic [3:0][15:0]  final_count_a;
     logic [3:0][15:0]  final_count_b;
 
+    // Each updater takes a transport stage ahead of its SRAM read. The FIFO head sits by the
+    // west pins and the updaters lie along the counter SRAMs' pin edges, up to 1.6 mm away.
     bank_updater #(
-        .PAIR (0),
-        .HALF (0)
+        .PAIR      (0),
+        .HALF      (0),
+        .TRANSPORT (1)
     ) u_update_00 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
@@ -215,8 +218,9 @@ module lumihist #(
     );
 
     bank_updater #(
-        .PAIR (0),
-        .HALF (1)
+        .PAIR      (0),
+        .HALF      (1),
+        .TRANSPORT (1)
     ) u_update_01 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
@@ -239,8 +243,9 @@ module lumihist #(
     );
 
     bank_updater #(
-        .PAIR (1),
-        .HALF (0)
+        .PAIR      (1),
+        .HALF      (0),
+        .TRANSPORT (1)
     ) u_update_10 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
@@ -263,8 +268,9 @@ module lumihist #(
     );
 
     bank_updater #(
-        .PAIR (1),
-        .HALF (1)
+        .PAIR      (1),
+        .HALF      (1),
+        .TRANSPORT (1)
     ) u_update_11 (
         .clk           (core_clk),
         .rst_n         (core_reset_n),

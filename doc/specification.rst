@@ -191,9 +191,10 @@ preceding crossing can be in flight to the same word, so one forward path is eno
 
 The read-to-write distance must stay exactly three edges. With one more stage between ``wr_q`` and the SRAM, the write
 of slot 10 would fall on E5, where the crossing popped at E4 reads. With two, slot 11 popped at E4 after a one-slot gap
-would read at E5, before slot 10's write at E6, and overwrite its increment. A transport stage, if the floorplan ever
-needs one, therefore goes between the issue register and the SRAM address, which moves the read and the write together.
-Even then a crossing is written five edges after its pop, within the six that counting allows.
+would read at E5, before slot 10's write at E6, and overwrite its increment. A transport stage therefore goes between the issue register and the SRAM address, which moves the read and the write
+together. The floorplan needs one: the FIFO head sits by the west pins and the updaters lie along the counter SRAMs' pin
+edges, up to 1.6 mm away. Every updater has it (``TRANSPORT = 1``), so reads fall on even and writes on odd edges counted
+from the pop, and a crossing is written five edges after its pop, within the six that counting allows.
 
 A field is incremented when the crossing is counted and the group's empty flag is set. The increment saturates at 0xFFFF,
 which lies above the longest section (2^15 orbits). In the last orbit the two fields of the slot are written as zero, and

@@ -169,8 +169,9 @@ Bank updater
 
 Each counter SRAM has its own updater. The updater of C_ph takes the crossings whose slot lies in half h and updates the
 fields of groups 2p and 2p+1. Every crossing therefore touches exactly C_0h and C_1h, with one read and one write in
-each. Reads fall only on odd edges and writes only on even edges counted from the pop, so the single port never sees
-both on one edge.
+each. Reads and writes fall on edges of opposite parity counted from the pop, so the single port never sees both on one
+edge. The table gives the schedule without the transport stage described below; with it every action after E0 moves one
+edge later.
 
 =====  =======================================================================================================
 edge   action

@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5% derates and the specification's uncertainty;
+at placement the clocks are ideal. A dash marks a figure that the run's stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - Sizing, TAIL_TERMS 1, 2, 3
+     - 42ce441
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.389, 0.503, 0.610
+     - ``sizing.rst``
+   * - First placement
+     - 3b89d5b
+     - placement
+     - -0.004 at 10.0, -0.389 at 9.615
+     - -0.004, -14.7
+     - -
+     - -
+     - -
+     - 0.428
+     - ``placement_trial.rst``
+   * - Placement before the transport stage
+     - 41d17f3
+     - placement
+     - -0.453 at 10.0, -0.783 at 9.615
+     - -1.37, -7.59
+     - -
+     - -
+     - -
+     - -
+     - ``placement_transport.rst``
+   * - Placement with the transport stage
+     - 41e5bdf
+     - placement
+     - +0.289 at 10.0, -0.096 at 9.615
+     - 0.00, -0.19
+     - -
+     - -
+     - -
+     - 0.456
+     - ``placement_transport.rst``
+   * - Mutants
+     - ebaf3de
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``

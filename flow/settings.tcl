@@ -117,8 +117,8 @@ set sram_clock_window_min 0.3
 set sram_clock_window_max 0.8
 set sram_tap_delay 0.15
 set sram_tap_wire_delay 0.0002
-set sram_tap_tries 8
-set sram_tap_reach 1000
+set sram_tap_tries 30
+set sram_tap_reach 2500
 # A register clock pin slower than this, at the worst corner, gets a
 # buffer of its own
 set clock_sink_slew 0.12

@@ -15,11 +15,12 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Tie cells beside their loads, then slew, capacitance and fanout repair.
-# Long wires are buffered too, since the SRAM outputs allow only 64 fF.
+# Long wires are buffered too, since the SRAM outputs allow only 64 fF, and
+# the margins allow for routed loads up to 1.4 times the estimate there.
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 
 # Setup repair at the base period, with a small margin for the flow's
 # correlation with sign-off

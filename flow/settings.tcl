@@ -95,6 +95,8 @@ set band_straps [expr {[info exists ::env(BAND_STRAPS)] ? $::env(BAND_STRAPS) : 
 set place_density 0.60
 set setup_margin 0.1
 set max_wire_length 400
+set place_slew_margin 40
+set place_cap_margin 45
 
 # Scan, eight chains on core_clk and one each on bx_clk and sc_clk
 set scan_clocks {core_clk bx_clk sc_clk}
@@ -135,8 +137,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # the global ones, so the repair on the global routes keeps that margin
 set route_setup_margin 0.3
 set route_hold_margin 0.15
-set route_slew_margin 20
-set route_cap_margin 20
+set route_slew_margin 40
+set route_cap_margin 45
 set antenna_rounds 3
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -45,7 +45,7 @@ SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scrip
 
 .PHONY: synth floorplan pdn place timing scan cts cts-timing route finish gds picture final-timing \
     ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
-    project-checks signoff clean FORCE
+    project-checks signoff formal model-test clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -212,7 +212,7 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 # Sign-off from the checkout to GDS, then the project's own checks: the
 # clock report on the final layout, and the scan shift and four-state
 # simulations that scripts/checks.mk provides
-PROJECT_CHECKS ?= check-scan check-xprop
+PROJECT_CHECKS ?= check-scan check-xprop check-cells
 -include scripts/checks.mk
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
@@ -222,6 +222,16 @@ signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
 	$(MAKE) --no-print-directory check-clocks-final || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# The bank updater proof, with and without the transport stage; the
+# noforward task must fail, and sby exits non-zero if it does not
+formal:
+	mkdir -p build/formal
+	cd formal && TMPDIR=/tmp sby -f --prefix ../build/formal/bank_updater -j 3 bank_updater.sby transport0 transport1 noforward cover
+
+# Self-test of the reference model and of the committed vectors
+model-test:
+	python3 model/test_model.py
 
 FORCE:
 

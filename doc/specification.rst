@@ -457,7 +457,9 @@ placed cells with two terms and 26,000 with one, in about 0.47 mm2 with two term
 0.22 mm2 of it at 64 um2 each). At the first synthesis the placed count is estimated from the synthesized one, and
 TAIL_TERMS is set to the value from 1 to 3 that comes nearest 30,000.
 
-These figures are estimates. For the measured counts, see the run records.
+These figures are estimates. The first synthesis measured 10,000 mapped cells a term instead of 5,400, so
+``TAIL_TERMS`` is 1: 24,694 mapped cells and 0.39 mm2 at synthesis, against 34,932 with two terms (the sizing run
+record). The placed design has about 30,000 standard cells.
 
 Floorplan
 ---------
@@ -480,6 +482,13 @@ W = 5.8 mm2 / 2.2 mm = 2640 um, and the leg's 2W/3 = 1760 um holds the 2 x 784.4
 with 90 um at the west edge for the input stage. This first sketch puts the notch at x > 1760 um and y > 1320 um
 (880 x 880 um). It gives a box of 5.81 mm2, an L of 5.03 mm2 and 51% utilization at the estimates. Every figure here is
 an estimate until the first placement, and the outline is fixed then.
+
+The outline is fixed on the netlist of the RTL freeze, which is commit 41e5bdf. Its standard cells take 0.396 mm2 at
+synthesis, so the L core is (2.112 + 0.396) mm2 / 0.52 = 4.827 mm2. The flow keeps the aspect ratio of 1.2 and a 10 um
+margin between die and core, which gives a die of 2611.68 x 2177.28 um with a notch of 870.72 x 869.40 um (x above
+1740.96 um, y above 1307.88 um), 4.929 mm2 of L-shaped die and a box of 5.686 mm2. The upper leg is 869.40 um tall
+and holds the 853 um of the counter sandwich. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Nothing is placed or routed in the notch. The layout's outline, rows and abstract follow the L, and the abstract carries
 an OVERLAP polygon. If the tools cannot carry a rectilinear die, the box is the die and the notch is a full placement and

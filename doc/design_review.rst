@@ -101,7 +101,7 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - One Metal5 ``VDD!`` and one ``VSS!`` strap inside each macro's band, on the channel side, plus the coarse pitch over
        the array. The floorplan check counts the vias on every macro supply pin.
      - The power-grid stage and the floorplan check (``make check-floorplan``, seen to fail on a grid without the band straps
-       by ``make check-floorplan-selftest``). The IR drop run has not been made yet.
+       by ``make check-floorplan-selftest``), and the sign-off's ir check (0.03% static drop in the first full run).
    * - S1
      - The mask takes two 32-bit writes. The low half starts a load of the old high half and the new low half, the high
        half arrives while that load is pending, and the input stage keeps the half-applied mask while the register reads

@@ -67,3 +67,23 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - -
      - -
      - ``mutants.rst``
+   * - First routed layout, full sign-off
+     - 3095867 (RTL 41d17f3)
+     - GDS, sign-off FAIL
+     - -0.992 at 10.0
+     - -0.992
+     - +0.055
+     - 0
+     - 0
+     - 0.511
+     - ``signoff_first.rst``
+   * - Second routed layout, full sign-off
+     - 76a89fa (layout 8672ec6)
+     - GDS, SIGNOFF PASS
+     - +0.348 at 10.0
+     - 0.000
+     - +0.024
+     - 0
+     - 0
+     - 0.510
+     - ``signoff_pass.rst``

@@ -51,3 +51,19 @@ The bench therefore leaves counts of 8192 and more untested at the block level. 
 arbitrary SRAM contents, so it covers the updater at every count up to saturation. The log converter was simulated alone
 over every count for N = 12 to 15 while it was written, but that simulation is not a committed test; the committed
 log vectors of the reference model hold a few hundred counts for each N.
+
+The full sign-off at commit 76a89fa, after the transport stage went into the bank updaters, drew again and passed with
+26 of 30 over all modules and 15 of 20 in control logic. Its survivors are the eight above and one more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutant
+     - Why no run at the ports shows it
+   * - 95
+     - the enable of ``u_update_00.access_odd`` inverted (``rtl/bank_updater.sv``, transport stage)
+     - The issue register holds its fields between crossings, and ``access_odd`` is only read one edge after the
+       transport stage takes it. With the enable inverted, it loads in the cycle after the issue instead, which is the
+       same value, because pops are at least two cycles apart.

@@ -72,6 +72,10 @@ The stages took 20 s (synthesis), 53 s (placement), 8 s (scan), 82 s (clock tree
 with the repair on the global routes and two antenna rounds, which left 23 antenna diodes). Global routing had no
 overflow.
 
+The supply feed points in ``signoff/lumihist.power.toml`` had been written for the first placement's outline, 4.8 um
+narrower. They were written again from this layout's grid, and ``signoff run --only power,ir`` on the same layout then gave
+the same 33.3 mW and 0.06% (0.77 mV) static drop, with 982 VDD and 956 VSS feed points.
+
 What this does not show
 -----------------------
 

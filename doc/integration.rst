@@ -33,21 +33,21 @@ SDC         one file per mode, ``func`` and ``shift``
 Outline and pins
 ----------------
 
-The bounding box is W x H with the notch at its north-east corner, W/3 wide and 0.4 H tall. The first sketch has
-W = 2640 um and H = 2200 um with the notch at x > 1760 um and y > 1320 um, and these figures stay estimates until the
-first placement. The LEF of the shipped database is the reference. The block places and routes nothing in the notch, on
+The bounding box is W x H with the notch at its north-east corner, W/3 wide and 0.4 H tall. On the frozen netlist the
+die is 2611.68 x 2177.28 um, with the notch at x > 1740.96 um and y > 1307.88 um (870.72 x 869.40 um). The LEF of the
+shipped database is the reference. The block places and routes nothing in the notch, on
 any layer.
 
 =============  ============  ===========  ===============  ====================================================
 edge           length (um)   pins         layers           ports
 =============  ============  ===========  ===============  ====================================================
-west           2200          80           Metal3, Metal5   ``hit_*``, ``bx_clk``, ``bx_rst_n``
-notch floor    880           67           Metal2, Metal4   ``res_*``
-south          2640          109          Metal2, Metal4   ``reg_*``, ``core_clk``, ``core_rst_n``, ``sc_clk``,
+west           2177.28       80           Metal3, Metal5   ``hit_*``, ``bx_clk``, ``bx_rst_n``
+notch floor    870.72        67           Metal2, Metal4   ``res_*``
+south          2611.68       109          Metal2, Metal4   ``reg_*``, ``core_clk``, ``core_rst_n``, ``sc_clk``,
                                                            ``sc_rst_n``, ``scan_*``
 =============  ============  ===========  ===============  ====================================================
 
-The notch floor is the edge at y = 1320 um under the notch, which faces the link serializer. Its pins face north.
+The notch floor is the edge at y = 1307.88 um under the notch, which faces the link serializer. Its pins face north.
 
 Supply
 ------
@@ -65,7 +65,8 @@ lines where one is wider than 5 um and they run side by side for over 50 um).
 
 The specification's limit is 3% static IR drop per rail. The drops of the block grid and of the chip grid above the
 crossings add, so in the chip the 3% is shared between the two levels. The chip must keep its own drop to the crossings
-within what the block's measured figure leaves. For the measured figure, see the run records.
+within what the block's measured figure leaves. The block's own static drop at these feed points is 0.06% (0.77 mV) on
+the workload's 33.3 mW, so nearly all of the 3% is left to the chip.
 
 Clocks and resets
 -----------------

@@ -250,9 +250,9 @@ e        N   mu               mu / 4096       -ln(e / 2^N) * 4096
 0        12  0xFFFF           saturated
 =======  ==  ===============  ==============  =====================================
 
-.. Placeholder until the model's measured error bound is entered here.
-
-The measured bound is given in the model's test output.
+The error bound is 1 LSB (1/4096) against the exact value rounded to Q4.12, and 0.65 LSB against the unrounded value.
+The reference model's self-test measures it over every count from 1 to 2^N for each N from 1 to 15: the bound is 0 for
+N of 7 and less, and 1 LSB from N = 8 on.
 
 Afterglow unit
 ~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 BUILD := build/lumihist
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -217,7 +218,7 @@ PROJECT_CHECKS ?= check-scan check-xprop check-cells
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
 	@status=0; \
-	signoff run signoff/lumihist.toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/lumihist.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -40 $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory check-clocks-final || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

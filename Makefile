@@ -215,6 +215,7 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 # simulations that scripts/checks.mk provides
 PROJECT_CHECKS ?= check-scan check-xprop check-cells
 -include scripts/checks.mk
+include eco/eco.mk
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
 	@status=0; \

@@ -1,0 +1,58 @@
+# ECO round 1 on the routed base database, core_clk at 9.615 ns
+#
+# At 9.615 ns the base misses setup by up to 0.31 ns on ten endpoints: the
+# forward path into u_update_10.wr_q and the res_ready paths into res_data.
+# Both run through delay cells that the route stage added for hold, 0.64 to
+# 0.86 ns each at the slow corner, on paths that now hold by 0.55 ns and
+# more at the fast corner, and the forward path has an inv_1 with a 1 ns
+# edge on a long wire. The round shortens those delay cells, then sizes and
+# buffers what is left, and mends hold where the changes cost it.
+source flow/settings.tcl
+source eco/settings.tcl
+set round 1
+set round_input $base_dir
+set round_dir $eco_dir/round$round
+source eco/open.tcl
+
+# Shorter delay cells where hold is to spare. Cells that feed a scan input
+# are left alone, since the functional mode does not time the shift path.
+set shortened {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $delay_cells} continue
+    set name [$inst getName]
+    set output [get_pins $name/X]
+    if {[get_property $output slack_max] >= $eco_setup_margin} continue
+    if {[get_property $output slack_min] < $delay_cell_hold_slack} continue
+    set scan_load 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+            set scan_load 1
+        }
+    }
+    if {$scan_load} continue
+    replace_cell $name $short_delay_cell
+    lappend shortened [list $name $master]
+}
+foreach entry $shortened {
+    lassign $entry name master
+    set hold [get_property [get_pins $name/X] slack_min]
+    if {$hold < $eco_hold_margin} {
+        replace_cell $name $master
+        puts "kept $name as $master, hold slack [format %.3f $hold] with the short cell"
+    } else {
+        puts "shortened $name from $master, hold slack [format %.3f $hold]"
+    }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Sizing and buffering of the paths still short of the margin. Buffers of
+# the base stay, so that every start cell keeps its place.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+source eco/close.tcl

@@ -1,0 +1,50 @@
+# Macros, scan and clock-domain crossings of lumihist, shared by the base and the ECO configurations
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "bx_rst_n", "sc_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its domains through reset_sync chains"
+
+# Hit FIFO, bx_clk to core_clk and back. Synthesis names the pointer flops after the nets they
+# drive, and the read pointer's top Gray bit is the binary counter's top bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write_pointer_sync.d*", "u_fifo.read_gray*", "u_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and stay unchanged until read"
+
+# Mask load, core_clk to bx_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["load_toggle", "applied_toggle"]
+reason = "mask-load request and applied toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["load_mask"]
+reason = "the transfer register is held while a load is pending and is sampled only at a marker when the synchronized toggle shows one"
+
+# Register port, sc_clk to core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_level", "ack_level"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_addr", "req_write", "req_wdata", "core_rdata"]
+reason = "request payload and read data are held by the handshake while the other side samples them"

@@ -1,0 +1,42 @@
+# Sign-off of the lumihist 104 MHz database, made by timing ECO rounds on the
+# routed base database (core_clk at 9.615 ns)
+include = [
+    "signoff/lumihist.limits.toml",
+    "signoff/lumihist.power.toml",
+    "signoff/lumihist.common.toml",
+]
+design = "design.json"
+name = "lumihist_eco"
+
+[vars]
+database = "build/lumihist_eco/final.odb"
+
+[files]
+synth = "build/lumihist/synth.v"
+odb = "$database"
+gds = "build/lumihist_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lumihist_func.sdc"]
+vars = { CORE_PERIOD = "9.615" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lumihist_shift.sdc"]
+
+# The ECO may resize, buffer, add or move standard cells and nothing else.
+# The clock tree is kept too, since no round touches its buffers or nets.
+[frozen]
+start = "build/lumihist/final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "period_ns"
+max = 9.615
+
+# 4% of the base database's 33,012 placed cells
+[[goal]]
+figure = "eco_cells_touched"
+value = "cells_added + cells_resized + cells_moved"
+max = 1320

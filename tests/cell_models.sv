@@ -1,0 +1,19 @@
+// Kit cells for Verilator runs outside sign-off
+
+// Scan clock gate: the enable is latched while CLK is low
+module sg13g2_slgcp_1 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) enable_latched = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -76,27 +76,4 @@ if {$existing} {
 }
 pdngen
 
-# Feed points for the IR-drop run, where the chip's TopMetal2 straps, at
-# the pitch that the integration notes assume, cross the block's TopMetal1
-# straps
-set sources [open $report_dir/power_sources.toml w]
-puts $sources "\[power\]"
-foreach net_name {VDD VSS} offset [list [expr {$chip_strap_pitch / 4.0}] [expr {3.0 * $chip_strap_pitch / 4.0}]] {
-    set points {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $supply_pin_layer} continue
-            set dbu [$block getDbUnitsPerMicron]
-            set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-            for {set y $offset} {$y * $dbu < [$shape yMax]} {set y [expr {$y + $chip_strap_pitch}]} {
-                if {$y * $dbu > [$shape yMin]} {
-                    lappend points [format {["%s", %.2f, %.2f]} $supply_pin_layer $x $y]
-                }
-            }
-        }
-    }
-    puts $sources "sources.$net_name = \[[join $points {, }]\]"
-}
-close $sources
-
 write_db $output

@@ -87,8 +87,6 @@ set array_strap_width 4.0
 set array_strap_spacing 4.0
 set array_strap_pitch 84.0
 set array_start 45.465
-# The chip's TopMetal2 straps of each net, as the integration notes assume them
-set chip_strap_pitch 100.0
 set band_straps [expr {[info exists ::env(BAND_STRAPS)] ? $::env(BAND_STRAPS) : 1}]
 
 # Placement

@@ -1,10 +1,10 @@
 # Timing ECO rounds on the routed base database, for the 104 MHz database
 #   included by the Makefile after the base flow's variables
 
-ECO := build/lumihist_eco
+ECO ?= build/lumihist_eco
 ECO_ROUNDS := 1
 ECO_LAST := $(ECO)/round$(lastword $(ECO_ROUNDS))
-ECO_COMMON := eco/settings.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(SDC)
+ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(SDC)
 ECO_MODES := func shift
 ECO_CORNERS := slow fast
 

@@ -2,8 +2,10 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 6
 BUILD := build/lumihist
+ECO := build/lumihist_eco
+ECO_PERIOD := 9.615
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -44,6 +46,8 @@ GDS_INPUTS := $(BUILD)/final.def flow/gds.py
 FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(SDC) $(SETTINGS)
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
+# Hand-off views of both databases (flow/views.mk)
+.PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco
 .PHONY: synth floorplan pdn place timing scan cts cts-timing route finish gds picture final-timing \
     ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
     project-checks signoff formal model-test clean FORCE
@@ -187,7 +191,7 @@ CLOCK_MODES := func shift
 define clock_report
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	    report=$(REPORTS)/$(1)_$${mode}_$${corner}.txt; \
-	    env CLOCK_DB=$(2) SPEF=$(3) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/report_clocks.tcl \
+	    env $(4) CLOCK_DB=$(2) SPEF=$(3) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/report_clocks.tcl \
 	        > $$report.log 2>&1 || status=1; \
 	    sed -n '/^clock report/,$$p' $$report.log > $$report; \
 	    grep -E '^FAIL|^report_clocks' $$report.log || { echo "report_clocks: no verdict at $$corner in $$mode"; status=1; }; \
@@ -200,6 +204,9 @@ check-clocks: $(STAMPS)/clock_report.sha256
 check-clocks-final: $(BUILD)/final.odb $(BUILD)/final.spef scripts/report_clocks.tcl
 	$(call clock_report,clocks_final,$(BUILD)/final.odb,$(BUILD)/final.spef)
 
+check-clocks-eco: $(ECO)/final.odb $(ECO)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_eco,$(ECO)/final.odb,$(ECO)/final.spef,CORE_PERIOD=$(ECO_PERIOD))
+
 # The clock report must fail on a database without a tree, whose SRAMs
 # sit on the clock port's net with the flops
 check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
@@ -210,19 +217,45 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 	    { echo "report_clocks failed, but not on the SRAM taps"; cat $(BUILD)/selftest/clocks.log; exit 1; }
 	@echo "report_clocks on a database without a tree failed as it must:"; grep -E '^FAIL|^report_clocks' $(BUILD)/selftest/clocks.log
 
-# Sign-off from the checkout to GDS, then the project's own checks: the
-# clock report on the final layout, and the scan shift and four-state
-# simulations that scripts/checks.mk provides
-PROJECT_CHECKS ?= check-scan check-xprop check-cells
 -include scripts/checks.mk
 include eco/eco.mk
+include tests/tests.mk
+include scripts/power.mk
 
-signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing
+# Sign-off of both databases from the checkout to GDS, each with its own
+# configuration, and the project's own checks on each. The two sign-off
+# runs and the checks go side by side, since much of each run is spent in
+# single-threaded decks.
+BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section
+VIEW_CHECKS := views
+ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells
+
+check-scan-eco: $(ECO)/final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v
+
+check-xprop-eco: $(ECO)/final.v
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v
+
+check-cells-eco: $(ECO)/final.odb
+	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO)/final.odb
+
+# Hand-off views of both databases, with the comparison of the two
+# abstracts and of each Liberty file against its database's timing
+views: $(BUILD)/final.gds $(ECO)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk views views-eco compare-views
+
+own-checks:
+	@status=0; for check in $(BASE_CHECKS) $(ECO_CHECKS) $(VIEW_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
+	done; exit $$status
+
+signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing eco $(ECO)/layout.png
 	@status=0; \
-	signoff run signoff/lumihist.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 || status=1; \
-	tail -40 $(LOGS)/signoff.log; \
-	$(MAKE) --no-print-directory check-clocks-final || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/lumihist.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/lumihist_eco.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 || status=1; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -45 $(LOGS)/signoff.log; tail -45 $(LOGS)/signoff_eco.log; cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 # The bank updater proof, with and without the transport stage; the

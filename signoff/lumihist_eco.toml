@@ -25,6 +25,12 @@ vars = { CORE_PERIOD = "9.615" }
 name = "shift"
 sdc = ["constraints/lumihist_shift.sdc"]
 
+# The power workload runs core_clk at the ECO's period. The bench takes the
+# first +period_ns that it is given, so this one wins over the 10 ns that the
+# design file gives every run.
+[power]
+workload = "test=workload +seed=1 +period_ns=9.615"
+
 # The ECO may resize, buffer, add or move standard cells and nothing else.
 # The clock tree is kept too, since no round touches its buffers or nets.
 [frozen]

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and
 the plan. A second reading of the plan and the requirements followed, again without running anything. Each row below is a
 fault that was shown with a concrete case, the fix that went into the specification, and the test or run that covers it.
-Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
+Rows R1 to R12 come from the first review and rows S1 to S4 from the second. Rows T1 to T3 come from a reading of the
+signed-off base database's records before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,29 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second.
      - The input stage marks the next entry it writes after a loss, and the sequencer then sweeps the counters and starts
        a new section at the next orbit marker.
      - The bench run ``test=backlog``, which overflows the FIFO and then checks the following section.
+   * - T1
+     - The bench runs sections of at most 256 orbits, so the log converter is never compared with the model at N = 12 to
+       15, and no count of 8192 or more is ever seen. A stuck bit 13 of a count (mutants 5 and 23 of the draw) passes
+       every bench run.
+     - Medium
+     - Tests were added, and the design is unchanged. The log converter runs alone over every count from 0 to 2^N for N =
+       12 to 15, and one N = 13 section runs through the whole block against the reference.
+     - ``make log-converter-test`` in CI, ``make long-section`` in ``make signoff``, both seen to fail on survivors 5 and
+       23 (run record *Log converter and sections in the operating range*).
+   * - T2
+     - The IR-drop run fed the block at every crossing of its straps with a chip grid 100 um apart, which reads 0.06% and
+       shows nothing of what the block needs from the chip.
+     - Medium
+     - The 3% is shared: the block keeps 0.5% and the chip 2.5%. The chip must run TopMetal2 straps of each net at most
+       400 um apart, and sign-off feeds the block at that pitch. The block's share is a goal of both configurations.
+     - ``signoff/lumihist.power.toml`` at 400 um, the ``ir`` check and the ``ir_drop_pct`` goal, and the runs at 100 to
+       800 um (run record *Static IR drop at coarser chip feeds, and metal density*).
+   * - T3
+     - The core_clk tree reaches its registers over 1.2 ns at the slow corner, where only the SRAM clocks were meant to be
+       early, and the spread could hide a setup or hold loss at 104 MHz.
+     - Low
+     - None. The spread comes from the tree builder's coarse balancing of the gated trees and from the taps and branch
+       buffers added after it. Launch and capture sit on the same side of it on every critical path, so it costs no
+       setup or hold, and the 104 MHz miss at the base was in the logic.
+     - ``scripts/clock_spread.tcl`` on the final layout at every corner (run record *Spread of the core_clk tree in the signed-off layout*), and
+       the slack and clocks checks of both sign-off runs.

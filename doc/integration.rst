@@ -26,9 +26,100 @@ LEF         the abstract, with the L outline as an OVERLAP polygon, the pins and
 Liberty     one file per corner, slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each written in a session
             with only its own corner loaded
 netlist     gate-level Verilog with the scan chains stitched, the SRAMs and clock gates as instances
-SPEF        parasitics of the routed layout, one file per corner (maximum RC at slow, minimum RC at fast)
+SPEF        parasitics of the routed layout, one file per corner, with the wire capacitance of the kit's nominal
+            extraction scaled by 1.12 at slow and 0.88 at fast, as sign-off times those corners
 SDC         one file per mode, ``func`` and ``shift``
 ==========  ==================================================================================================
+
+Building and checking the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` builds the views of both databases and compares them, and ``make signoff`` runs it after the two
+sign-off runs.
+
+The views of each database are written by make from its finished layout (``final.odb``, ``final.v`` and
+``final.gds``), each into the database's own ``views`` folder. A view is written again only when the content of its
+inputs changes, and its log and run time are kept under ``views/logs``.
+
+===================================  ======================  ===============  ==================================
+command                              database                core_clk         views written to
+===================================  ======================  ===============  ==================================
+``make -f flow/views.mk views``      ``build/lumihist``      10.0 ns          ``build/lumihist/views/``
+``make -f flow/views.mk views-eco``  ``build/lumihist_eco``  9.615 ns         ``build/lumihist_eco/views/``
+===================================  ======================  ===============  ==================================
+
+The corner is slow, typ or fast in the names below, and the mode func or shift.
+
+============================  ===========================================================================================
+file                          contents
+============================  ===========================================================================================
+``lumihist.gds``              copy of the database's GDS
+``lumihist.v``                copy of the database's gate-level netlist
+``lumihist.lef``              abstract from ``write_abstract_lef``, with the L outline added on OVERLAP
+``lumihist_CORNER.lib``       timing model at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, from
+                              ``write_timing_model`` in a session with only that corner's Liberty and SPEF loaded
+``lumihist_CORNER.spef``      parasitics from ``extract_parasitics`` with the kit's ``rcx_patterns.rules``, capacitance
+                              scaled for the corner
+``lumihist_MODE.sdc``         the mode's constraints as ``write_sdc`` gives them after reading
+                              ``constraints/lumihist_MODE.sdc``, at the database's own core_clk period
+``lumihist_MODE_model.sdc``   the same without ``set_driving_cell`` and without the port budgets. The Liberty is
+                              written from ``lumihist_func_model.sdc``.
+============================  ===========================================================================================
+
+The LEF gives the bounding box as its SIZE and the L as a polygon on the OVERLAP layer of the kit's technology LEF.
+OpenROAD writes a rectilinear die as its box, with obstructions that cover the notch on every layer. A post-step in
+``flow/views_abstract.tcl`` adds the OVERLAP polygon, taken from the database's die polygon, and clips every obstruction
+to the L, so the notch is free on every layer and TopMetal2 carries no shape of the block. It stops if a pin lies
+outside the outline.
+
+The Liberty arcs start from an ideal edge at the block's pins and carry no OCV derate. ``write_timing_model`` would
+otherwise count the ``sg13g2_buf_4`` that the SDC sets on every input, the clock ports included, into each arc. The chip
+adds its own drivers, clock tree and derates. Each clock port also has ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, the earliest and latest arrival of that clock at the block's registers.
+
+The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
+extraction's capacitance times 1.12 and the fast one times 0.88, through its capacitance unit, and the resistance is
+the same in all three.
+
+What was compared
+^^^^^^^^^^^^^^^^^
+
+``make -f flow/views.mk compare-views`` holds the two abstracts against each other and each database's Liberty against
+its own static timing. The abstracts must have the same SIZE, the same OVERLAP polygon, and the same pins with the same
+direction, use, layers and shapes. Obstructions follow each layout and are not compared. For the Liberty, OpenSTA times
+the same database at the same corner with the view's own SPEF, its ``lumihist_func_model.sdc``, no derates and zero
+input delays, as ``write_timing_model`` does. Every setup and hold arc of the inputs is compared with the worst margin
+of its paths (data arrival less the register's clock arrival plus its check), and every clock-to-output arc, read at
+the SDC's 20 fF port load, with the latest arrival at the output. The limits are 1 ps on checks and 10 ps on
+clock-to-output, because the model's tables take the port load as the whole load of the driver and leave out the
+block's wire to the pin.
+
+The figures below come from ``make -f flow/views.mk`` with the targets ``views``, ``views-eco``, ``compare-views`` and
+``compare-views-selftest``, run with the view scripts ahead of commit 3348643 and with unscaled SPEF at every corner. The base database is that
+of the sign-off at commit 76a89fa, and the 104 MHz database is the one written by its first ECO round. Both databases
+gave the same largest differences to 0.01 ps.
+
+=======  ===================  ==========================  ===================================  ==========================
+corner   arcs compared        setup and hold, largest     clock-to-output, largest             of which ``res_*``
+                              difference                  difference
+=======  ===================  ==========================  ===================================  ==========================
+slow     562 checks, 218 out  0.00 ps                     -5.38 ps (``reg_rdata[16]``)         -4.02 ps
+typ      562 checks, 218 out  0.01 ps                     -3.65 ps (``reg_rdata[16]``)         -2.74 ps
+fast     562 checks, 218 out  0.00 ps                     -2.59 ps (``reg_rdata[16]``)         -1.97 ps
+=======  ===================  ==========================  ===================================  ==========================
+
+The 312 setup and hold arcs of the ``hit_*`` inputs agree to 0.00 ps at every corner. A negative difference means that
+the Liberty gives the earlier arrival. The two abstracts have the same 258 pins with the same 360 shapes, the same SIZE
+of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um and y > 1307.88 um.
+Their obstructions differ (10,972 and 10,980 rectangles), as the ECO changed the cells.
+
+``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
+by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
+the fast one, every arc differed (up to 1.32 ns on checks and 2.36 ns on clock-to-output) and it exited non-zero.
+
+Not compared: the clock tree path arcs, the shift mode (no Liberty is written for it), and the GDS, netlist and SPEF,
+which are plain copies or the extraction that the Liberty comparison reads. A new ECO round gives a new database, whose
+views ``compare-views`` writes and compares again.
 
 Outline and pins
 ----------------
@@ -57,16 +148,49 @@ are the block's vertical TopMetal1 straps, and the LEF gives their positions and
 peripheries both run on VDD. The chip joins the straps from its own horizontal TopMetal2 grid, and the block has no
 TopMetal2 shapes.
 
-For the block's IR-drop estimate we assume that the chip runs horizontal TopMetal2 straps of VDD and VSS at a 100 um
-pitch over the block, and we feed the block grid at every crossing of those straps with the block's TopMetal1 straps.
-This is an assumption that the chip must confirm. A coarser chip pitch raises the block's drop, and the estimate must
-then be run again. The chip's straps over the block must also meet the kit's TM2.bR spacing (5 um between TopMetal2
-lines where one is wider than 5 um and they run side by side for over 50 um).
+The chip must run horizontal TopMetal2 straps of VDD and of VSS over the block, each net's straps at most 400 um apart,
+and join every TopMetal1 strap of the block at each crossing with a TopVia2 array. The straps may lie at any height, and
+the straps of the two nets need not alternate. The chip's straps over the block must also meet the kit's TM2.bR spacing
+(5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um).
 
-The specification's limit is 3% static IR drop per rail. The drops of the block grid and of the chip grid above the
-crossings add, so in the chip the 3% is shared between the two levels. The chip must keep its own drop to the crossings
-within what the block's measured figure leaves. The block's own static drop at these feed points is 0.06% (0.77 mV) on
-the workload's 33.3 mW, so nearly all of the 3% is left to the chip.
+The specification's limit is 3% static IR drop per rail, from the pads to the cells, and the drops of the chip grid and
+of the block grid add. The block keeps 0.5% (6 mV) for its own grid below the crossings. The chip must hold the static
+drop of its own grid, from its pads to the crossings over the block, within the other 2.5% (30 mV at 1.2 V). At a
+400 um pitch the block's own drop is 0.070% (0.85 mV) on the workload's 33.3 mW, and 0.086% (1.03 mV) at 800 um (the
+run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace).
+
+The block draws 27.7 mA on each net at the typical corner on that workload. A crossing carries at most 0.34 mA at a
+400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so current density
+sets no lower limit on the vias at a crossing.
+
+Metal fill and density
+----------------------
+
+The block has filler cells in its rows but no active or metal fill, and it draws nothing on TopMetal2. The kit's
+density rules therefore fail on the block alone, and the chip must fill the block's area with the kit's fill on Activ,
+Metal1 to Metal5, TopMetal1 and TopMetal2, and pass the density deck on the whole chip. The maximum densities and the
+GatPoly minimum already pass.
+
+The kit's density deck on the block's GDS (over its bounding box of 5.686 mm2, the empty notch included) gave:
+
+=========  =======  =========================  ============================================
+layer      density  global rule                800 x 800 um windows below 25% (of 30)
+=========  =======  =========================  ============================================
+Activ      26.3%    AFil.g, min 35%, fails     8 (AFil.g2), from 0% to 21.4%
+GatPoly    21.3%    GFil.g, min 15%, passes
+Metal1     21.8%    M1.j, min 35%, fails       15 (M1Fil.h), from 0% to 23.0%
+Metal2     16.4%    M2.j, min 35%, fails       19 (M2Fil.h), from 0% to 24.0%
+Metal3     18.4%    M3.j, min 35%, fails       17 (M3Fil.h), from 0% to 21.1%
+Metal4     19.2%    M4.j, min 35%, fails       17 (M4Fil.h), from 0% to 22.9%
+Metal5     5.5%     M5.j, min 35%, fails       30 (M5Fil.h), from 0% to 13.3%
+TopMetal1  13.7%    TM1.c, min 25%, fails
+TopMetal2  0%       TM2.c, min 25%, fails
+=========  =======  =========================  ============================================
+
+Over the L alone (4.929 mm2) the same shapes give densities 1.15 times as high, still below their minimums (Activ
+30.3%, Metal1 25.2%, Metal5 6.4%, TopMetal1 15.7%). The windows that fail lie
+inside the L as well as over the notch (run record *Static IR drop at coarser chip feeds, and metal density*, commit
+1751ace).
 
 Clocks and resets
 -----------------

@@ -555,10 +555,21 @@ Metal5 ``VDD!`` strap and one ``VSS!`` strap inside the band, on the channel sid
 ``VDDARRAY!`` and ``VSS!`` stays coarse, so that Metal5 keeps tracks for the crossings. The floorplan check counts the
 vias on every macro supply port.
 
-Static IR drop must stay within 3% of the supply on each rail. We feed the grid at the crossings of the block's
-TopMetal1 straps with an assumed chip grid of horizontal TopMetal2 straps at a 100 um pitch, which the chip has yet to
-confirm. In a hierarchy the 3% is shared between the levels, because the drops of the chip grid and of the block grid
-add.
+Static IR drop must stay within 3% of the supply on each rail, from the chip's pads to every cell. The drops of the chip
+grid and of the block grid add, so the 3% is shared. The block keeps 0.5% (6 mV) for its own grid, from the crossings
+with the chip's TopMetal2 straps down to the cells, and the chip keeps 2.5% (30 mV) for its grid from the pads to those
+crossings. The block's share holds when the chip runs horizontal TopMetal2 straps of each net at most 400 um apart over
+the block, at any height, and joins every TopMetal1 strap of the block at every crossing. Sign-off feeds the grid at
+the crossings of such a grid, with the VDD straps from y = 100 um and the VSS straps half a pitch on
+(``signoff/lumihist.power.toml``, which ``scripts/power_sources.tcl`` writes from the routed database).
+
+We set the share from the measured drop. On the workload's 33.3 mW at the typical corner, the block's worst static drop
+is 0.064% (0.77 mV) with chip straps 100 um apart, 0.070% (0.85 mV) at 400 um over two positions of the straps, and
+0.086% (1.03 mV) at 800 um (run record *Static IR drop at coarser chip feeds, and metal density*).
+The worst cells sit in the rows just south of an SRAM, and nearly all of their drop is in the Metal1 rails and the via
+stacks up to the straps, so the chip's pitch moves it little. The share is seven times the figure at 400 um, which
+leaves room for the 104 MHz database, activity above the workload and the glitch power that the estimate leaves out.
+The share is held as a goal of both sign-off configurations (``ir_drop_pct`` at most 0.5).
 
 Timing ECO to 104 MHz
 ---------------------

@@ -1,4 +1,12 @@
-# Macros, scan and clock-domain crossings of lumihist, shared by the base and the ECO configurations
+# Macros, scan, clock-domain crossings and the block's drop share of lumihist,
+# shared by the base and the ECO configurations
+
+# The block's share of the specification's 3% static drop, with the rest
+# left to the chip's grid (specification, Power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -29,7 +29,7 @@ sdc = ["constraints/lumihist_shift.sdc"]
 # first +period_ns that it is given, so this one wins over the 10 ns that the
 # design file gives every run.
 [power]
-workload = "test=workload +seed=1 +period_ns=9.615"
+workload = "test=workload,seed=1 +period_ns=9.615"
 
 # The ECO may resize, buffer, add or move standard cells and nothing else.
 # The clock tree is kept too, since no round touches its buffers or nets.

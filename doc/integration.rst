@@ -294,3 +294,29 @@ power grid as they were. Each round is proved equivalent to the base and signed 
 both databases, and the chip's floorplan, power connection and pin routing serve either. The netlist, Liberty, SPEF and
 GDS are the ECO's own. The SDC differs only in the core_clk period of 9.615 ns, and the budgets given as a share of the
 period follow it as the table shows.
+
+One round was enough. It gave 13 over-long hold delay cells on setup-critical paths the kit's shortest delay cell and
+added 19 hold buffers in front of SRAM data inputs, 32 of the base's 33,012 cells in all, and moved no cell. Make
+builds both databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, and ``make eco`` the
+104 MHz database under ``build/lumihist_eco/``.
+
+Choosing a database
+~~~~~~~~~~~~~~~~~~~
+
+Take the base database when core_clk runs at 100 MHz, and the 104 MHz database when it runs at 104 MHz. The 104 MHz
+database also works at 100 MHz, with more slack than the base, but it is signed off at 9.615 ns only, and its port
+budgets for ``res_ready`` and the ``res_*`` outputs are the shorter ones of the table above. Since the abstracts are the
+same, the choice can be made late, by swapping the netlist, Liberty, SPEF and GDS. The chip's timing must then be run
+again with the chosen views.
+
+What was not checked
+--------------------
+
+- The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
+- Density was checked only for information, on the block alone, and fails as the fill section says.
+- The static IR drop is an estimate at the typical corner on one workload, without glitch power, fed at ideal points of
+  an assumed chip grid. Dynamic drop was not analysed.
+- The Liberty views were compared with the block's own timing at their ports. Their clock tree path arcs, the shift
+  mode, and the SPEF and GDS as such were not compared.
+- The four-state simulation runs on the netlists and not on the RTL, which Icarus cannot elaborate.
+- The kit's own antenna deck was not run on the GDS. The router's antenna check passes on both databases.

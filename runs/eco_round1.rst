@@ -86,6 +86,12 @@ ran core_clk at the design file's 10 ns, and on record, because ``runs/signoff.c
    ERROR record       0 of 1 items passed
            error run: runs/signoff.csv has no row for lumihist_eco: run once with --record, and commit it
 
+The project's own count of the cells touched (``make eco-cells``) compares the two DEFs and gave 19 added, 13 resized,
+0 moved and 0 removed, 32 against a cap of 1,320. ``make eco-cells-selftest`` gave 1,400 two-drive buffers of the base a
+four-drive master in a copy of its DEF, and the count failed as it must::
+
+   FAIL eco-cells 1400 cells added, resized or moved, over 1320 (4% of 33012)
+
 The configuration now gives the workload ``+period_ns=9.615``, which ``--only power,ir`` then passed, and the ECO's
 figures were recorded. Port skew stayed at 0.440 ns and the core_clk tree is the base's own, so no second round was
 needed. The clean ``make signoff`` of both databases repeats this round on its own rebuilt base (table of runs).

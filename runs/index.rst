@@ -87,3 +87,53 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.510
      - ``signoff_pass.rst``
+   * - Clean ``make signoff`` of the base
+     - 1751ace
+     - GDS, SIGNOFF PASS, own checks pass
+     - +0.348 at 10.0
+     - 0.000
+     - +0.024
+     - 0
+     - 0
+     - 0.510
+     - ``clean_signoff_1751ace.rst``
+   * - Spread of the core_clk tree
+     - 1751ace (layout 8672ec6)
+     - analysis of the signed-off layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``clock_tree.rst``
+   * - Static drop at chip feeds of 100 to 800 um, density deck
+     - 1751ace (layout 8672ec6)
+     - power and ir checks, density deck
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_feed.rst``
+   * - Log converter over the operating range, one N = 13 section
+     - 1751ace, 5c7ee9c
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``operating_range.rst``
+   * - ECO round 1 at 9.615 ns, full sign-off
+     - b5c60b5 (base layout 8672ec6)
+     - GDS, sign-off FAIL on power, ir, record
+     - +0.245 at 9.615
+     - 0.000
+     - +0.024
+     - 0
+     - 0
+     - 0.510
+     - ``eco_round1.rst``

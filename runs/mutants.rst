@@ -47,7 +47,7 @@ can be caught at the ports within the bench's time budget, for the reasons below
      - The extra load falls in the idle cycle between two updates and recomputes the same word. It could only differ after
        three crossings in a row on one word, and a word holds two slots.
 
-The bench therefore leaves counts of 8192 and more untested at the block level. The bank updater proof starts from
+The bench therefore leaves counts of 8192 and more untested at the block level, within its time budget. The bank updater proof starts from
 arbitrary SRAM contents, so it covers the updater at every count up to saturation. The log converter was simulated alone
 over every count for N = 12 to 15 while it was written, but that simulation is not a committed test; the committed
 log vectors of the reference model hold a few hundred counts for each N.
@@ -67,3 +67,11 @@ The full sign-off at commit 76a89fa, after the transport stage went into the ban
      - The issue register holds its fields between crossings, and ``access_odd`` is only read one edge after the
        transport stage takes it. With the enable inverted, it loads in the cycle after the issue instead, which is the
        same value, because pops are at least two cycles apart.
+
+Two tests outside the draw now reach the range that survivors 5 and 23 need (run record *Log converter and sections in
+the operating range*). The log converter's own bench, in CI, runs every count up to 2^N for N = 12 to 15 and fails on a
+converter with bit 13 of a count stuck. The ``long_section`` run of the top bench, in ``make signoff``, runs one
+section of 8192 orbits and fails on both survivors, applied by hand to copies of the RTL. Neither counts in the draw,
+which mutates its own flattened copy of the design and runs only the bench runs of the design file, so a new draw
+(``signoff run`` with the converter bench as an extra bench) still gave 26 of 30 and 15 of 20 with the same nine
+survivors.

@@ -116,5 +116,6 @@ What is not covered
 -------------------
 
 No section of N = 14 or 15 went through the top, so counts above 8192 were checked in the converter alone. The long
-section ran with one seed. Neither test is part of ``.ci/run`` yet. Survivors 11, 90, 95, 99, 102 and 109 keep the
+section ran with one seed. ``.ci/run`` runs ``make log-converter-test log-converter-selftest`` (about 20 s), and
+``make signoff`` runs ``make long-section`` among its own checks. Survivors 11, 90, 95, 99, 102 and 109 keep the
 reasons given in ``runs/mutants.rst``, and 20 stays unreachable at the block's ports.

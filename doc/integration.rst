@@ -94,21 +94,20 @@ the SDC's 20 fF port load, with the latest arrival at the output. The limits are
 clock-to-output, because the model's tables take the port load as the whole load of the driver and leave out the
 block's wire to the pin.
 
-The figures below come from ``make -f flow/views.mk`` with the targets ``views``, ``views-eco``, ``compare-views`` and
-``compare-views-selftest``, run with the view scripts ahead of commit 3348643 and with unscaled SPEF at every corner. The base database is that
-of the sign-off at commit 76a89fa, and the 104 MHz database is the one written by its first ECO round. Both databases
-gave the same largest differences to 0.01 ps.
+The figures below come from the views of both databases in the clean ``make signoff`` of release 1.0 (commit
+4b02d78). Both databases gave the same largest differences to 0.01 ps. The self-test below was run with the view
+scripts ahead of commit 3348643, on unscaled SPEF.
 
 =======  ===================  ==========================  ===================================  ==========================
 corner   arcs compared        setup and hold, largest     clock-to-output, largest             of which ``res_*``
                               difference                  difference
 =======  ===================  ==========================  ===================================  ==========================
-slow     562 checks, 218 out  0.00 ps                     -5.38 ps (``reg_rdata[16]``)         -4.02 ps
+slow     562 checks, 218 out  0.01 ps                     -5.96 ps (``reg_rdata[16]``)         -4.43 ps
 typ      562 checks, 218 out  0.01 ps                     -3.65 ps (``reg_rdata[16]``)         -2.74 ps
-fast     562 checks, 218 out  0.00 ps                     -2.59 ps (``reg_rdata[16]``)         -1.97 ps
+fast     562 checks, 218 out  0.00 ps                     -2.34 ps (``reg_rdata[16]``)         -1.80 ps
 =======  ===================  ==========================  ===================================  ==========================
 
-The 312 setup and hold arcs of the ``hit_*`` inputs agree to 0.00 ps at every corner. A negative difference means that
+The 312 setup and hold arcs of the ``hit_*`` inputs agree to 0.01 ps at every corner. A negative difference means that
 the Liberty gives the earlier arrival. The two abstracts have the same 258 pins with the same 360 shapes, the same SIZE
 of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um and y > 1307.88 um.
 Their obstructions differ (10,972 and 10,980 rectangles), as the ECO changed the cells.

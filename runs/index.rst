@@ -137,3 +137,13 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.510
      - ``eco_round1.rst``
+   * - Release 1.0: clean ``make signoff`` of both databases
+     - 4b02d78
+     - GDS, SIGNOFF PASS for both, own checks pass
+     - +0.348 at 10.0, +0.245 at 9.615
+     - 0.000, 0.000
+     - +0.024, +0.024
+     - 0
+     - 0, 0
+     - 0.510, 0.510
+     - ``release_1_0.rst``

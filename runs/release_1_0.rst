@@ -1,0 +1,80 @@
+Release 1.0: clean make signoff of both databases
+=================================================
+
+Release 1.0 is made from commit 4b02d78. ``make signoff`` ran once at that commit, uninterrupted, in a fresh clone with
+an empty build folder and an empty HOME, with ``THREADS=8`` and ``SIGNOFF_JOBS=6``. It rebuilt the base database from
+synthesis to GDS, ran ECO round 1 on it for the 104 MHz database, signed off both databases side by side with their own
+configurations, and ran the project's own checks on each together with the views. It took 73 minutes and exited 0.
+
+Stage times in seconds:
+
+=====  =========  ===  =====  ====  ===  =====  ======  ===  ===========  =======
+synth  floorplan  pdn  place  scan  cts  route  finish  gds  ECO round 1  ECO GDS
+=====  =========  ===  =====  ====  ===  =====  ======  ===  ===========  =======
+23     1          2    65     9     88   1898    14     8    302          9
+=====  =========  ===  =====  ====  ===  =====  ======  ===  ===========  =======
+
+The two sign-off runs ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lumihist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lumihist_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and every own check passed on both databases: the clock report with clock-path slew at every corner and mode
+(``report_clocks: all passed`` six times each), the scan shift simulation of all ten chains, the four-state simulation
+(on the synthesized netlist for the base and on the final netlist for the ECO), the placed cell count (33,012 and
+33,031), the ECO's cell total (32 of at most 1,320), the log converter over the operating range, the N = 13 section
+through the top, and the views with their comparison (identical pins, SIZE and OVERLAP outline, every Liberty arc within
+tolerance at every corner).
+
+The rebuilt base is the layout of 8672ec6 exactly: its final DEF equals the one of that build apart from the date
+line. The ECO round gave the same 19 added and 13 resized cells, and its DEF equals the one of
+``runs/eco_round1.rst``. The first clean run at 1751ace had routed 3,207 nets differently (``clean_signoff_1751ace.rst``),
+so the detailed router's track assignment does not repeat every time at eight threads, while placement and everything
+before it do.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (10 ns)
+     - 104 MHz (9.615 ns)
+   * - Setup WNS, func, slow / typ / fast
+     - +0.348 / +1.886 / +2.706 ns
+     - +0.245 / +1.893 / +2.631 ns
+   * - Hold WNS, func, slow / typ / fast
+     - +0.073 / +0.043 / +0.024 ns
+     - +0.113 / +0.052 / +0.024 ns
+   * - Setup and hold WNS, shift, slow
+     - +2.168, +0.113 ns
+     - +2.168, +0.113 ns
+   * - Port skew, core_clk skew, mean insertion
+     - 0.440, 1.165, 2.246 ns
+     - 0.440, 1.165, 2.246 ns
+   * - Placed cells, cell area
+     - 33,012, 0.5101 mm2
+     - 33,031, 0.5104 mm2
+   * - Cells added, resized, moved against the base
+     - -
+     - 19, 13, 0
+   * - Power on the workload, static IR drop (400 um feed)
+     - 33.29 mW, 0.070% (0.85 mV)
+     - 33.87 mW, 0.073% (0.88 mV)
+   * - Signal wire length, vias
+     - 1,829,993 um, 218,571
+     - 1,830,245 um, 218,658
+   * - DRC, router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Coverage, lines and branches
+     - 99.8%, 99.7%
+     - 99.8%, 99.7%
+   * - Mutants caught, all and control
+     - 26 of 30, 15 of 20
+     - 26 of 30, 15 of 20
+
+Worst hold at the fast corner is the ``scan_in[2]`` port path in both databases and both modes.

@@ -4,52 +4,61 @@ lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-p
 crossing slot of the orbit and each of four 16-pad groups it counts the orbits with no hit, and at the end of each
 luminosity section it converts the counts to mean interactions per crossing (mu = -ln(empty/orbits)), subtracts the
 afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about 33,000
-standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline, with a base database at 100 MHz and a 104 MHz
-database to be made from it by timing ECO.
+standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Two databases ship: the base at 100 MHz, and
+a 104 MHz database made from it by one timing ECO round.
 
-![Routed layout](runs/layout.png)
+![Routed layout of the 104 MHz database](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is made from commit 4b02d78. One `make signoff` from a clean checkout at that commit rebuilt the base from
+synthesis to GDS, ran the ECO on it, and gave **SIGNOFF PASS for both databases** (`lumihist` at 10 ns and
+`lumihist_eco` at 9.615 ns), with every own check passing on each (`runs/release_1_0.rst`). Both have the same pins and
+outline, which the comparison of their abstracts shows.
 
 ## Targets and results
 
-Sign-off is the `signoff` command. The base database at 100 MHz is **signed off**: the full run at commit 76a89fa gave SIGNOFF
-PASS, and the project's own checks passed on the same build. The 104 MHz database, to be made from it by timing ECO,
-does not exist yet. The figures name their run; the
-run records are under `runs/`, with the table of runs in `runs/index.rst`.
+Sign-off is the `signoff` command. Every figure below comes from the clean `make signoff` of release 1.0 at commit
+4b02d78 (`runs/release_1_0.rst`) unless the run column names another. The table of runs is `runs/index.rst`.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| core_clk 10.0 ns, setup at the slow corner (5% OCV, 0.3 ns uncertainty) | +0.348 ns (func), +2.168 ns (shift), 0 endpoints missing | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| core_clk hold, 50 ps uncertainty, slow and fast corners | +0.024 ns worst (fast corner) | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| core_clk 9.615 ns (104 MHz, by ECO) | ECO not started; logic depth at placement: WNS -0.096 ns, TNS -0.19 ns | placement at 41e5bdf (`runs/placement_transport.rst`) |
-| bx_clk 24.95 ns and sc_clk 50 ns, both modes; shift at 40 ns | met in both modes at every corner | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Crossings lost at 40.079 MHz (at most 0) | 0 | bench `test=workload`, CI at a912831 |
-| Core cycles per crossing, FIFO backlogged (at most 2.0) | 2.000 | bench `test=backlog`, CI at a912831 |
-| Utilization 52% at floorplan, on the L | 52.0% at floorplan, 53.3% placed | `make check-floorplan`, CI at a912831 |
-| About 30,000 placed standard cells | 33,012 cells in the final layout (29,943 at placement) | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Static IR drop within 3% per rail | 0.06% (0.77 mV), at an assumed 100 um chip TopMetal2 pitch | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Registers at ports within 500 ps of the mean clock arrival | 0.440 ns | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Slew, capacitance and fanout limits | met, no pin over | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| DRC and LVS with the kit's decks | DRC 0, LVS clean (the SRAMs as black boxes; density not checked) | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Coverage of 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
-| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (9 survivors, each explained in `runs/mutants.rst`) | sign-off at 76a89fa |
-| Full sign-off | SIGNOFF PASS (29 checks passed, 5 not applicable) | sign-off at 76a89fa (`runs/signoff_pass.rst`) |
+| Target (specification) | Base, 100 MHz | 104 MHz, by ECO | Run |
+|---|---|---|---|
+| core_clk period, setup at the slow corner (5% OCV, 0.3 ns uncertainty) | 10.0 ns: +0.348 ns (func), +2.168 ns (shift) | 9.615 ns: +0.245 ns (func), +2.168 ns (shift) | release 1.0 |
+| Hold, 50 ps uncertainty, slow and fast corners | +0.024 ns worst (fast) | +0.024 ns worst (fast) | release 1.0 |
+| bx_clk 24.95 ns and sc_clk 50 ns; shift at 40 ns | met in both modes at every corner | met in both modes at every corner | release 1.0 |
+| ECO: at most 4% of the base's instances added, resized or moved | - | 32 (19 added, 13 resized, 0 moved) of 33,012, 0.10% | release 1.0, `runs/eco_round1.rst` |
+| ECO: function, macros, pins, outline and grid frozen | - | equiv, rtl and frozen checks pass (logic, ports, pins, pin order, outline, clock tree) | release 1.0 |
+| Crossings lost at 40.079 MHz (at most 0) | 0 | 0 | release 1.0, bench `test=workload` |
+| Core cycles per crossing, FIFO backlogged (at most 2.0) | 2.000 | 2.000 | release 1.0, bench `test=backlog` |
+| Utilization 52% at floorplan, on the L | 52.0% at floorplan | same placement | `make check-floorplan` in CI |
+| About 30,000 placed standard cells | 33,012 | 33,031 | release 1.0 |
+| Outline goal, die at most 5,686,400 um2 | 5,686,359 um2 (2611.68 x 2177.28 um box) | the same | release 1.0 |
+| Static IR drop within 3% per rail (the block's share 0.5%) | 0.070% (0.85 mV) at a 400 um chip TopMetal2 pitch | 0.073% (0.88 mV) | release 1.0, `runs/ir_feed.rst` |
+| Registers at ports within 500 ps of the mean clock arrival | 0.440 ns | 0.440 ns | release 1.0 |
+| Clock-path slew at every tree pin, corner and mode (0.6 ns limit) | all within | all within | release 1.0, own clock report |
+| Slew, capacitance and fanout limits | met | met | release 1.0 |
+| DRC and LVS with the kit's decks | DRC 0, LVS clean (SRAMs as black boxes) | DRC 0, LVS clean | release 1.0 |
+| Coverage of 90% of lines and branches | 99.8% of lines, 99.7% of branches | the same RTL | release 1.0 |
+| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (survivors in `runs/mutants.rst`) | the same RTL | release 1.0 |
+| Power on the workload | 33.3 mW | 33.9 mW | release 1.0 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.0 |
 
-The L outline on the frozen netlist is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.40 um (x above
-1740.96 um, y above 1307.88 um), which gives 4.929 mm2 of die and 4.827 mm2 of core.
-
-The RTL is frozen at commit 41e5bdf. A later RTL change needs a reason from a report, a review finding or a failing test.
+The L outline is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.40 um (x above 1740.96 um, y above
+1307.88 um), 4.929 mm2 of die and 4.827 mm2 of core. The RTL is frozen at commit 41e5bdf.
 
 ## Open items and limits of the checks
 
-- The 104 MHz database has not been made. At placement the frozen RTL missed 9.615 ns by 0.096 ns on three endpoints, all
-  behind one weak gate of the afterglow unit's slot-0 decode, which sizing can cure.
-- The four-state simulation runs on the synthesized netlist only: Icarus 13 cannot elaborate `rtl/register_file.sv`, and
-  the check prints that the RTL run was not made.
-- Counts of 8192 and more (sections of 2^13 orbits and longer) are not exercised by the bench, which would need minutes
-  of simulation per section; `runs/mutants.rst` lists the surviving mutants and why.
-- The IR drop figure assumes the chip feeds the block at every crossing of a 100 um TopMetal2 grid with its TopMetal1
-  straps. The block draws nothing on TopMetal2, so the TopMetal2 spacing rule of the kit has nothing to judge here.
-- The SRAMs are black boxes to DRC and LVS, and DRC density was not checked.
+- The four-state simulation runs on the netlists only: Icarus 13 cannot elaborate `rtl/register_file.sv`, and the check
+  prints that the RTL run was not made.
+- Counts of 8192 and more are tested outside the sign-off bench: the log converter alone over every count for N = 12 to
+  15 (in CI), and one N = 13 section through the top (in `make signoff`). The mutant draw of sign-off still counts
+  survivors 5 and 23 (`runs/operating_range.rst`).
+- The SRAMs are black boxes to DRC and LVS. The density rules fail on the block alone, so the chip must fill over it
+  (`doc/integration.rst`, Metal fill and density). The IR drop is static, at the typical corner, on one workload.
+- The detailed router's track assignment does not always repeat at eight threads: one clean rebuild routed 3,207 nets
+  differently from the others, with the same cells, places and figures within 2% (`runs/clean_signoff_1751ace.rst`).
+- The flow and the ECO time with the kit's standard-cell Liberty, which reads 0.1 to 0.27 ns slower on the critical paths
+  than the platform's copy that sign-off reads, so the flow's own slack figures are pessimistic (`runs/eco_round1.rst`).
 
 ## Layout of the repository
 
@@ -61,8 +70,10 @@ The RTL is frozen at commit 41e5bdf. A later RTL change needs a reason from a re
 | `formal/` | bounded proof of the bank updater against a counting model (SBY) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the timing ECO rounds on the routed base database, and their make fragment |
+| `tests/` | the operating-range tests, the check self-tests, and the committed test vectors in `tests/cases/` |
 | `scripts/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of both databases and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
@@ -76,12 +87,15 @@ run that ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off on the placed database, and the floorplan check |
+| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks, the proof, the flow through global placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement, with timing at 10.0 and 9.615 ns |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make formal` | the bank updater proof |
 | `make model-test` | the reference model's self-test |
 | `make gds` | the flow through clock trees, routing and finishing to `build/lumihist/final.gds` |
-| `make signoff` | rebuilds to GDS, runs the full sign-off, then the clock report on the final layout and the project's own checks (scan shift simulation, four-state simulation, placed cell count) |
+| `make eco` | the 104 MHz database by the ECO rounds on the base, into `build/lumihist_eco/` |
+| `make views` | the hand-off views of both databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
+| `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
+| `make signoff` | rebuilds both databases to GDS, signs them off side by side, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the ECO's cell total, the operating-range tests and the views |
 
 Build products go to `build/`, which may be a link to a cache folder.

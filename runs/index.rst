@@ -137,9 +137,9 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.510
      - ``eco_round1.rst``
-   * - Release 1.0: clean ``make signoff`` of both databases
+   * - Release 1.0: clean ``make signoff`` of both databases, then ``--release`` on both
      - 4b02d78
-     - GDS, SIGNOFF PASS for both, own checks pass
+     - GDS, SIGNOFF PASS for both, own checks pass, release PASS for both
      - +0.348 at 10.0, +0.245 at 9.615
      - 0.000, 0.000
      - +0.024, +0.024

@@ -34,6 +34,40 @@ line. The ECO round gave the same 19 added and 13 resized cells, and its DEF equ
 so the detailed router's track assignment does not repeat every time at eight threads, while placement and everything
 before it do.
 
+Release bars
+------------
+
+Then ``signoff run signoff/lumihist.toml --release -j 6`` and ``signoff run signoff/lumihist_eco.toml --release -j 6``
+ran side by side on the same build, in 16 minutes, and ended::
+
+   SIGNOFF PASS lumihist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lumihist_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release of over 10,000 cells the drc check leaves out the kit's extra rules, which the two ``make signoff`` runs
+above did run and pass (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``).
+
+Against the record
+------------------
+
+The record check of both runs held every main figure within 2% of ``runs/signoff.csv`` (17 of 17 items each). The
+base's rows were written by the sign-off of the layout of 8672ec6, and the ECO's by the recording run of ECO round 1
+(``--only`` the checks that give the main figures, with the configuration that commit 4b02d78 holds). Since both layouts were rebuilt exactly,
+every figure is equal to its recorded value:
+
+===========================  ==================  ==================
+figure                       base, record = run  104 MHz, record = run
+===========================  ==================  ==================
+setup_slack_ns               0.348376            0.244511
+hold_slack_ns                0.023591            0.023591
+period_ns                    10                  9.615
+cell_area_um2                510,082             510,369
+wire_length_um               1,829,993           1,830,245
+power_mw                     33.289              33.871
+timed_endpoints              17,498              17,498
+exceptions, excepted         14, 1,980           14, 1,980
+synth_cells                  24,565              24,565
+===========================  ==================  ==================
+
 Figures
 -------
 

@@ -13,8 +13,8 @@ a 104 MHz database made from it by one timing ECO round.
 
 Release 1.0 is made from commit 4b02d78. One `make signoff` from a clean checkout at that commit rebuilt the base from
 synthesis to GDS, ran the ECO on it, and gave **SIGNOFF PASS for both databases** (`lumihist` at 10 ns and
-`lumihist_eco` at 9.615 ns), with every own check passing on each (`runs/release_1_0.rst`). Both have the same pins and
-outline, which the comparison of their abstracts shows.
+`lumihist_eco` at 9.615 ns), with every own check passing on each. `signoff run --release` on both configurations then gave SIGNOFF PASS twice
+(`runs/release_1_0.rst`). Both have the same pins and outline, which the comparison of their abstracts shows.
 
 ## Targets and results
 

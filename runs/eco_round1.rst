@@ -76,6 +76,13 @@ Results
      - 0.10%
      - -
 
+The paths that the plan expected to bind at 104 MHz read as follows after the round (flow timing, slow corner, on the
+database of the clean ``make signoff`` at 4b02d78). The ``res_ready`` paths into ``res_data`` are the worst at +0.14
+ns, the forward path into ``u_update_10.wr_q`` follows at +0.15 ns, and the SRAM address inputs at +0.19 ns. The
+worst SRAM read path (``A_DOUT`` of a result SRAM into ``u_stream.read_data``) holds by +0.48 ns, the ``res_*`` outputs
+by +2.39 ns, and the afterglow units by +0.66 ns. The three afterglow endpoints behind the slot-0 decode, which missed
+9.615 ns by 0.096 ns at placement, already met it in the routed base, so the round did not touch them.
+
 Sign-off of round 1 (``signoff run signoff/lumihist_eco.toml -j 4 --out build/signoff/eco_round1`` at commit
 b5c60b5) passed 28 checks, among them equiv, rtl, frozen (logic, ports, pins, pin order, outline and clock tree
 unchanged), slack, clocks, electrical, routing, antenna, drc and lvs. It failed on power and ir, because the workload

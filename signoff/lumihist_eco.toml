@@ -32,10 +32,14 @@ sdc = ["constraints/lumihist_shift.sdc"]
 workload = "test=workload,seed=1 +period_ns=9.615"
 
 # The ECO may resize, buffer, add or move standard cells and nothing else.
-# The clock tree is kept too, since no round touches its buffers or nets.
+# The clock tree and the place of every base cell are kept too, since no
+# round touches the tree or moves a cell that keeps its master. Not kept:
+# netlist, because rounds add buffers and change cell masters, and
+# base_layers, because the nets of those cells are routed again and the
+# fill is placed anew.
 [frozen]
 start = "build/lumihist/final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[goal]]
 figure = "period_ns"

@@ -46,6 +46,14 @@ ran side by side on the same build, in 16 minutes, and ended::
 At a release of over 10,000 cells the drc check leaves out the kit's extra rules, which the two ``make signoff`` runs
 above did run and pass (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``).
 
+The frozen table of the ECO configuration gained ``placement`` after the release (commit 0e58b4c). A second
+``signoff run signoff/lumihist_eco.toml --release -j 6`` at that commit, on the same build, passed again with the
+frozen check at 7 of 7 items::
+
+   SIGNOFF PASS lumihist_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+For information, the kit's antenna deck (``antenna.drc``) ran on the 104 MHz GDS in 11 minutes and found no marker.
+
 Against the record
 ------------------
 

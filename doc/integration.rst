@@ -317,7 +317,7 @@ What was not checked
   an assumed chip grid. Dynamic drop was not analysed.
 - The Liberty views were compared with the block's own timing at their ports. Their clock tree path arcs, the shift
   mode, and the SPEF and GDS as such were not compared.
-- The four-state simulation runs on the netlists and not on the RTL, which Icarus cannot elaborate.
+- The four-state simulation of the RTL runs on its elaboration by Yosys, because Icarus cannot read the RTL itself.
 - The kit's antenna deck, run once for information on the GDS of the 104 MHz database (11 minutes), found no marker,
   and the router's antenna check passes on both databases. A stricter copy of the deck, which ignores the protection of
   diodes of 0.16 um2 and less, flags two gate shapes inside ``u_cmem_01`` near its pin edge, at x = 1300.4 um and y =

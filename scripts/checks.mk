@@ -29,6 +29,7 @@ check-xprop:
 
 check-xprop-selftest:
 	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --break-reset
+	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --break-rtl-reset
 
 check-cells:
 	@CELLS_DB=$(CELLS_DB) $(OPENROAD) scripts/count_cells.tcl 2>&1 | grep -E '^(FIGURE|PASS|FAIL) |^ '; \

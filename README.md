@@ -48,8 +48,10 @@ The L outline is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.
 
 ## Open items and limits of the checks
 
-- The four-state simulation runs on the netlists only: Icarus 13 cannot elaborate `rtl/register_file.sv`, and the check
-  prints that the RTL run was not made.
+- The four-state simulation of the RTL runs on the RTL as Yosys elaborates it (processes turned into flops and muxes),
+  because Icarus 13 cannot read `rtl/register_file.sv` itself. It passes, and fails as it must on a copy of the RTL
+  without the reset value of `res_valid` (`make check-xprop check-xprop-selftest` after release 1.0, whose own
+  `make signoff` still printed that the RTL run was not made).
 - Counts of 8192 and more are tested outside the sign-off bench: the log converter alone over every count for N = 12 to
   15 (in CI), and one N = 13 section through the top (in `make signoff`). The mutant draw of sign-off still counts
   survivors 5 and 23 (`runs/operating_range.rst`).

@@ -100,6 +100,7 @@ def check_rtl(sources, work):
     """Runs the bench on the RTL, or on its Yosys elaboration where Icarus cannot read the RTL itself."""
     design = json.loads((ROOT / "design.json").read_text())
     options = ["-gsupported-assertions"] + [f"-I{ROOT / folder}" for folder in design.get("inc") or []]
+    work.mkdir(parents=True, exist_ok=True)
     image, errors = compile_bench(sources, work, options)
     if image is not None:
         passed, lines, log = run_bench(image, work)

@@ -147,3 +147,13 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0, 0
      - 0.510, 0.510
      - ``release_1_0.rst``
+   * - Clean ``make signoff`` at 42e3c85, four-state RTL path added
+     - 42e3c85
+     - GDS, SIGNOFF PASS for both, check-xprop FAIL (missing folder, fixed in e6c147c)
+     - +0.348 at 10.0, +0.245 at 9.615
+     - 0.000, 0.000
+     - +0.024, +0.024
+     - 0
+     - 0, 0
+     - 0.510, 0.510
+     - ``release_1_0.rst``

@@ -120,3 +120,19 @@ Figures
      - 26 of 30, 15 of 20
 
 Worst hold at the fast corner is the ``scan_in[2]`` port path in both databases and both modes.
+
+Clean run at 42e3c85
+--------------------
+
+A second clean ``make signoff`` ran at commit 42e3c85, which adds the four-state simulation of the RTL as Yosys
+elaborates it and the frozen placement of the ECO. It took 80 minutes, rebuilt both databases with DEFs equal to
+those above, and gave SIGNOFF PASS for both (30 and 31 checks passed). It exited 2, because the four-state check
+failed on the base and the ECO alike::
+
+   FAIL xprop RTL [Errno 2] No such file or directory: 'build/checks/xprop/rtl/iverilog.log'
+
+The new RTL path wrote its first log into a folder that only earlier runs had made. Commit e6c147c creates the folder.
+On the same build at that commit, ``make check-xprop`` and ``make check-xprop-eco`` then passed from an empty
+``build/checks/xprop``, each on its netlist and on the elaborated RTL. No further clean ``make signoff`` was run after
+that fix.
+

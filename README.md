@@ -27,7 +27,7 @@ Sign-off is the `signoff` command. Every figure below comes from the clean `make
 | Hold, 50 ps uncertainty, slow and fast corners | +0.024 ns worst (fast) | +0.024 ns worst (fast) | release 1.0 |
 | bx_clk 24.95 ns and sc_clk 50 ns; shift at 40 ns | met in both modes at every corner | met in both modes at every corner | release 1.0 |
 | ECO: at most 4% of the base's instances added, resized or moved | - | 32 (19 added, 13 resized, 0 moved) of 33,012, 0.10% | release 1.0, `runs/eco_round1.rst` |
-| ECO: function, macros, pins, outline and grid frozen | - | equiv, rtl and frozen checks pass (logic, ports, pins, pin order, outline, clock tree) | release 1.0 |
+| ECO: function, macros, pins, outline and grid frozen | - | equiv, rtl and frozen checks pass (logic, ports, pins, pin order, outline, clock tree, and placement since 0e58b4c) | release 1.0 |
 | Crossings lost at 40.079 MHz (at most 0) | 0 | 0 | release 1.0, bench `test=workload` |
 | Core cycles per crossing, FIFO backlogged (at most 2.0) | 2.000 | 2.000 | release 1.0, bench `test=backlog` |
 | Utilization 52% at floorplan, on the L | 52.0% at floorplan | same placement | `make check-floorplan` in CI |
@@ -50,8 +50,9 @@ The L outline is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.
 
 - The four-state simulation of the RTL runs on the RTL as Yosys elaborates it (processes turned into flops and muxes),
   because Icarus 13 cannot read `rtl/register_file.sv` itself. It passes, and fails as it must on a copy of the RTL
-  without the reset value of `res_valid` (`make check-xprop check-xprop-selftest` after release 1.0, whose own
-  `make signoff` still printed that the RTL run was not made).
+  without the reset value of `res_valid` (`make check-xprop check-xprop-selftest` at e6c147c). The release's own
+  `make signoff` printed that the RTL run was not made, and a second clean `make signoff` at 42e3c85 passed sign-off
+  of both databases but failed this check on a missing folder, fixed in e6c147c (`runs/release_1_0.rst`).
 - Counts of 8192 and more are tested outside the sign-off bench: the log converter alone over every count for N = 12 to
   15 (in CI), and one N = 13 section through the top (in `make signoff`). The mutant draw of sign-off still counts
   survivors 5 and 23 (`runs/operating_range.rst`).

@@ -226,9 +226,10 @@ include scripts/power.mk
 # configuration, and the project's own checks on each. The two sign-off
 # runs and the checks go side by side, since much of each run is spent in
 # single-threaded decks.
-BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section
+BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
+    check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
-ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells
+ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells check-tm2-eco
 
 check-scan-eco: $(ECO)/final.v
 	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v

@@ -41,14 +41,15 @@ CTS_INPUTS := $(BUILD)/scanned.odb flow/cts.tcl $(SDC) $(SETTINGS)
 CLOCK_REPORT_INPUTS := $(BUILD)/cts.odb scripts/report_clocks.tcl $(SDC) $(SETTINGS)
 CTS_TIMING_INPUTS := $(BUILD)/cts.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
 ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl $(SDC) $(SETTINGS)
-FINISH_INPUTS := $(BUILD)/routed.odb flow/finish.tcl $(SETTINGS)
+HOLD_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/hold.tcl flow/corner_spef.tcl $(SDC) $(SETTINGS)
+FINISH_INPUTS := $(BUILD)/hold.odb flow/finish.tcl $(SETTINGS)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.py
 FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(SDC) $(SETTINGS)
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
 # Hand-off views of both databases (flow/views.mk)
 .PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco
-.PHONY: synth floorplan pdn place timing scan cts cts-timing route finish gds picture final-timing \
+.PHONY: synth floorplan pdn place timing scan cts cts-timing route hold finish gds picture final-timing \
     ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
     project-checks signoff formal model-test clean FORCE
 
@@ -61,6 +62,7 @@ scan: $(BUILD)/scanned.odb
 cts: $(BUILD)/cts.odb cts-timing
 cts-timing: $(REPORTS)/cts_timing_slow.txt $(REPORTS)/cts_timing_fast.txt
 route: $(BUILD)/routed.odb
+hold: $(BUILD)/hold.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/layout.png
@@ -86,6 +88,7 @@ INPUTS_cts := CTS_INPUTS
 INPUTS_clock_report := CLOCK_REPORT_INPUTS
 INPUTS_cts_timing := CTS_TIMING_INPUTS
 INPUTS_route := ROUTE_INPUTS
+INPUTS_hold := HOLD_INPUTS
 INPUTS_finish := FINISH_INPUTS
 INPUTS_gds := GDS_INPUTS
 INPUTS_final_timing := FINAL_TIMING_INPUTS
@@ -101,6 +104,7 @@ $(STAMPS)/cts.sha256: $(CTS_INPUTS)
 $(STAMPS)/clock_report.sha256: $(CLOCK_REPORT_INPUTS)
 $(STAMPS)/cts_timing.sha256: $(CTS_TIMING_INPUTS)
 $(STAMPS)/route.sha256: $(ROUTE_INPUTS)
+$(STAMPS)/hold.sha256: $(HOLD_INPUTS)
 $(STAMPS)/finish.sha256: $(FINISH_INPUTS)
 $(STAMPS)/gds.sha256: $(GDS_INPUTS)
 $(STAMPS)/final_timing.sha256: $(FINAL_TIMING_INPUTS)
@@ -145,8 +149,12 @@ $(REPORTS)/cts_timing_slow.txt $(REPORTS)/cts_timing_fast.txt &: $(STAMPS)/cts_t
 	$(call run_stage,cts_timing_fast,env TIMING_DB=$(BUILD)/cts.odb TREE=1 CORNER=fast LABEL=cts_timing_fast $(OPENROAD) flow/report_timing.tcl)
 
 # Global and detailed route with antenna repair and fill
-$(BUILD)/routed.odb: $(STAMPS)/route.sha256
+$(BUILD)/routed.odb $(BUILD)/routed.spef &: $(STAMPS)/route.sha256
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# Hold on the extracted routes
+$(BUILD)/hold.odb: $(STAMPS)/hold.sha256
+	$(call run_stage,hold,$(OPENROAD) flow/hold.tcl)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/finish.sha256
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
@@ -274,5 +282,5 @@ FORCE:
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/selftest \
 	    $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed.v \
-    $(BUILD)/scanned.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/final.odb $(BUILD)/final.def \
+    $(BUILD)/scanned.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hold.odb $(BUILD)/final.odb $(BUILD)/final.def \
     $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds $(BUILD)/layout.png

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics of lumihist
 source flow/settings.tcl
 read_views {slow fast}
-read_db $build_dir/routed.odb
+read_db $build_dir/hold.odb
 
 # The router's checker runs afresh on the whole layout
 check_placement -verbose

@@ -103,3 +103,9 @@ for {set round 2} {$round <= $antenna_rounds && [ant::antenna_violation_count] >
 }
 
 write_db $build_dir/routed.odb
+
+# Parasitics for the hold check on the extracted routes, written after the
+# database, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/routed.spef

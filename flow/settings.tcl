@@ -101,24 +101,47 @@ set scan_clocks {core_clk bx_clk sc_clk}
 set core_chains 8
 set synchronizer_first_stages {*stage1*}
 
-# Clock tree, inside the kit's fanout limit of 8
+# Clock tree, inside the kit's fanout limit of 8. The builder makes the
+# compact trees below the clock gates and the register regions.
 set clock_root_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout_limit 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
-# The SRAM clock pins are tapped 0.3 to 0.8 ns ahead of the flops, which
-# helps both the read path and the SRAM input hold. The tap estimate is a
-# buffer's delay and a wire delay per micron.
-set sram_clock_buffer sg13g2_buf_16
-set sram_clock_early 0.55
+# The free core_clk flops form 12 regions of 35 to 145 flops. One tree
+# over all of them spread its leaves by 0.6 ns.
+set clock_regions 12
+set clock_region_buffer sg13g2_buf_8
+# Top tree from the port. A stage of sg13g2_buf_16 costs about 0.15 ns
+# whatever its wire up to 800 um, so repeaters stand 800 um apart, and
+# branch points closer than 700 um to the last buffer get none.
+set clock_top_buffer sg13g2_buf_16
+set clock_repeater_distance 800.0
+set clock_merge_distance 700.0
+# Clock wires as the routed top tree has them, 60% of its length on Metal4
+# and Metal5 and the rest on Metal2 and Metal3. The platform's estimate
+# (2.49 ohm/um) read the long top wires 20% slower than extraction, so
+# balancing against it left far subtrees early by up to 0.5 ns and padded
+# ones late.
+set clock_wire_resistance 1.06e-3
+set clock_wire_capacitance 1.51e-4
+# Balancing stages, each about 0.12 ns at the slow corner, and the buffer
+# that drives a group of loads behind a shared chain
+set clock_pad_buffer sg13g2_buf_2
+set clock_pad_stage 0.12
+set clock_group_buffer sg13g2_buf_8
+set clock_balance_rounds 3
+# The SRAM clock pins land 0.3 to 0.8 ns ahead of the flops, which helps
+# both the read path and the SRAM input hold. The tree aims near the top
+# of that window, since the SRAM data inputs need up to 1.2 ns of hold at
+# the slow corner.
+set sram_pad_buffer sg13g2_buf_8
+set sram_pad_stage 0.12
+set sram_pad_rounds 10
+set sram_clock_early 0.70
 set sram_clock_window_min 0.3
 set sram_clock_window_max 0.8
-set sram_tap_delay 0.15
-set sram_tap_wire_delay 0.0002
-set sram_tap_tries 30
-set sram_tap_reach 2500
 # A register clock pin slower than this, at the worst corner, gets a
 # buffer of its own
 set clock_sink_slew 0.12
@@ -127,14 +150,18 @@ set clock_split_buffer sg13g2_buf_8
 # A tree buffer input slower than this gets a buffer halfway along its
 # branch, to keep the tree inside the SDC's clock-path limit of 0.6 ns
 set clock_branch_slew 0.45
-set hold_margin 0.08
+# Hold is repaired on the global routes with its full margin. The tree
+# stage only takes the worst of it.
+set hold_margin 0.05
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # The detailed routes read up to 0.6 ns slower and 0.08 ns less hold than
 # the global ones, so the repair on the global routes keeps that margin
 set route_setup_margin 0.3
-set route_hold_margin 0.15
+set route_hold_margin 0.12
+# Hold is checked again on the extracted routes, where a small margin does
+set routed_hold_margin 0.03
 set route_slew_margin 40
 set route_cap_margin 45
 set antenna_rounds 3

@@ -54,6 +54,7 @@ proc kind_of {inst} {
     set name [$inst getName]
     foreach {pattern kind} {
         clkbuf_* tree delaybuf_* delay clock_split_buffer_* split clock_sink_buffer_* sink clock_branch_buffer_* branch
+        clock_root_buffer root clock_top_buffer_* top clock_pad_buffer_* pad clock_region_buffer_* region
     } {
         if {[string match $pattern $name]} {
             return $kind
@@ -74,7 +75,7 @@ proc tree_path {iterm} {
         set tapped 0
         set driver NULL
         foreach load [$net getITerms] {
-            if {[string match sram_clock_buffer_* [[$load getInst] getName]]} {
+            if {[string match sram_clock_buffer_* [[$load getInst] getName]] || [[[$load getInst] getMaster] isBlock]} {
                 set tapped 1
             }
             if {[$load isOutputSignal]} {
@@ -163,6 +164,9 @@ foreach clock {core_clk bx_clk sc_clk} {
             if {[string match clkbuf_* [[$driver getInst] getName]]} {
                 regsub {^clkbuf_(leaf_|regs_)?[0-9_]*(f_)?} [[$driver getInst] getName] {} subtree
             }
+            if {$kind in {region gate}} {
+                set subtree [[$driver getInst] getName]
+            }
         }
         dict set delays wire [expr {$latency - $previous}]
         lappend rows [list $latency $gate [unit_of [$inst getName]] [llength $stages] $reach $subtree $tapped $delays]
@@ -215,7 +219,7 @@ foreach clock {core_clk bx_clk sc_clk} {
 
     # Mean delay of each kind of stage in each decile. A stage that drives
     # a net with an SRAM tap counts as tapped whatever its cell.
-    set kinds {other tree delay gate split branch sink tapped wire}
+    set kinds {other root top pad region tree delay gate split branch sink tapped wire}
     puts [format "  stage delay in ns %11s %7s %7s" early all late]
     foreach kind $kinds {
         set line {}

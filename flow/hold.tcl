@@ -1,0 +1,80 @@
+# Hold of lumihist on the extracted routes, repaired before finishing.
+# The global routes read some clock branches up to 0.3 ns slower than
+# extraction does and others only 0.15 ns slower, which turned a few SRAM
+# data inputs from +0.12 ns at global route into misses of up to 0.08 ns.
+source flow/settings.tcl
+source flow/corner_spef.tcl
+read_views {slow fast}
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+    write_corner_spef $build_dir/routed.spef $build_dir/routed_$corner.spef $corner
+    read_spef -corner $corner $build_dir/routed_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair with every placed cell locked
+foreach inst [$block getInsts] {
+    set start([$inst getName]) [[$inst getMaster] getName]
+}
+remove_fillers
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start($name)] || $start($name) ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "[llength $changed] cells added or resized for hold"
+
+# Nets of the changed cells are routed again
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+if {[llength $changed]} {
+    detailed_route -output_drc $report_dir/hold_drc.rpt -verbose 1
+}
+check_antennas -report_file $report_dir/hold_antenna.rpt
+for {set round 2} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/hold_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/hold_antenna.rpt
+}
+foreach corner {slow fast} {
+    file delete $build_dir/routed_$corner.spef
+}
+
+write_db $build_dir/hold.odb

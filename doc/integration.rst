@@ -77,6 +77,22 @@ otherwise count the ``sg13g2_buf_4`` that the SDC sets on every input, the clock
 adds its own drivers, clock tree and derates. Each clock port also has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, the earliest and latest arrival of that clock at the block's registers.
 
+Release 1.1 rebuilt the core_clk tree (*lumihist specification*, Clock tree), and its clock arcs changed with it. A chip
+that was balanced against the views of release 1.0 must take the new ones. The SRAM pins are among the registers here,
+so the minimum is an SRAM pin's arrival. bx_clk and sc_clk moved by less than 0.02 ns.
+
+=======  ==============================  ==============================  ==============================
+corner   arc (rise)                      release 1.0                     release 1.1
+=======  ==============================  ==============================  ==============================
+slow     core_clk min / max tree path    1.316 / 2.682 ns                1.267 / 2.029 ns
+fast     core_clk min / max tree path    0.584 / 1.097 ns                0.585 / 0.857 ns
+=======  ==============================  ==============================  ==============================
+
+The port timing moved too, since the port budgets count from the mean clock arrival. Sign-off reads the mean core_clk
+arrival at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and the port registers within 0.198 ns of it,
+against 0.440 ns. The setup and hold arcs of ``res_ready`` and the clock-to-output arcs of the ``res_*`` ports move by
+about the same 0.3 ns, and the ``hit_*`` and ``reg_*`` arcs by the smaller moves of their own clocks.
+
 The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
 extraction's capacitance times 1.12 and the fast one times 0.88, through its capacitance unit, and the resistance is
 the same in all three.

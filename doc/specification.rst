@@ -61,6 +61,43 @@ The core takes at most one crossing every second cycle, which is 50 MHz at 100 M
 arrive at 40.079 MHz, so the core has 2.495 cycles per crossing at 100 MHz (2.59 at 104 MHz) and the input FIFO never
 fills in operation. A bx_clk above 50 MHz keeps it full, and the core then pops exactly one entry every two cycles.
 
+Clock tree
+----------
+
+core_clk enters on the south edge, 209 um from the west corner, and clocks 2,910 flops, the 14 clock gates and the eight
+SRAMs. Its tree is built in three layers, so that the whole of it can be balanced once every buffer is in place.
+
+- The 1,219 flops on the free clock are grouped by place into 12 regions of 35 to 145 flops, each behind a buffer of its
+  own. The tree builder (TritonCTS) then gives each region and each clock gate a compact tree, within the kit's fanout
+  limit of 8. Built as one tree over the whole L, the free flops spread over 0.6 ns.
+- Above the region buffers and the gates runs our own top tree. It starts at a root buffer next to the port and reaches
+  every subtree root by a shortest path (a rectilinear Steiner arborescence), with an ``sg13g2_buf_16`` at each branch
+  point and repeaters at most 800 um apart. A second root buffer next to the port feeds the SRAM clock pins over a tree
+  of their own, so the SRAM clock loads no net of the register tree.
+- When the tree is complete (fanout splits, buffers on slow sinks and long branches included), each subtree root gets
+  delay stages until its mean flop arrival is within half a stage of the latest subtree's. Roots on one net that all need
+  delay share a chain. The SRAM pins then get stages until they land 0.7 ns ahead of the register mean as the tree
+  stage estimates it, which is about 0.6 ns once routed.
+
+=============================================  =================  ==========================================
+quantity (slow corner, extracted)              target             release 1.1
+=============================================  =================  ==========================================
+core_clk register spread (SRAM pins apart)     at most 0.50 ns    0.41 ns
+core_clk mean insertion                        at most 2.36 ns    2.04 ns
+SRAM clock pins ahead of the register mean     0.3 to 0.8 ns      0.56 to 0.60 ns
+clock-path slew at every tree pin              at most 0.6 ns     0.23 ns
+fanout of a clock net                          at most 8          8
+=============================================  =================  ==========================================
+
+The SRAM clock lands early because the read path binds and the SRAM inputs need long hold times (see Timing budget at
+104 MHz). The rest of that hold, and every other hold check, is met by delay cells
+that the flow inserts three times: at the tree stage with 0.05 ns of margin, on the global routes with 0.12 ns, and on
+the extracted routes with 0.03 ns. The global routes misjudge the clock wires by different amounts on different
+branches, so only the last repair sees the skew that sign-off sees.
+
+bx_clk and sc_clk each get one tree from the builder. Their flops sit near their pins, and their spreads are small
+(0.17 and 0.25 ns at the slow corner).
+
 Resets
 ------
 
@@ -426,7 +463,7 @@ leaves 9.32 ns for a register-to-register path.
      - 5.31 ns input budget + about 1 ns of logic
      - about 3 ns
 
-The SRAM read path binds. We tap the SRAM clock pins early from the tree, 0.3 to 0.8 ns ahead of the flops, which adds
+The SRAM read path binds. We clock the SRAM pins early, 0.3 to 0.8 ns ahead of the flops, which adds
 that much to the read path's margin. It costs the SRAM input setup the same amount, which it can spare (about 5 ns), and
 it helps the SRAM input hold, which at the slow corner needs up to 1.05 ns on data and 0.85 ns on the address. The rest
 of that hold is met by buffers on the SRAM inputs. Synthesis must keep the 16-bit adders and the multipliers fast. The

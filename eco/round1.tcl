@@ -1,12 +1,9 @@
 # ECO round 1 on the routed base database, core_clk at 9.615 ns
 #
-# At 9.615 ns the base misses setup by up to 0.31 ns on ten endpoints: the
-# forward path into u_update_10.wr_q and the res_ready paths into res_data.
-# Both run through delay cells that the route stage added for hold, 0.64 to
-# 0.86 ns each at the slow corner, on paths that now hold by 0.55 ns and
-# more at the fast corner, and the forward path has an inv_1 with a 1 ns
-# edge on a long wire. The round shortens those delay cells, then sizes and
-# buffers what is left, and mends hold where the changes cost it.
+# Delay cells that a hold repair put on paths that are setup critical at
+# 9.615 ns get the kit's shortest delay cell where their hold allows it.
+# Sizing and buffering then take what is left of setup, and hold is mended
+# where the changes cost it or where it is short of the round's margin.
 source flow/settings.tcl
 source eco/settings.tcl
 set round 1

@@ -45,16 +45,16 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 figure = "period_ns"
 max = 9.615
 
-# 4% of the base database's 33,012 placed cells each. The sum of the three
+# 4% of the base database's 32,257 placed cells each. The sum of the three
 # is held to the same cap by the project's own check (make eco-cells).
 [[goal]]
 figure = "cells_added"
-max = 1320
+max = 1290
 
 [[goal]]
 figure = "cells_resized"
-max = 1320
+max = 1290
 
 [[goal]]
 figure = "cells_moved"
-max = 1320
+max = 1290

@@ -89,8 +89,8 @@ fast     core_clk min / max tree path    0.584 / 1.097 ns                0.585 /
 =======  ==============================  ==============================  ==============================
 
 The port timing moved too, since the port budgets count from the mean clock arrival. Sign-off reads the mean core_clk
-arrival at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and the port registers within 0.198 ns of it,
-against 0.440 ns. The setup and hold arcs of ``res_ready`` and the clock-to-output arcs of the ``res_*`` ports move by
+arrival at the port registers at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and every port register
+within 0.198 ns of its clock's mean, against 0.440 ns. The setup and hold arcs of ``res_ready`` and the clock-to-output arcs of the ``res_*`` ports move by
 about the same 0.3 ns, and the ``hit_*`` and ``reg_*`` arcs by the smaller moves of their own clocks.
 
 The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
@@ -110,23 +110,24 @@ the SDC's 20 fF port load, with the latest arrival at the output. The limits are
 clock-to-output, because the model's tables take the port load as the whole load of the driver and leave out the
 block's wire to the pin.
 
-The figures below come from the views of both databases in the clean ``make signoff`` of release 1.0 (commit
-4b02d78). Both databases gave the same largest differences to 0.01 ps. The self-test below was run with the view
+The figures below come from the views of both databases in the clean ``make signoff`` of release 1.1 (commit
+014294a). Both databases gave the same largest differences to 0.01 ps, as release 1.0's views did. The self-test below was run with the view
 scripts ahead of commit 3348643, on unscaled SPEF.
 
 =======  ===================  ==========================  ===================================  ==========================
 corner   arcs compared        setup and hold, largest     clock-to-output, largest             of which ``res_*``
                               difference                  difference
 =======  ===================  ==========================  ===================================  ==========================
-slow     562 checks, 218 out  0.01 ps                     -5.96 ps (``reg_rdata[16]``)         -4.43 ps
-typ      562 checks, 218 out  0.01 ps                     -3.65 ps (``reg_rdata[16]``)         -2.74 ps
-fast     562 checks, 218 out  0.00 ps                     -2.34 ps (``reg_rdata[16]``)         -1.80 ps
+slow     562 checks, 218 out  0.01 ps                     -5.97 ps (``reg_rdata[16]``)         -4.44 ps
+typ      562 checks, 218 out  0.00 ps                     -3.65 ps (``reg_rdata[16]``)         -2.74 ps
+fast     562 checks, 218 out  0.00 ps                     -2.35 ps (``reg_rdata[16]``)         -1.80 ps
 =======  ===================  ==========================  ===================================  ==========================
 
 The 312 setup and hold arcs of the ``hit_*`` inputs agree to 0.01 ps at every corner. A negative difference means that
 the Liberty gives the earlier arrival. The two abstracts have the same 258 pins with the same 360 shapes, the same SIZE
 of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um and y > 1307.88 um.
-Their obstructions differ (10,972 and 10,980 rectangles), as the ECO changed the cells.
+Their obstructions differ (10,735 and 10,730 rectangles), as the ECO changed the cells. Both abstracts also have the same
+pins, SIZE and OVERLAP polygon as those of release 1.0.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
 by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
@@ -168,11 +169,19 @@ and join every TopMetal1 strap of the block at each crossing with a TopVia2 arra
 the straps of the two nets need not alternate. The chip's straps over the block must also meet the kit's TM2.bR spacing
 (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um).
 
+``make check-tm2`` and ``make check-tm2-eco`` measure TM2.bR on each database's GDS with our own script
+(``scripts/tm2_spacing.py``). Both GDS files have no TopMetal2 shape, so nothing there can break it. The same script
+can serve the chip's own grid. Note that the kit's deck, as KLayout 0.30.8 runs it, found no violation between two 6 um
+lines 4 um apart over 60 um, and found the one between a 6 um and a 2 um line. Its check of a wide line against a wide
+neighbour is shielded by the line's own copy in the layer, so the deck alone does not catch two wide straps too close.
+
 The specification's limit is 3% static IR drop per rail, from the pads to the cells, and the drops of the chip grid and
 of the block grid add. The block keeps 0.5% (6 mV) for its own grid below the crossings. The chip must hold the static
 drop of its own grid, from its pads to the crossings over the block, within the other 2.5% (30 mV at 1.2 V). At a
-400 um pitch the block's own drop is 0.070% (0.85 mV) on the workload's 33.3 mW, and 0.086% (1.03 mV) at 800 um (the
-run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace).
+400 um pitch the block's own drop was 0.070% (0.85 mV) on the workload's 33.3 mW in release 1.0, and 0.086% (1.03 mV)
+at 800 um (the run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace). Release 1.1 drops
+0.026% (0.31 mV) at 400 um. The 1.0 figure was set next to a clock branch buffer and hold cells at (393, 1296) um,
+which the new tree does not have there, and the 1.1 worst drop lies at the root buffer of clock region 2's tree at (502, 87) um.
 
 The block draws 27.7 mA on each net at the typical corner on that workload. A crossing carries at most 0.34 mA at a
 400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so current density
@@ -310,8 +319,10 @@ both databases, and the chip's floorplan, power connection and pin routing serve
 GDS are the ECO's own. The SDC differs only in the core_clk period of 9.615 ns, and the budgets given as a share of the
 period follow it as the table shows.
 
-One round was enough. It gave 13 over-long hold delay cells on setup-critical paths the kit's shortest delay cell and
-added 19 hold buffers in front of SRAM data inputs, 32 of the base's 33,012 cells in all, and moved no cell. Make
+One round was enough. On the base of release 1.1 no path is setup critical at 9.615 ns, so the round only added 10 hold
+buffers where hold was short of its 0.04 ns margin, 10 of the base's 32,257 cells, and moved no cell. On the base of
+release 1.0 the same round had given 13 over-long hold delay cells on setup-critical paths the kit's shortest delay cell
+and added 19 hold buffers, 32 of 33,012 cells. Make
 builds both databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, and ``make eco`` the
 104 MHz database under ``build/lumihist_eco/``.
 

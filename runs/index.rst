@@ -157,3 +157,53 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0, 0
      - 0.510, 0.510
      - ``release_1_0.rst``
+   * - Clock tree attempts 1 to 6, tree stage and global route (scratch copies of ``flow/cts.tcl``)
+     - between 04f9158 and d02caa6
+     - clock tree, global route
+     - -0.547 at global route before repair (attempt 4)
+     - -
+     - +0.009 at global route before repair (attempt 4)
+     - 0
+     - -
+     - -
+     - ``clock_tree.rst``
+   * - Clock tree attempt 7, routed (calibrated clock RC and hold on extracted routes not yet in)
+     - working tree before d02caa6
+     - GDS, timing read with the sign-off's Liberty
+     - +0.504 at 10.0
+     - 0.000
+     - -0.059 (SRAM data inputs)
+     - 0
+     - -
+     - -
+     - ``clock_tree.rst``
+   * - Clock tree attempt 8, routed
+     - working tree before d02caa6
+     - GDS, timing and power read as sign-off reads them
+     - +0.548 at 10.0, +0.376 at 9.615
+     - 0.000
+     - +0.042
+     - 0
+     - -
+     - -
+     - ``clock_tree.rst``
+   * - Clock tree attempt 9: full sign-off of both databases with ``--record``
+     - d02caa6 (layout), 014294a (figures)
+     - GDS, SIGNOFF PASS for both, own checks pass
+     - +0.606 at 10.0, +0.433 at 9.615
+     - 0.000, 0.000
+     - +0.040, +0.040
+     - 0
+     - 0, 0
+     - 0.497, 0.497
+     - ``clock_tree.rst``
+   * - Release 1.1: clean ``make signoff`` of both databases, then ``--release`` on both
+     - 014294a
+     - GDS, SIGNOFF PASS for both, own checks pass, release PASS for both
+     - +0.606 at 10.0, +0.433 at 9.615
+     - 0.000, 0.000
+     - +0.040, +0.040
+     - 0
+     - 0, 0
+     - 0.497, 0.497
+     - ``release_1_1.rst``

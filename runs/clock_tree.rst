@@ -29,7 +29,7 @@ the flops by cause showed where the spread came from (subtree 74% of the varianc
    above the free root. Both came after the balancing.
 
 The 1,507 hold cells went to SRAM data and address inputs (about 740, whose hold at the slow corner is up to 1.2 ns) and
-to flop-to-flop paths (about 720, mostly scan and short paths across branches). The route stage placed 834 of them, on
+to flop-to-flop paths (about 730, mostly scan and short paths across branches). The route stage placed 834 of them, on
 the global routes, with a margin of 0.15 ns.
 
 Attempts
@@ -75,8 +75,8 @@ are before the stage's own timing repair.
      - most cells of attempts 4 and 5 came from margins, not from skew
    * - 7
      - routed: margins 0.05 and 0.12 ns, SRAMs aimed 0.70 ns early
-     - spread 0.64 ns, mean 2.15 ns, 593 hold cells, setup +0.50 ns, hold -0.059 ns on 9 SRAM data inputs, five
-       SRAM pins 0.82 to 0.85 ns early (own clock report failed)
+     - spread 0.64 ns, mean 2.15 ns, 593 hold cells, setup +0.50 ns, hold -0.059 ns on 8 SRAM data inputs and one
+       scan input, five SRAM pins 0.82 to 0.85 ns early (own clock report failed)
      - the placement estimate read the long top wires 20% slow: far, wire-heavy subtrees came out early and heavily
        delayed ones late. The global routes misjudged the two sides of the SRAM hold paths by different amounts
        (+0.125 ns at global route, -0.078 ns extracted)

@@ -5,7 +5,10 @@ The plan was reviewed before any design work by engineers who had no part in it 
 the plan. A second reading of the plan and the requirements followed, again without running anything. Each row below is a
 fault that was shown with a concrete case, the fix that went into the specification, and the test or run that covers it.
 Rows R1 to R12 come from the first review and rows S1 to S4 from the second. Rows T1 to T3 come from a reading of the
-signed-off base database's records before hand-off.
+signed-off base database's records before hand-off. Rows F13 to F16 come from the review of the release 1.2 change, in
+which the requirements, the plan and the release 1.1 documents and RTL were read and cases were worked through the
+change. That review left one path unread, the slack of ``last_orbit_start`` into the enable of the transfer register's
+clock gate, which gains one gate and is left to the slack checks of release 1.2's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +155,51 @@ signed-off base database's records before hand-off.
      - ``signoff/lumihist.power.toml`` at 400 um, the ``ir`` check and the ``ir_drop_pct`` goal, and the runs at 100 to
        800 um (run record *Static IR drop at coarser chip feeds, and metal density*).
    * - T3
-     - The core_clk tree reaches its registers over 1.2 ns at the slow corner, where only the SRAM clocks were meant to be
-       early, and the spread could hide a setup or hold loss at 104 MHz.
+     - In release 1.0 the core_clk tree reached its registers over 1.2 ns at the slow corner, where only the SRAM clocks
+       were meant to be early, and the spread could hide a setup or hold loss at 104 MHz.
      - Low
-     - None. The spread comes from the tree builder's coarse balancing of the gated trees and from the taps and branch
-       buffers added after it. Launch and capture sit on the same side of it on every critical path, so it costs no
-       setup or hold, and the 104 MHz miss at the base was in the logic.
-     - ``scripts/clock_spread.tcl`` on the final layout at every corner (run record *Spread of the core_clk tree in the signed-off layout*), and
-       the slack and clocks checks of both sign-off runs.
+     - The tree was rebuilt in release 1.1, with regional register trees under a shortest-path top tree of our own, the
+       SRAMs on a branch of their own and every subtree balanced at its root. The register spread at the slow corner
+       fell from 1.223 to 0.410 ns (0.248 ns typical, 0.177 ns fast) at a mean insertion of 2.040 ns, the hold cells
+       from 1,507 to 675 and the clock power from 7.21 to 6.50 mW.
+     - ``scripts/clock_spread.tcl`` on the final layout at every corner (run records *core_clk tree: release 1.0 and
+       its rework for release 1.1* and *Release 1.1: the core_clk tree rebuilt, clean make signoff of both
+       databases*), and the slack and clocks checks of both sign-off runs.
+   * - F13
+     - After a core or bx reset a mask is committed while the reset load is pending. The reset load is applied at the
+       locking marker, and in the cycle in which the core pops that slot-0 entry and starts section 0, the commit's
+       load is issued too. It is applied one orbit later, so section 0 is counted with the default mask in its first
+       orbit and with the new one after it. This is the normal bring-up sequence.
+     - High
+     - After a sweep a section starts only on a slot-0 entry popped while MASK_PENDING is 0, which also covers a load
+       that is queued and not yet issued. Testing the toggle pair alone is not enough.
+     - Patched bench, bring-up run: a commit after each reset and before the first marker, at every cycle offset
+       around the first slot-0 pop, with the one-mask-per-section assertion.
+   * - F14
+     - A commit in orbit 100 of section k flags k, which is counted with the old mask only. If the applied toggle is
+       seen one cycle before the first pop of k+1, the load's flag lands in k's header too and k+1 is not flagged. A bx
+       reset between a commit and its load clears the commit's bit, and the first section with the new mask is never
+       flagged.
+     - Medium
+     - The commit no longer flags a section. A load that carries a commit sets a sticky commit-in-flight bit when it is
+       issued, and the next section start moves it into the section flag and STATUS.CONFIG_CHANGED. The commit-queued
+       and commit-in-flight bits sit on the core reset.
+     - Patched bench, CONFIG_CHANGED runs: header flags and STATUS read around a commit early in a section, a commit
+       in a last orbit, and a bx reset between a commit and its load.
+   * - F15
+     - After a sweep with a load pending, the slot-0 entry of orbit X is held back from starting the section, but the
+       wait state still counts it. Slot 0 is then counted in orbit X, perhaps with the old mask, and again in the 2^N
+       orbits of the section that starts at X+1, so its empty count is one too high.
+     - Medium
+     - The wait state counts a slot-0 entry only when it starts the section, under the same hold.
+     - Patched bench, bring-up run of F13: the count check of slot 0 in the first section.
+   * - F16
+     - A load issued at the last-orbit start of section k is pending when a moved marker arrives at ``expected`` =
+       2000. With the apply point at slot 0 but the applied toggle still updated at every marker, the input stage
+       returns the toggle without taking the mask. MASK_PENDING falls, and every later section is counted with the old
+       mask while MASK_LO and MASK_HI read the new one.
+     - Medium
+     - The input stage moves its applied toggle only where it takes the mask, at its own slot 0 once locked and at the
+       locking marker before that.
+     - Patched bench, moved-marker run: a marker moved while a load is pending, checking the mask in use after the
+       relock.

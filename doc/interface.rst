@@ -88,8 +88,9 @@ the core restarts.
 
 BCN_ERROR here means that the flag of the section being counted and STATUS.BCN_ERROR are set, and only while a section
 is counted. A restart abandons the section being counted, which is then neither converted nor streamed. The core clears
-all counts (a sweep of about 10 us) and starts a new section at the first slot 0 after the sweep. SECTION still
-advances, so the streamed section numbers show a gap. A relock sets no STATUS bit of its own.
+all counts (a sweep of about 10 us) and starts a new section at the first slot 0 after the sweep at which no mask load
+is pending (see Mask load). SECTION still advances, so the streamed section numbers show a gap. A relock sets no STATUS
+bit of its own.
 
 The FIFO between the input stage and the core holds eight entries, and the core takes one every two core cycles at most.
 At 40.079 MHz against a core clock of 100 MHz or more it never fills, and no valid slot after the lock is lost. If
@@ -125,7 +126,8 @@ bits       header field
 [63:38]    zero
 =========  ==================================================
 
-The header flags cover every slot of the section, its last orbit included.
+BCN_ERROR covers every slot of the section, its last orbit included. CONFIG_CHANGED marks the first section counted
+with a newly committed mask (see Mask load).
 
 Data word j covers slots 2q and 2q+1 of group pair p, with q = (j - 1) / 2 (rounded down) and p = (j - 1) mod 2.
 
@@ -231,9 +233,9 @@ bit    name            access  set when
 0      FIFO_OVERFLOW   W1C     a slot was dropped on a full input FIFO
 1      BCN_ERROR       W1C     a slot that was not counted was taken while a section was counted
 2      STREAM_OVERRUN  W1C     a stream was cut because it had not ended in time
-3      CONFIG_CHANGED  W1C     a mask commit, or a mask load applied, while a section was counted
-4      MASK_PENDING    R       a committed mask has not yet been applied by the input stage
-5      COUNTING        R       a section is being counted (not sweeping and not waiting for a marker)
+3      CONFIG_CHANGED  W1C     a section started that is the first counted with a newly committed mask
+4      MASK_PENDING    R       a mask load is queued, or issued and not yet applied by the input stage
+5      COUNTING        R       a section is being counted (not sweeping and not waiting for a section start)
 =====  ==============  ======  =======================================================================
 
 SECTION is 0 for the first section after a core reset and advances at every section start, restarts included. Between
@@ -253,14 +255,52 @@ Mask load
 ~~~~~~~~~
 
 The core keeps the committed mask, and the input stage uses a copy of its own. A load copies the committed mask to the
-input stage, which applies it at the next orbit marker it sees. That marker's own crossing already uses the new mask.
-A mask commit, a core reset and the end of a link reset (either pin reset) each request a load. MASK_PENDING is 1 from
-the request until the core sees the load applied. After a reset the input stage locks at the marker where it applies
-the first load, so no slot is counted with a stale mask.
+input stage. A mask commit, a core reset and the end of a link reset (either pin reset) each queue a load. Loads are
+timed so that every section is counted with one mask.
 
-A commit while a load is pending is acknowledged at once and reads back at once. Its load follows when the pending one
-has been applied, one orbit later at the earliest. If several commits meet one pending load, the next load takes the
-latest committed mask, and the ones in between never reach the input stage.
+While a section is counted, a queued load is issued only when the core pops the slot-0 entry of the section's last
+orbit. It then reaches the input stage more than 3,500 slots ahead of the next section, whose first slot is the first
+one counted with the new mask. A commit served before that pop therefore applies from the first slot of the next
+section. A commit served in the cycle of the pop or later waits for the next section's last orbit and applies from the
+first slot of the section after. While no section is counted (the core sweeps, or waits for a section start after a
+reset or restart), a queued load is issued at once.
+
+Once locked, the input stage takes a load at its own slot 0 (``expected`` = 0), whether or not that crossing is valid
+or carries the marker, and that crossing already uses the new mask. A moved marker takes no mask, so a load that is
+pending at a moved marker is taken at the slot 0 one orbit after it. Before the lock the stage takes the load at the
+first marker it sees and locks there, so after a reset no slot is counted with a stale mask.
+
+MASK_PENDING is 1 from the request until the core sees the load applied. While it is 1 the core starts no section after
+a sweep, and it pops the slot-0 entries that come meanwhile without counting them. When a load is queued or in flight
+after a reset or restart, the next section starts at the slot 0 at which the last load is applied, or at the first
+slot 0 after the sweep if that load was applied during it, and at worst one orbit later (*lumihist specification*,
+Sequencer). The boundary between two counted sections is never held back, and MASK_PENDING can be 1 there after a commit
+late in a last orbit.
+
+A commit while a load is queued or pending is acknowledged at once and reads back at once. If several commits meet one
+pending load, or fall in one section, the next load takes the latest committed mask, and the ones in between never
+reach the input stage.
+
+A load that carries a commit flags the first section counted with the new mask. That section's header has
+CONFIG_CHANGED set, and STATUS.CONFIG_CHANGED is set when the section starts. The reload after a reset carries no
+commit and flags nothing. A commit that is still waiting for its load or its section at a bx reset or a restart keeps
+its flag, and the first section counted after the restart is flagged. A core reset returns the mask to its default and
+drops the flag with it.
+
+Take N = 12, so that a section has 4096 orbits and orbit 4095 is its last. A commit served in orbit 100 of section k is
+loaded when the core pops the slot-0 entry of orbit 4095, and the mask applies from slot 0 of section k+1. Section k is
+counted with the old mask throughout, MASK_PENDING reads 1 for the rest of it, and the header of k+1 has CONFIG_CHANGED.
+A commit served in orbit 4095 of section k after that pop is loaded at the last orbit of k+1, so k+1 is still counted
+with the old mask, and k+2 is the first section with the new one and the one flagged. After a core reset, a commit
+served before the input stage locks is loaded as soon as the reset load has been applied at the locking marker. The core
+does not start on the slot-0 entry of that marker, and section 0 starts one orbit later with the new mask and
+CONFIG_CHANGED set.
+
+The frozen netlist of release 1.1 behaves differently. There a mask committed while a section is counted reaches the
+input stage at the next orbit marker, so the section is counted with two masks (unless the commit fell in its last
+orbit), and only CONFIG_CHANGED says so. It then marks the section in which the commit was made. The release 1.1
+database is still rebuilt by make from the frozen RTL, and both databases of release 1.2 are made from it by a
+functional ECO round whose patch is kept in ``eco/``.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +310,7 @@ write                      takes effect
 =========================  ============================================================================================
 CONTROL.N                  at the next section start, for both the length and the conversion of that section
 COEF_g_k                   at the next start of a last orbit, for the conversion of that section
-MASK_HI (commit)           at the first orbit marker after the load reaches the input stage
+MASK_HI (commit)           at the first slot of a section, never inside one (see Mask load)
 STATUS (write 1 to clear)  at once
 =========================  ============================================================================================
 
@@ -298,9 +338,14 @@ Requests that meet
      - MASK_LO stages as usual. A MASK_HI write commits at once and reads back at once, and its load follows the pending
        one, as Mask load says. MASK_PENDING stays 1 until the last load is applied.
    * - a mask written while counting
-     - The new mask applies from the first marker after its load arrives, so the section mixes both masks. The commit
-       sets CONFIG_CHANGED of the section being counted, and the applied load sets it for the section counted then,
-       which can be the next one. Both also set STATUS.CONFIG_CHANGED.
+     - The section being counted keeps its mask. The new mask applies from the first slot of the next section, or of the
+       one after for a commit late in the last orbit, as Mask load says, and that section is flagged.
+   * - a mask written while the core sweeps or waits
+     - The load is issued at once, and the next section starts only once it is applied. That section is counted with
+       the new mask and flagged.
+   * - a bx reset between a commit and its first section
+     - The reload after the reset carries the committed mask, and the commit keeps its flag, so the first section
+       after the restart is counted with the new mask and flagged.
    * - a register access caught by a core reset
      - If ``reg_ack`` had not risen when ``core_rst_n`` was asserted, the access is served after the core reset ends,
        on the reset values. A write then takes effect, and a read returns the value after the reset. ``reg_ack`` follows
@@ -339,14 +384,14 @@ The table says what the ports do while a reset is asserted and how the first acc
      - Hits are dropped. ``res_valid`` is 0. ``reg_ack`` is not raised, and a request waits.
      - The registers hold their reset values. A request that waited, or one raised in the first sc_clk cycle after the
        release, is served on those values. The input stage locks with the default mask as after a bx reset. The core
-       sweeps for about 10 us and starts section 0 at the first slot 0 after the sweep and the lock. The first stream
-       follows that section.
+       sweeps for about 10 us and starts section 0 at the first slot 0 after the sweep at which no mask load is
+       pending. The first stream follows that section.
    * - ``bx_rst_n``
      - Hits are dropped. The register port and a stream in progress carry on.
      - The input stage is unlocked until the mask load of the committed mask reaches it, and it locks at the first
        marker after that. A marker within 10 bx_clk cycles of the release may come before the load and be ignored, and
        the stage then locks one orbit later. A later marker locks it in any case. The core starts a new section at the
-       first slot 0 after its sweep and the lock.
+       first slot 0 after its sweep at which no mask load is pending.
    * - ``sc_rst_n``
      - ``reg_ack`` is 0 and no request is taken. The core runs on.
      - A ``reg_req`` that is already 1 in the first sc_clk cycle after the release is served.

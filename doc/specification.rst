@@ -118,13 +118,13 @@ either pin reset is. It asserts on both sides at once and releases two cycles la
      - the whole core domain (register file back to its defaults, sequencer, updaters, pipelines, stream reader,
        output FIFO) and everything on the link reset
      - The current section and any stream in progress are lost. The core sweeps the counters, requests a mask load
-       with the default mask and starts a new section (number 0) at the next orbit marker after the input stage has
-       locked. The sc side is not reset.
+       with the default mask and starts a new section (number 0) at the first slot-0 entry after the sweep with no
+       load pending (see Sequencer). The sc side is not reset.
    * - ``bx_rst_n``
      - everything on the link reset
      - The core abandons the current section (it is neither converted nor streamed), sweeps, reloads the committed
-       mask and starts a new section once the input stage has locked again. The register file keeps N, the mask and
-       the coefficients. A stream in progress continues.
+       mask and starts a new section once the input stage has applied it. The register file keeps N, the mask, the
+       coefficients and the two commit bits of the mask load. A stream in progress continues.
    * - ``sc_rst_n``
      - the sc side of the register interface
      - Core registers keep their values. A write already handed to the core takes effect whole or not at all, because
@@ -156,6 +156,13 @@ stage locks to the orbit marker, relocks to a moved marker and decides for every
 rules of *lumihist interface*, Hit stream. Once locked it writes one FIFO entry per slot, counted or not, so that every
 slot reaches the core once per orbit.
 
+A mask load arrives as a toggle through a two-flop synchronizer, with the mask held in the core's transfer register.
+Once locked, the stage takes a pending load at its own slot 0 (``expected`` = 0), valid or not, so a missing marker
+cannot push a load into a section. Before the lock it takes the load at the first marker and locks on that crossing.
+The crossing at which the mask is taken is already masked with it. The applied toggle is returned only where the mask
+is taken, never at a moved marker, because a marker that returned the toggle without the mask would let MASK_PENDING
+fall while the old mask stayed in use.
+
 =======  ======  ==========================================================================
 bits     name    meaning
 =======  ======  ==========================================================================
@@ -183,9 +190,20 @@ cycles. Every popped entry increments the CROSSINGS counter (modulo 2^32), whate
 
 After a core reset, after the link reset ends, and on a popped entry with ``lost`` = 1 or ``relock`` = 1, the sequencer
 restarts. It sweeps zero into all 1024 words of the four counter SRAMs, one word a cycle in all four at once (1024 cycles,
-10.2 us at 100 MHz), dropping the entries it pops meanwhile (about 410 of them at the full rate). It then waits for an
-entry with slot 0, which starts a new section. A restart in the middle of a section abandons that section. It is neither
-converted nor streamed, and its section number is skipped in the stream.
+10.2 us at 100 MHz), dropping the entries it pops meanwhile (about 410 of them at the full rate). It then waits for a
+slot-0 entry popped while MASK_PENDING is 0, which starts a new section. A slot-0 entry popped while a load is queued
+or pending is held back. It is neither counted nor flagged, and the sequencer waits for the next one, an orbit later.
+A restart in the middle of a section abandons that section. It is neither converted nor streamed, and its section
+number is skipped in the stream.
+
+The input stage writes the slot-0 entry at which it applies a load on the same bx_clk edge at which it moves its
+applied toggle, and the FIFO's write pointer and the toggle each cross through a two-flop synchronizer. With both
+synchronizers taking the same number of cycles, the core pops that entry no earlier than the cycle in which
+MASK_PENDING falls. After a restart the section therefore starts at the slot-0 entry at which the last load is applied,
+unless another load has been queued by then or the entry fell in the sweep. In silicon the two synchronizers can
+resolve one cycle apart. The entry is then held back and the section starts at the next slot 0, which costs an orbit
+and never mixes two masks. Only the wait state is held. The slot-0 entry after a last orbit always starts the next
+section, whatever MASK_PENDING reads.
 
 A section takes N from CONTROL at its start (N_section). The orbit counter starts at 0 and increments at each later slot-0
 entry. The orbit with number 2^N_section - 1 is the last orbit, and the slot-0 entry after it starts the next section.
@@ -194,12 +212,34 @@ SECTION counts section starts since the core reset, restarts included, and the f
 When the slot-0 entry of the last orbit is popped, the sequencer takes a snapshot for the conversion of this section:
 N_section, every coefficient, the section number and the section flags. The snapshot travels with the section's values
 through the pipeline, so the last slots of a section and the first of the next are never converted with mixed settings.
-A write after the snapshot applies to the next section (N at its start, the coefficients at its last orbit).
+A write after the snapshot applies to the next section (N at its start, the coefficients at its last orbit). The same
+pop issues a queued mask load (see Mask load).
 
 The section flags are sticky for the section. BCN_ERROR is set when an entry with ``count`` = 0 is popped during the
-section. CONFIG_CHANGED is set by a mask commit or by a mask load that the core sees applied during the section. Each
-flag also sets its sticky STATUS bit. The snapshot's copy of the flags keeps collecting through the last orbit and holds from the
-next section's start, so the header of the stream carries the flags of every entry of the section.
+section, and the snapshot's copy keeps collecting it through the last orbit, so the header carries the BCN_ERROR of
+every entry of the section. CONFIG_CHANGED is decided at the section start from the register file's commit-in-flight
+bit (see Mask load) and does not change during the section. Each flag also sets its sticky STATUS bit. The snapshot's
+copy of the flags holds from the next section's start.
+
+Mask load
+~~~~~~~~~
+
+The register file keeps the committed mask and hands it to the input stage through a 64-bit transfer register and a
+pair of toggles, a load toggle to the bx domain and an applied toggle back. A load is pending while the two differ, and
+the transfer register is written only when a load is issued, so it holds while the input stage may sample it. A
+commit, a core reset or the end of the link reset queues a load. A queued load is issued when none is pending and
+either no section is counted or the sequencer pops the slot-0 entry of a last orbit. MASK_PENDING is 1 while a load is
+queued or pending. The rules as the ports see them, with examples, are in *lumihist interface*, Mask load.
+
+Issued at the last orbit's start, a load has about 3,560 slots to reach the input stage before the next section's first
+slot, for every N. The load before it was applied at the section's first slot, so none is pending when the last orbit
+starts.
+
+CONFIG_CHANGED comes from two bits. Commit-queued is set by a commit and cleared when a load is issued.
+Commit-in-flight is set when a load is issued while commit-queued is set, and the next section start copies it into
+the section flag and STATUS.CONFIG_CHANGED and clears it. The toggles, the queued load and the transfer register sit on
+the link reset, but the two commit bits sit on the core reset. A bx reset between a commit and its section start then
+keeps the flag, and the reload after a reset, which carries no commit, flags nothing.
 
 Bank updater
 ~~~~~~~~~~~~
@@ -621,3 +661,10 @@ and grid stay frozen. Each round is proved equivalent to the base netlist and si
 and the instances it touched are recorded. The ECO has its own sign-off configuration with the same limits, a frozen
 table and two goals of its own: a core period of at most 9.615 ns, and at most 4% of the base's instances added, resized
 or moved. Both databases ship with identical pins and outline.
+
+Release 1.2 puts one functional round ahead of the timing rounds. It copies the cones of the mask-load change from a
+resynthesis of the patched RTL into the routed base database (the register names match), removes the gates left
+driving nothing and routes again, keeping the placement of the base's cells, the tree, the pins, the outline and the
+grid. Its own sign-off configuration holds the 10 ns base clock and equivalence with the resynthesized netlist. The
+timing rounds to 104 MHz then start from its database in place of the base's, and the 4% covers all rounds from the
+base together.

@@ -7,8 +7,10 @@
 figure = "ir_drop_pct"
 max = 0.5
 
+# The kit's model with a backdoor that the testbench uses to load counter words
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_1024x64_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 BUILD := build/lumihist
 ECO := build/lumihist_eco
 ECO_PERIOD := 9.615
@@ -48,7 +48,8 @@ FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
 # Hand-off views of both databases (flow/views.mk)
-.PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco
+.PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco \
+    check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask check-tm2-mask
 .PHONY: synth floorplan pdn place timing scan cts cts-timing route hold finish gds picture final-timing \
     ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
     project-checks signoff formal model-test clean FORCE
@@ -215,6 +216,9 @@ check-clocks-final: $(BUILD)/final.odb $(BUILD)/final.spef scripts/report_clocks
 check-clocks-eco: $(ECO)/final.odb $(ECO)/final.spef scripts/report_clocks.tcl
 	$(call clock_report,clocks_eco,$(ECO)/final.odb,$(ECO)/final.spef,CORE_PERIOD=$(ECO_PERIOD))
 
+check-clocks-mask: $(MASK)/final.odb $(MASK)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_mask,$(MASK)/final.odb,$(MASK)/final.spef,)
+
 # The clock report must fail on a database without a tree, whose SRAMs
 # sit on the clock port's net with the flops
 check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
@@ -230,17 +234,33 @@ include eco/eco.mk
 include tests/tests.mk
 include scripts/power.mk
 
-# Sign-off of both databases from the checkout to GDS, each with its own
-# configuration, and the project's own checks on each. The two sign-off
-# runs and the checks go side by side, since much of each run is spent in
-# single-threaded decks.
+# Sign-off of the three databases from the checkout to GDS, each with its
+# own configuration, and the project's own checks on each: the frozen base
+# (release 1.1), the functional round of release 1.2 at 100 MHz and the
+# timing rounds at 104 MHz on top of it. The sign-off runs and the checks go
+# side by side, since much of each run is spent in single-threaded decks.
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
+MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask mask-cells check-tm2-mask
 ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells check-tm2-eco
 
+# The functional round takes one register out of a chain, so both ECO
+# databases are shifted along the round's own chain report
+check-scan-mask: $(MASK)/final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(MASK)/final.v SCAN_CHAINS=$(MASK)/round/scan_chains.txt
+
+check-xprop-mask: $(MASK)/final.v
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(MASK)/final.v
+
+check-cells-mask: $(MASK)/final.odb
+	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(MASK)/final.odb
+
+check-tm2-mask: $(MASK)/final.gds
+	@python3 scripts/tm2_spacing.py --top lumihist $(MASK)/final.gds
+
 check-scan-eco: $(ECO)/final.v
-	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v SCAN_CHAINS=$(MASK)/round/scan_chains.txt
 
 check-xprop-eco: $(ECO)/final.v
 	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v
@@ -250,21 +270,23 @@ check-cells-eco: $(ECO)/final.odb
 
 # Hand-off views of both databases, with the comparison of the two
 # abstracts and of each Liberty file against its database's timing
-views: $(BUILD)/final.gds $(ECO)/final.gds
-	@$(MAKE) --no-print-directory -f flow/views.mk views views-eco compare-views
+views: $(BUILD)/final.gds $(MASK)/final.gds $(ECO)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk views views-mask views-eco compare-views
 
 own-checks:
-	@status=0; for check in $(BASE_CHECKS) $(ECO_CHECKS) $(VIEW_CHECKS); do \
+	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(ECO_CHECKS) $(VIEW_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
-signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing eco $(ECO)/layout.png
+signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing mask $(MASK)/layout.png eco $(ECO)/layout.png
 	@status=0; \
 	signoff run signoff/lumihist.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/lumihist_mask_eco.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_mask_eco.log 2>&1 & mask=$$!; \
 	signoff run signoff/lumihist_eco.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 || status=1; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -45 $(LOGS)/signoff.log; tail -45 $(LOGS)/signoff_eco.log; cat $(LOGS)/own_checks.log; \
+	wait $$base || status=1; wait $$mask || status=1; wait $$eco || status=1; \
+	tail -45 $(LOGS)/signoff.log; tail -45 $(LOGS)/signoff_mask_eco.log; tail -45 $(LOGS)/signoff_eco.log; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 # The bank updater proof, with and without the transport stage; the

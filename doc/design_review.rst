@@ -143,9 +143,12 @@ clock gate, which gains one gate and is left to the slack checks of release 1.2'
        every bench run.
      - Medium
      - Tests were added, and the design is unchanged. The log converter runs alone over every count from 0 to 2^N for N =
-       12 to 15, and one N = 13 section runs through the whole block against the reference.
+       12 to 15, and one N = 13 section runs through the whole block against the reference. The sign-off bench also
+       loads counter words of 8192 to 65535 through a backdoor of its SRAM model in an N = 2 section of the saturation
+       run, so the draw itself now catches both mutants.
      - ``make log-converter-test`` in CI, ``make long-section`` in ``make signoff``, both seen to fail on survivors 5 and
-       23 (run record *Log converter and sections in the operating range*).
+       23 (run record *Log converter and sections in the operating range*), and the bench run ``test=saturation``,
+       with which the draw catches 29 of 30 (run record *Mutants with loaded counter words*).
    * - T2
      - The IR-drop run fed the block at every crossing of its straps with a chip grid 100 um apart, which reads 0.06% and
        shows nothing of what the block needs from the chip.

@@ -1,4 +1,6 @@
-# Timing ECO rounds on the routed base database, for the 104 MHz database
+# ECO rounds on the routed base database: the functional round of release
+# 1.2 (the mask at section starts), then the timing rounds that take its
+# database to 104 MHz
 #   included by the Makefile after the base flow's variables
 
 ECO ?= build/lumihist_eco
@@ -8,12 +10,102 @@ ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl f
 ECO_MODES := func shift
 ECO_CORNERS := slow fast
 
+# Patched copy of the sources. The frozen RTL, model and bench stay as they
+# are, and the patch applies to a copy under the build folder.
+MASK ?= build/lumihist_mask
+MASK_SRC := $(MASK)/src
+MASK_PATCH := eco/mask.patch
+MASK_COPIED := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.sv tests/*.mk tests/*.tcl tests/cases/*)
+MASK_RENAMED := config_event=u_registers.commit_in_flight
+MASK_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: mask-src mask mask-timing mask-cells mask-paths
+
+mask-src: $(MASK)/design.json
+mask: $(MASK)/final.gds mask-timing mask-paths
+
+INPUTS_mask_src := MASK_SRC_INPUTS
+MASK_SRC_INPUTS := $(MASK_COPIED) $(MASK_PATCH)
+$(STAMPS)/mask_src.sha256: $(MASK_SRC_INPUTS)
+
+$(MASK_SRC)/design.json: $(STAMPS)/mask_src.sha256
+	rm -rf $(MASK_SRC) && mkdir -p $(MASK_SRC)
+	cp --parents $(MASK_COPIED) $(MASK_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(MASK_SRC) < $(MASK_PATCH)
+
+# The patched design file names its sources inside the copy
+MASK_DESIGN_PATHS := .files |= map($$prefix + .) | .bench.files |= map($$prefix + .) | .bench.data |= map($$prefix + .) | .model = $$prefix + .model
+
+$(MASK)/design.json: $(MASK_SRC)/design.json
+	jq --arg prefix $(MASK_SRC)/ '$(MASK_DESIGN_PATHS)' $< > $@.new && mv $@.new $@
+
+# Synthesis of the copy with the frozen script
+INPUTS_mask_synth := MASK_SYNTH_INPUTS
+MASK_SYNTH_INPUTS := $(SYNTH_INPUTS) $(MASK_PATCH) eco/mask_synth.tcl
+$(STAMPS)/mask_synth.sha256: $(MASK_SYNTH_INPUTS)
+
+$(MASK)/synth.v: $(STAMPS)/mask_synth.sha256 $(MASK)/design.json
+	$(call run_stage,mask_synth,env MASK_BUILD=$(MASK) \
+	    RTL_FILES="$$(jq -r '.files[]' $(MASK)/design.json | tr '\n' ' ')" $(YOSYS) -c eco/mask_synth.tcl)
+
+# Patch script from the routed base netlist and the patched synthesis
+INPUTS_mask_patch := MASK_PATCH_INPUTS
+MASK_PATCH_INPUTS := $(BUILD)/final.v $(MASK)/synth.v eco/mask_patch.py
+$(STAMPS)/mask_patch.sha256: $(MASK_PATCH_INPUTS)
+
+$(MASK)/patch.tcl: $(STAMPS)/mask_patch.sha256
+	$(call run_stage,mask_patch,python3 eco/mask_patch.py --layout $(BUILD)/final.v --patched $(MASK)/synth.v \
+	    --liberty $(MASK_LIBERTY) --renamed $(MASK_RENAMED) --tcl $@)
+
+# The functional round on the routed base database
+INPUTS_mask_round := MASK_ROUND_INPUTS
+MASK_ROUND_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(MASK)/patch.tcl eco/mask_round.tcl $(ECO_COMMON)
+$(STAMPS)/mask_round.sha256: $(MASK_ROUND_INPUTS)
+
+$(MASK)/round/final.odb $(MASK)/round/final.def $(MASK)/round/final.v $(MASK)/round/final.spef &: $(STAMPS)/mask_round.sha256
+	$(call run_stage,mask_round,$(OPENROAD) eco/mask_round.tcl)
+
+$(MASK)/final.odb $(MASK)/final.def $(MASK)/final.v $(MASK)/final.spef &: $(MASK)/round/final.odb $(MASK)/round/final.def $(MASK)/round/final.v $(MASK)/round/final.spef
+	for view in odb def v spef; do cp $(MASK)/round/final.$$view $(MASK)/final.$$view; done
+
+$(MASK)/final.gds: $(MASK)/final.def flow/gds.py
+	$(call run_stage,mask_gds,klayout -zz -rd def_file=$(MASK)/final.def -rd gds_file=$@ -r flow/gds.py)
+
+$(MASK)/layout.png: $(MASK)/final.def scripts/draw_layout.py
+	$(call run_stage,mask_picture,env DEF=$(MASK)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
+
+# Timing of the functional round at 10 ns, both corners and modes
+INPUTS_mask_timing := MASK_TIMING_INPUTS
+MASK_TIMING_INPUTS := $(MASK)/round/final.odb $(MASK)/round/final.spef eco/report.tcl $(ECO_COMMON)
+$(STAMPS)/mask_timing.sha256: $(MASK_TIMING_INPUTS)
+
+$(MASK)/round/timing.txt: $(STAMPS)/mask_timing.sha256
+	@for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    env ROUND_DIR=$(MASK)/round ECO_PERIOD=10.0 MODE=$$mode CORNER=$$corner $(OPENROAD) eco/report.tcl \
+	        > $(MASK)/round/timing_$${mode}_$${corner}.log 2>&1 || { tail -5 $(MASK)/round/timing_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	@for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    echo "$$mode $$corner"; sed 's/^/    /' $(MASK)/round/timing_$${mode}_$${corner}.txt; \
+	done; done > $@
+	@cat $@
+
+mask-timing: $(MASK)/round/timing.txt
+
+# Cells of the functional round against 1% of the base's cells each, with
+# the removed ones held to the round's own list of dead gates
+mask-cells: $(BUILD)/final.def $(MASK)/final.def
+	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(MASK)/final.def --share 0.01 --each \
+	    --removable $(MASK)/round/cells.txt
+
+
 .PHONY: eco eco-timing eco-cells eco-cells-selftest
 
 eco: $(ECO)/final.gds eco-timing
 
-# Round 1 starts from the base, each later round from the round before
-ECO_INPUTS_1 := $(BUILD)/final.odb $(BUILD)/final.spef eco/round1.tcl $(ECO_COMMON)
+# Round 1 starts from the functional round's database, each later round
+# from the round before
+ECO_INPUTS_1 := $(MASK)/final.odb $(MASK)/final.spef eco/round1.tcl $(ECO_COMMON)
 ECO_INPUTS_2 := $(ECO)/round1/final.odb $(ECO)/round1/final.spef eco/round2.tcl $(ECO_COMMON)
 ECO_INPUTS_3 := $(ECO)/round2/final.odb $(ECO)/round2/final.spef eco/round3.tcl $(ECO_COMMON)
 
@@ -53,9 +145,11 @@ $(ECO)/final.gds: $(ECO)/final.def flow/gds.py
 $(ECO)/layout.png: $(ECO)/final.def scripts/draw_layout.py
 	$(call run_stage,eco_picture,env DEF=$(ECO)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
 
-# Cells touched by all rounds together, against 4% of the base's cells
+# Cells touched by all rounds together, the functional one included, against
+# 4% of the base's cells. Removed cells count too, and only the functional
+# round's dead gates may be removed.
 eco-cells: $(BUILD)/final.def $(ECO)/final.def
-	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(ECO)/final.def
+	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(ECO)/final.def --removable $(MASK)/round/cells.txt
 
 # The count must fail on a copy of the base whose first 1,400 two-drive
 # buffers were given four-drive ones
@@ -66,6 +160,16 @@ eco-cells-selftest: $(BUILD)/final.def scripts/eco_cells.py
 	@if python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco build/checks/eco_cells/resized.def \
 	    > build/checks/eco_cells/resized.log 2>&1; then \
 	    echo "eco_cells passed a database with 1,400 resized cells"; exit 1; fi
-	@grep -q '^FAIL eco-cells 1400 cells added, resized or moved' build/checks/eco_cells/resized.log || \
+	@grep -q '^FAIL eco-cells 1400 cells added, removed, resized or moved' build/checks/eco_cells/resized.log || \
 	    { echo "eco_cells failed, but not on the count"; cat build/checks/eco_cells/resized.log; exit 1; }
 	@echo "eco_cells on a database with 1,400 resized cells failed as it must:"; grep '^FAIL' build/checks/eco_cells/resized.log
+
+# Worst paths through the new cells of the functional round, at both corners
+$(MASK)/round/new_paths.txt: $(MASK)/round/final.odb $(MASK)/round/final.spef eco/mask_paths.tcl $(ECO_COMMON)
+	@for corner in $(ECO_CORNERS); do \
+	    env ROUND_DIR=$(MASK)/round CORNER=$$corner $(OPENROAD) eco/mask_paths.tcl \
+	        > $(MASK)/round/new_paths_$$corner.log 2>&1 || { tail -5 $(MASK)/round/new_paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(MASK)/round/new_paths_slow.txt $(MASK)/round/new_paths_fast.txt > $@
+
+mask-paths: $(MASK)/round/new_paths.txt

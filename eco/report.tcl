@@ -1,6 +1,9 @@
 # Timing of one ECO round at one corner in one mode, from its extracted parasitics
 source flow/settings.tcl
 source eco/settings.tcl
+if {[info exists ::env(ECO_PERIOD)]} {
+    set eco_period $::env(ECO_PERIOD)
+}
 set round_dir $::env(ROUND_DIR)
 set corner $::env(CORNER)
 set mode $::env(MODE)

@@ -1,4 +1,4 @@
-# ECO round 1 on the routed base database, core_clk at 9.615 ns
+# ECO round 1 on the functional round's database (release 1.2), core_clk at 9.615 ns
 #
 # Delay cells that a hold repair put on paths that are setup critical at
 # 9.615 ns get the kit's shortest delay cell where their hold allows it.
@@ -7,7 +7,7 @@
 source flow/settings.tcl
 source eco/settings.tcl
 set round 1
-set round_input $base_dir
+set round_input $mask_dir
 set round_dir $eco_dir/round$round
 source eco/open.tcl
 

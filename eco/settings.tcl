@@ -3,6 +3,7 @@
 set eco_period 9.615
 set base_dir build/lumihist
 set eco_dir build/lumihist_eco
+set mask_dir build/lumihist_mask
 
 # The rounds run at a fixed thread count, so that make repeats them
 # exactly whatever the machine

@@ -9,15 +9,20 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 BASE_DB := build/lumihist
 ECO_DB := build/lumihist_eco
+MASK_DB := build/lumihist_mask
 BASE_PERIOD := 10.0
 ECO_PERIOD := 9.615
 VIEWS_THREADS ?= 2
 VIEWS_MAKE := $(MAKE) --no-print-directory -f flow/views.mk
 
-.PHONY: views views-eco view-files compare-views compare-views-selftest VIEWS_FORCE
+.PHONY: views views-mask views-eco view-files compare-views compare-views-selftest VIEWS_FORCE
 
 views:
 	@$(VIEWS_MAKE) view-files VIEW_DB=$(BASE_DB) CORE_PERIOD=$(BASE_PERIOD)
+
+views-mask:
+	@test -f $(MASK_DB)/final.odb || { echo "views-mask: no $(MASK_DB)/final.odb yet"; exit 1; }
+	@$(VIEWS_MAKE) view-files VIEW_DB=$(MASK_DB) CORE_PERIOD=$(BASE_PERIOD)
 
 views-eco:
 	@test -f $(ECO_DB)/final.odb || { echo "views-eco: no $(ECO_DB)/final.odb yet"; exit 1; }
@@ -99,20 +104,30 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 $(VIEW_DIR)/lumihist_%.lib: $(VIEW_STAMPS)/liberty_%.sha256
 	$(call run_view,liberty_$*,env CORNER=$* $(VIEW_OPENROAD) flow/views.tcl)
 
-# Comparison: the abstracts of the two databases, and each database's
-# Liberty against its own static timing at every corner. Until the ECO
-# database exists, the base abstract is held against itself.
+# Comparison: the abstracts of the ECO databases against the base's (release
+# 1.1), and each database's Liberty against its own static timing at every
+# corner. Until the ECO databases exist, the base abstract is held against
+# itself.
 COMPARE := python3 scripts/compare_views.py
 BASE_VIEWS := $(BASE_DB)/views
 ECO_VIEWS := $(ECO_DB)/views
+MASK_VIEWS := $(MASK_DB)/views
 HAVE_ECO := $(wildcard $(ECO_DB)/final.odb)
+HAVE_MASK := $(wildcard $(MASK_DB)/final.odb)
 COMPARE_DIR := $(BASE_VIEWS)/compare
 
-compare-views: views $(if $(HAVE_ECO),views-eco)
+compare-views: views $(if $(HAVE_MASK),views-mask) $(if $(HAVE_ECO),views-eco)
 	@mkdir -p $(COMPARE_DIR)
 	@status=0; \
 	$(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(if $(HAVE_ECO),$(ECO_VIEWS),$(BASE_VIEWS))/lumihist.lef \
 	    | tee $(COMPARE_DIR)/lef.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	if [ -n "$(HAVE_MASK)" ]; then \
+	    $(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(MASK_VIEWS)/lumihist.lef \
+	        | tee $(COMPARE_DIR)/lef_mask.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    mkdir -p $(MASK_VIEWS)/compare; \
+	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(MASK_DB) --views $(MASK_VIEWS) \
+	        | tee $(MASK_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	else echo "compare-views: no mask ECO database yet, so its views were not compared"; fi; \
 	env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(BASE_DB) --views $(BASE_VIEWS) \
 	    | tee $(COMPARE_DIR)/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	if [ -n "$(HAVE_ECO)" ]; then \

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--share", type=float, default=0.04)
     parser.add_argument("--macro", action="append", default=["RM_IHPSG13_1P_1024x64_c2_bm_bist"])
+    parser.add_argument("--each", action="store_true", help="hold each count to the share, not their sum")
+    parser.add_argument("--removable", help="a round's cells.txt, whose removed cells may go")
     arguments = parser.parse_args()
 
     base_all = components(arguments.base)
@@ -60,8 +62,18 @@ def main():
     removed = [name for name in base if name not in eco]
     resized = [name for name in eco if name in base and eco[name][0] != base[name][0]]
     moved = [name for name in eco if name in base and eco[name][1:] != base[name][1:]]
-    touched = len(added) + len(resized) + len(moved)
+    touched = len(added) + len(resized) + len(moved) + len(removed)
     cap = int(arguments.share * len(base))
+    removable = set()
+    if arguments.removable:
+        try:
+            with open(arguments.removable) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) == 2 and fields[0] == "removed" and not fields[1].isdigit():
+                        removable.add(fields[1])
+        except OSError as error:
+            sys.exit(f"FAIL eco-cells cannot read {arguments.removable}: {error}")
 
     print(f"FIGURE eco_base_cells {len(base)}")
     print(f"FIGURE eco_cells_added {len(added)}")
@@ -69,17 +81,26 @@ def main():
     print(f"FIGURE eco_cells_moved {len(moved)}")
     print(f"FIGURE eco_cells_removed {len(removed)}")
     print(f"FIGURE eco_cells_touched {touched}")
-    if touched > cap:
-        failures.append(f"{touched} cells added, resized or moved, over {cap} "
+    if arguments.each:
+        for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            if len(names) > cap:
+                failures.append(f"{len(names)} cells {kind}, over {cap} ({100 * arguments.share:.0f}% of {len(base)})")
+    elif touched > cap:
+        failures.append(f"{touched} cells added, removed, resized or moved, over {cap} "
                         f"({100 * arguments.share:.0f}% of {len(base)})")
-    if removed:
-        failures.append(f"{len(removed)} base cells removed, such as {', '.join(sorted(removed)[:5])}")
+    unlisted = sorted(name for name in removed if name not in removable)
+    if unlisted:
+        failures.append(f"{len(unlisted)} base cells removed that no round lists as dead, such as {', '.join(unlisted[:5])}")
     for failure in failures:
         print(f"FAIL eco-cells {failure}")
     if failures:
         return 1
-    print(f"PASS eco-cells {touched} of at most {cap} cells added, resized or moved "
-          f"({100.0 * touched / len(base):.2f}% of {len(base)})")
+    if arguments.each:
+        print(f"PASS eco-cells {len(added)} added, {len(removed)} removed, {len(resized)} resized and "
+              f"{len(moved)} moved, each at most {cap} ({100 * arguments.share:.0f}% of {len(base)})")
+    else:
+        print(f"PASS eco-cells {touched} of at most {cap} cells added, removed, resized or moved "
+              f"({100.0 * touched / len(base):.2f}% of {len(base)})")
     return 0
 
 

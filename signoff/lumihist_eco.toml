@@ -1,18 +1,18 @@
-# Sign-off of the lumihist 104 MHz database, made by timing ECO rounds on the
-# routed base database (core_clk at 9.615 ns)
+# Sign-off of the lumihist 104 MHz database of release 1.2, made by timing ECO
+# rounds on the functional round's database (core_clk at 9.615 ns)
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
     "signoff/lumihist.common.toml",
 ]
-design = "design.json"
+design = "build/lumihist_mask/design.json"
 name = "lumihist_eco"
 
 [vars]
 database = "build/lumihist_eco/final.odb"
 
 [files]
-synth = "build/lumihist/synth.v"
+synth = "build/lumihist_mask/synth.v"
 odb = "$database"
 gds = "build/lumihist_eco/final.gds"
 
@@ -38,15 +38,17 @@ workload = "test=workload,seed=1 +period_ns=9.615"
 # base_layers, because the nets of those cells are routed again and the
 # fill is placed anew.
 [frozen]
-start = "build/lumihist/final.odb"
+start = "build/lumihist_mask/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[goal]]
 figure = "period_ns"
 max = 9.615
 
-# 4% of the base database's 32,257 placed cells each. The sum of the three
-# is held to the same cap by the project's own check (make eco-cells).
+# 4% of the base database's 32,257 placed cells each, counted from the
+# functional round's database. The sum over every round from the base, the
+# functional one included, is held to the same cap by the project's own
+# check (make eco-cells).
 [[goal]]
 figure = "cells_added"
 max = 1290

@@ -6,9 +6,16 @@ L-shaped layout in IHP SG13G2 that contains its eight SRAMs, routes its signals 
 supply up to TopMetal1. TopMetal2 is left to the chip. The north-east corner of the bounding box is not part of the block
 and is meant for the link serializer next to the optical driver pads.
 
-Two databases ship. The base is closed at 100 MHz, and the 104 MHz database is a timing ECO of it for the readout board's
-second revision, which may move its oscillator to 104 MHz. Both have the same pins and outline, so the chip can take
-either without a change to its floorplan.
+Release 1.2 ships two databases. The 100 MHz database (``lumihist_mask``) is for boards that run core_clk at 100 MHz,
+and the 104 MHz database (``lumihist_eco``) is for the readout board's second revision, which may move its oscillator
+to 104 MHz. In both, a committed mask takes effect at a section start, and every section is counted with one mask
+(*lumihist interface*, Mask load). The register map, ports, throughput and resets are those of release 1.1. Both
+databases keep the pins and outline of release 1.1, so the chip can take either without a change to its floorplan.
+
+The database of release 1.1 is the base of both and no longer ships. Make still rebuilds it from the frozen RTL
+(``make gds``). A functional ECO round on its routed layout gives the 100 MHz database (``make mask``), and the timing
+rounds on that database give the 104 MHz one (``make eco``). The base's views are kept as the reference for the
+abstracts of release 1.2.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
 specification*.
@@ -16,7 +23,7 @@ specification*.
 Views
 -----
 
-Each database ships the same set of views.
+Each shipped database comes with the same set of views, and make writes the same set for the base.
 
 ==========  ==================================================================================================
 view        contents
@@ -34,19 +41,20 @@ SDC         one file per mode, ``func`` and ``shift``
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` builds the views of both databases and compares them, and ``make signoff`` runs it after the two
-sign-off runs.
+``make views`` builds the views of the three databases and compares them, and ``make signoff`` runs it among its own
+checks, beside the three sign-off runs.
 
 The views of each database are written by make from its finished layout (``final.odb``, ``final.v`` and
 ``final.gds``), each into the database's own ``views`` folder. A view is written again only when the content of its
 inputs changes, and its log and run time are kept under ``views/logs``.
 
-===================================  ======================  ===============  ==================================
-command                              database                core_clk         views written to
-===================================  ======================  ===============  ==================================
-``make -f flow/views.mk views``      ``build/lumihist``      10.0 ns          ``build/lumihist/views/``
-``make -f flow/views.mk views-eco``  ``build/lumihist_eco``  9.615 ns         ``build/lumihist_eco/views/``
-===================================  ======================  ===============  ==================================
+====================================  =======================  ========  ==============================  ==============
+command                               database                 core_clk  views written to                in release 1.2
+====================================  =======================  ========  ==============================  ==============
+``make -f flow/views.mk views``       ``build/lumihist``       10.0 ns   ``build/lumihist/views/``       not shipped
+``make -f flow/views.mk views-mask``  ``build/lumihist_mask``  10.0 ns   ``build/lumihist_mask/views/``  shipped
+``make -f flow/views.mk views-eco``   ``build/lumihist_eco``   9.615 ns  ``build/lumihist_eco/views/``   shipped
+====================================  =======================  ========  ==============================  ==============
 
 The corner is slow, typ or fast in the names below, and the mode func or shift.
 
@@ -79,7 +87,8 @@ adds its own drivers, clock tree and derates. Each clock port also has ``min_clo
 
 Release 1.1 rebuilt the core_clk tree (*lumihist specification*, Clock tree), and its clock arcs changed with it. A chip
 that was balanced against the views of release 1.0 must take the new ones. The SRAM pins are among the registers here,
-so the minimum is an SRAM pin's arrival. bx_clk and sc_clk moved by less than 0.02 ns.
+so the minimum is an SRAM pin's arrival. bx_clk and sc_clk moved by less than 0.02 ns. Release 1.2 keeps the tree of
+release 1.1.
 
 =======  ==============================  ==============================  ==============================
 corner   arc (rise)                      release 1.0                     release 1.1
@@ -88,10 +97,11 @@ slow     core_clk min / max tree path    1.316 / 2.682 ns                1.267 /
 fast     core_clk min / max tree path    0.584 / 1.097 ns                0.585 / 0.857 ns
 =======  ==============================  ==============================  ==============================
 
-The port timing moved too, since the port budgets count from the mean clock arrival. Sign-off reads the mean core_clk
-arrival at the port registers at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and every port register
-within 0.198 ns of its clock's mean, against 0.440 ns. The setup and hold arcs of ``res_ready`` and the clock-to-output arcs of the ``res_*`` ports move by
-about the same 0.3 ns, and the ``hit_*`` and ``reg_*`` arcs by the smaller moves of their own clocks.
+The port timing moved too, since the port budgets count from the mean clock arrival. Sign-off of release 1.1 read the
+mean core_clk arrival at the port registers at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and every
+port register within 0.198 ns of its clock's mean, against 0.440 ns. The setup and hold arcs of ``res_ready`` and the
+clock-to-output arcs of the ``res_*`` ports moved by about the same 0.3 ns, and the ``hit_*`` and ``reg_*`` arcs by the
+smaller moves of their own clocks.
 
 The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
 extraction's capacitance times 1.12 and the fast one times 0.88, through its capacitance unit, and the resistance is
@@ -100,19 +110,19 @@ the same in all three.
 What was compared
 ^^^^^^^^^^^^^^^^^
 
-``make -f flow/views.mk compare-views`` holds the two abstracts against each other and each database's Liberty against
-its own static timing. The abstracts must have the same SIZE, the same OVERLAP polygon, and the same pins with the same
-direction, use, layers and shapes. Obstructions follow each layout and are not compared. For the Liberty, OpenSTA times
-the same database at the same corner with the view's own SPEF, its ``lumihist_func_model.sdc``, no derates and zero
-input delays, as ``write_timing_model`` does. Every setup and hold arc of the inputs is compared with the worst margin
-of its paths (data arrival less the register's clock arrival plus its check), and every clock-to-output arc, read at
-the SDC's 20 fF port load, with the latest arrival at the output. The limits are 1 ps on checks and 10 ps on
-clock-to-output, because the model's tables take the port load as the whole load of the driver and leave out the
-block's wire to the pin.
+``make -f flow/views.mk compare-views`` holds the abstracts of both release 1.2 databases against the base's, and the
+Liberty of each of the three databases against its own static timing. The abstracts must have the same SIZE, the same
+OVERLAP polygon, and the same pins with the same direction, use, layers and shapes. Obstructions follow each layout and
+are not compared. For the Liberty, OpenSTA times the same database at the same corner with the view's own SPEF, its
+``lumihist_func_model.sdc``, no derates and zero input delays, as ``write_timing_model`` does. Every setup and hold arc
+of the inputs is compared with the worst margin of its paths (data arrival less the register's clock arrival plus its
+check), and every clock-to-output arc, read at the SDC's 20 fF port load, with the latest arrival at the output. The
+limits are 1 ps on checks and 10 ps on clock-to-output, because the model's tables take the port load as the whole load
+of the driver and leave out the block's wire to the pin.
 
-The figures below come from the views of both databases in the clean ``make signoff`` of release 1.1 (commit
-014294a). Both databases gave the same largest differences to 0.01 ps, as release 1.0's views did. The self-test below was run with the view
-scripts ahead of commit 3348643, on unscaled SPEF.
+The figures below are those of release 1.1, from the views of its two databases in its clean ``make signoff`` (commit
+014294a). Both databases gave the same largest differences to 0.01 ps, as the views of release 1.0 did. The self-test
+below was run with the view scripts ahead of commit 3348643, on unscaled SPEF.
 
 =======  ===================  ==========================  ===================================  ==========================
 corner   arcs compared        setup and hold, largest     clock-to-output, largest             of which ``res_*``
@@ -123,11 +133,12 @@ typ      562 checks, 218 out  0.00 ps                     -3.65 ps (``reg_rdata[
 fast     562 checks, 218 out  0.00 ps                     -2.35 ps (``reg_rdata[16]``)         -1.80 ps
 =======  ===================  ==========================  ===================================  ==========================
 
-The 312 setup and hold arcs of the ``hit_*`` inputs agree to 0.01 ps at every corner. A negative difference means that
-the Liberty gives the earlier arrival. The two abstracts have the same 258 pins with the same 360 shapes, the same SIZE
-of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um and y > 1307.88 um.
-Their obstructions differ (10,735 and 10,730 rectangles), as the ECO changed the cells. Both abstracts also have the same
-pins, SIZE and OVERLAP polygon as those of release 1.0.
+A negative difference means that the Liberty gives the earlier arrival. In release 1.1 the 312 setup and hold arcs of
+the ``hit_*`` inputs agreed to 0.01 ps at every corner. Its two abstracts had the same 258 pins with the same 360
+shapes, the same SIZE of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um
+and y > 1307.88 um. Their obstructions differed (10,735 and 10,730 rectangles), as the ECO changed the cells, and both
+had the same pins, SIZE and OVERLAP polygon as those of release 1.0. Release 1.2 keeps those pins and that outline, and
+``compare-views`` holds each of its two abstracts to the base's.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
 by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
@@ -141,9 +152,8 @@ Outline and pins
 ----------------
 
 The bounding box is W x H with the notch at its north-east corner, W/3 wide and 0.4 H tall. On the frozen netlist the
-die is 2611.68 x 2177.28 um, with the notch at x > 1740.96 um and y > 1307.88 um (870.72 x 869.40 um). The LEF of the
-shipped database is the reference. The block places and routes nothing in the notch, on
-any layer.
+die is 2611.68 x 2177.28 um, with the notch at x > 1740.96 um and y > 1307.88 um (870.72 x 869.40 um). The LEF of either
+shipped database is the reference. The block places and routes nothing in the notch, on any layer.
 
 =============  ============  ===========  ===============  ====================================================
 edge           length (um)   pins         layers           ports
@@ -169,23 +179,25 @@ and join every TopMetal1 strap of the block at each crossing with a TopVia2 arra
 the straps of the two nets need not alternate. The chip's straps over the block must also meet the kit's TM2.bR spacing
 (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um).
 
-``make check-tm2`` and ``make check-tm2-eco`` measure TM2.bR on each database's GDS with our own script
-(``scripts/tm2_spacing.py``). Both GDS files have no TopMetal2 shape, so nothing there can break it. The same script
-can serve the chip's own grid. Note that the kit's deck, as KLayout 0.30.8 runs it, found no violation between two 6 um
-lines 4 um apart over 60 um, and found the one between a 6 um and a 2 um line. Its check of a wide line against a wide
-neighbour is shielded by the line's own copy in the layer, so the deck alone does not catch two wide straps too close.
+``make check-tm2``, ``make check-tm2-mask`` and ``make check-tm2-eco`` measure TM2.bR on each database's GDS with our
+own script (``scripts/tm2_spacing.py``). The block draws nothing on TopMetal2, and the ECO rounds leave the grid as it
+is, so nothing there can break it. The same script can serve the chip's own grid. Note that the kit's deck, as KLayout
+0.30.8 runs it, found no violation between two 6 um lines 4 um apart over 60 um, and found the one between a 6 um and a
+2 um line. Its check of a wide line against a wide neighbour is shielded by the line's own copy in the layer, so the
+deck alone does not catch two wide straps too close.
 
 The specification's limit is 3% static IR drop per rail, from the pads to the cells, and the drops of the chip grid and
 of the block grid add. The block keeps 0.5% (6 mV) for its own grid below the crossings. The chip must hold the static
 drop of its own grid, from its pads to the crossings over the block, within the other 2.5% (30 mV at 1.2 V). At a
 400 um pitch the block's own drop was 0.070% (0.85 mV) on the workload's 33.3 mW in release 1.0, and 0.086% (1.03 mV)
-at 800 um (the run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace). Release 1.1 drops
-0.026% (0.31 mV) at 400 um. The 1.0 figure was set next to a clock branch buffer and hold cells at (393, 1296) um,
-which the new tree does not have there, and the 1.1 worst drop lies at the root buffer of clock region 2's tree at (502, 87) um.
+at 800 um (the run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace). Release 1.1
+dropped 0.026% (0.31 mV) at 400 um. The 1.0 figure was set next to a clock branch buffer and hold cells at (393,
+1296) um, which the new tree does not have there, and the 1.1 worst drop lies at the root buffer of clock region 2's
+tree at (502, 87) um.
 
-The block draws 27.7 mA on each net at the typical corner on that workload. A crossing carries at most 0.34 mA at a
-400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so current density
-sets no lower limit on the vias at a crossing.
+In release 1.0 the block drew 27.7 mA on each net at the typical corner on that workload. A crossing then carried at
+most 0.34 mA at a 400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so
+current density sets no lower limit on the vias at a crossing.
 
 Metal fill and density
 ----------------------
@@ -195,7 +207,8 @@ density rules therefore fail on the block alone, and the chip must fill the bloc
 Metal1 to Metal5, TopMetal1 and TopMetal2, and pass the density deck on the whole chip. The maximum densities and the
 GatPoly minimum already pass.
 
-The kit's density deck on the block's GDS (over its bounding box of 5.686 mm2, the empty notch included) gave:
+The kit's density deck on the block's GDS of release 1.0 (over its bounding box of 5.686 mm2, the empty notch
+included) gave:
 
 =========  =======  =========================  ============================================
 layer      density  global rule                800 x 800 um windows below 25% (of 30)
@@ -219,13 +232,13 @@ inside the L as well as over the notch (run record *Static IR drop at coarser ch
 Clocks and resets
 -----------------
 
-========  ==============================  ==================================================================
-clock     frequency                       note
-========  ==============================  ==================================================================
-core_clk  100 MHz (base), 104 MHz (ECO)   setup uncertainty 0.3 ns in the block's timing
-bx_clk    40.079 MHz                      the clock the aggregator launches the hits on, uncertainty 0.75 ns
-sc_clk    20 MHz                          the clock of the register master, uncertainty 1.5 ns
-========  ==============================  ==================================================================
+========  ==================================  ==================================================================
+clock     frequency                           note
+========  ==================================  ==================================================================
+core_clk  100 MHz or 104 MHz, by database     setup uncertainty 0.3 ns in the block's timing
+bx_clk    40.079 MHz                          the clock the aggregator launches the hits on, uncertainty 0.75 ns
+sc_clk    20 MHz                              the clock of the register master, uncertainty 1.5 ns
+========  ==================================  ==================================================================
 
 The three clocks may come from unrelated sources, and the block needs no phase relation between them. The block was
 timed with a hold uncertainty of 0.05 ns on every clock, and the chip's jitter and skew to the clock pins must stay within
@@ -302,38 +315,71 @@ Scan
 
 The block has full scan with ten chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked
 by core_clk, chain 8 by bx_clk and chain 9 by sc_clk, and none of them mixes clocks. A chain holds at most about 500
-flops, so at 25 MHz a load takes 20 us.
+flops, so at 25 MHz a load takes 20 us. In release 1.2 chain 1 is one flop shorter than in release 1.1 (see The
+functional round of release 1.2).
 
 In test the chip holds ``scan_mode`` at 1, which releases every internal reset and opens every clock gate, and uses
 ``scan_en`` to select shift (1) or capture (0). Only shift is a timed mode. Capture runs at the shift rate. While
 ``scan_en`` is 1 the SRAMs are not accessed. Their BIST ports are tied off inside the block, so the chip has no direct
 test access to the SRAMs. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
 
+The functional round of release 1.2
+-----------------------------------
+
+The 100 MHz database is the routed base with the mask change of release 1.2 patched in. The RTL change is kept as a
+patch, which make applies to a copy of the sources, and the frozen RTL of release 1.1 is left as it is. The copy is
+synthesized with the frozen script, a script of ours simulates the base's layout netlist against the patched netlist
+to find the patch, and one functional ECO round puts it into the routed base (run record *Release 1.2: the functional
+ECO round*). Sign-off checks the result for equivalence with the patched netlist.
+
+The round added 29 logic gates, each placed beside its loads, and about 10 hold buffers. It removed 20 gates that the
+new logic left without loads, and the register ``u_registers.applied_seen``, which release 1.2 no longer reads. Every
+other cell keeps its place, and the clock tree, pins, outline and power grid are those of the base. Only the 97 nets
+that the round changed were routed again.
+
+For the chip, the ports, clocks, resets and register map are those of release 1.1, and ``compare-views`` holds both
+abstracts of release 1.2 to the base's. A chip laid out for release 1.1 takes either database of release 1.2 by
+swapping the netlist, Liberty, SPEF and GDS and running its timing again.
+
+Test must follow one change. ``applied_seen`` was the 245th flop of scan chain 1 (position 244 in the chain report,
+which counts from 0 at ``scan_in``), so chain 1 is one flop shorter in both databases of release 1.2, and every flop
+that followed it has a position one lower. The other chains are as they were. The round writes the order of every
+chain to ``build/lumihist_mask/round/scan_chains.txt``. Scan patterns made for release 1.1 do not fit, and must be
+generated again from the netlist of release 1.2.
+
 The 104 MHz database
 --------------------
 
-The 104 MHz database is made by timing ECO rounds on the routed 100 MHz database. The rounds only resize, buffer, add
-or move standard cells, at most 4% of the base's instances in all, and leave the function, macros, pins, outline and
-power grid as they were. Each round is proved equivalent to the base and signed off. The LEF is therefore the same for
-both databases, and the chip's floorplan, power connection and pin routing serve either. The netlist, Liberty, SPEF and
-GDS are the ECO's own. The SDC differs only in the core_clk period of 9.615 ns, and the budgets given as a share of the
-period follow it as the table shows.
+The 104 MHz database is made by timing ECO rounds on the routed 100 MHz database, with core_clk at 9.615 ns. The rounds
+only resize, buffer, add or move standard cells, and leave the function, macros, pins, outline and power grid as the
+functional round left them. All rounds together, the functional one included, touch at most 4% of the base's
+instances. Each round must be equivalent to the patched netlist and pass sign-off. The abstract therefore has the same
+pins and outline as that of the 100 MHz database, and the chip's floorplan, power connection and pin routing serve
+either. The netlist, Liberty, SPEF and GDS are the database's own. The SDC differs only in the core_clk period of
+9.615 ns, and the budgets given as a share of the period follow it as the table shows.
 
-One round was enough. On the base of release 1.1 no path is setup critical at 9.615 ns, so the round only added 10 hold
-buffers where hold was short of its 0.04 ns margin, 10 of the base's 32,257 cells, and moved no cell. On the base of
-release 1.0 the same round had given 13 over-long hold delay cells on setup-critical paths the kit's shortest delay cell
-and added 19 hold buffers, 32 of 33,012 cells. Make
-builds both databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, and ``make eco`` the
-104 MHz database under ``build/lumihist_eco/``.
+In release 1.2 one round was enough, and it changed nothing. On the 100 MHz database no path is short of its margin at
+9.615 ns, so the 104 MHz database has the same cells as the 100 MHz one. On the base of release 1.1 the same round had
+added 10 hold buffers where hold was short of its 0.04 ns margin, 10 of the base's 32,257 cells, and moved no cell. On
+the base of release 1.0 it had given the kit's shortest delay cell to 13 over-long hold delay cells on setup-critical
+paths and added 19 hold buffers, 32 of 33,012 cells.
+
+Make builds the three databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make mask``
+the 100 MHz database under ``build/lumihist_mask/``, and ``make eco`` the 104 MHz database under
+``build/lumihist_eco/``. ``make signoff`` builds all three and signs each off in its own configuration (lumihist,
+lumihist_mask_eco and lumihist_eco).
 
 Choosing a database
 ~~~~~~~~~~~~~~~~~~~
 
-Take the base database when core_clk runs at 100 MHz, and the 104 MHz database when it runs at 104 MHz. The 104 MHz
-database also works at 100 MHz, with more slack than the base, but it is signed off at 9.615 ns only, and its port
-budgets for ``res_ready`` and the ``res_*`` outputs are the shorter ones of the table above. Since the abstracts are the
-same, the choice can be made late, by swapping the netlist, Liberty, SPEF and GDS. The chip's timing must then be run
-again with the chosen views.
+Take the 100 MHz database when core_clk runs at 100 MHz, and the 104 MHz database when it runs at 104 MHz. The two
+have the same cells, and the 104 MHz database also works at 100 MHz, but it is signed off at 9.615 ns only, and its
+port budgets for ``res_ready`` and the ``res_*`` outputs are the shorter ones of the table above. Since the abstracts
+have the same pins and outline, the choice can be made late, by swapping the netlist, Liberty, SPEF and GDS. The chip's
+timing must then be run again with the chosen views.
+
+The base is not a choice for release 1.2. It keeps the mask timing of release 1.1, in which a section can be counted
+with two masks (*lumihist interface*, Mask load).
 
 What was not checked
 --------------------
@@ -345,7 +391,8 @@ What was not checked
 - The Liberty views were compared with the block's own timing at their ports. Their clock tree path arcs, the shift
   mode, and the SPEF and GDS as such were not compared.
 - The four-state simulation of the RTL runs on its elaboration by Yosys, because Icarus cannot read the RTL itself.
-- The kit's antenna deck, run once for information on the GDS of the 104 MHz database (11 minutes), found no marker,
-  and the router's antenna check passes on both databases. A stricter copy of the deck, which ignores the protection of
-  diodes of 0.16 um2 and less, flags two gate shapes inside ``u_cmem_01`` near its pin edge, at x = 1300.4 um and y =
-  1852 to 1855 um. They belong to the kit's SRAM layout, on one of its input nets, and were not looked into further.
+- The kit's antenna deck, run once for information on the GDS of the 104 MHz database of release 1.0 (11 minutes),
+  found no marker, and the router's antenna check passed on both databases of that release. A stricter copy of the
+  deck, which ignores the protection of diodes of 0.16 um2 and less, flags two gate shapes inside ``u_cmem_01`` near
+  its pin edge, at x = 1300.4 um and y = 1852 to 1855 um. They belong to the kit's SRAM layout, on one of its input
+  nets, and were not looked into further.

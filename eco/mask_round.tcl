@@ -40,6 +40,9 @@ proc find_inst {name} {
     return $inst
 }
 
+# A net keeps one load in hand of the kit's fanout limit of 8
+set max_fanout 8
+
 # Patch nets
 proc patch_net {name} {
     global block alias
@@ -57,7 +60,7 @@ proc patch_net {name} {
 # its tree nearest to the load, so that a rewired reset pin is not hung on
 # the root of the reset tree.
 proc reference_net {reference location} {
-    global block
+    global block max_fanout
     lassign $reference kind name
     if {$kind eq "new"} {
         return [patch_net $name]
@@ -84,7 +87,7 @@ proc reference_net {reference location} {
                 if {$child eq "NULL"} continue
                 lappend next $child
                 set distance [net_distance $child $location]
-                if {$distance < $best_distance} {
+                if {$distance < $best_distance && [llength [$child getITerms]] <= $max_fanout} {
                     set best $child
                     set best_distance $distance
                 }
@@ -339,11 +342,12 @@ close $chains
 puts "patch: [llength $new_insts] cells added, [llength $swept] dead cells swept, [llength $patch_drives] nets driven anew, [llength $patch_pins] pins rewired"
 global_connect
 
-# Timing of the changed paths and hold where the rewiring cost it. The new
-# nets have no parasitics until they are routed, so the margins of the
-# timing rounds stand for their wires.
+# Fanout of the new nets, timing of the changed paths and hold where the
+# rewiring cost it. The new nets have no parasitics until they are routed,
+# so the margins of the timing rounds stand for their wires.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max -digits 3

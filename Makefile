@@ -5,6 +5,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 5
 BUILD := build/lumihist
 ECO := build/lumihist_eco
+MASK := build/lumihist_mask
 ECO_PERIOD := 9.615
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -242,7 +243,7 @@ include scripts/power.mk
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
-MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask mask-cells check-tm2-mask
+MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask mask-cells mask-cells-selftest check-tm2-mask
 ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells check-tm2-eco
 
 # The functional round takes one register out of a chain, so both ECO
@@ -250,8 +251,8 @@ ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco ec
 check-scan-mask: $(MASK)/final.v
 	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(MASK)/final.v SCAN_CHAINS=$(MASK)/round/scan_chains.txt
 
-check-xprop-mask: $(MASK)/final.v
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(MASK)/final.v
+check-xprop-mask: $(MASK)/final.v $(MASK)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(MASK)/final.v XPROP_DESIGN=$(MASK)/design.json
 
 check-cells-mask: $(MASK)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(MASK)/final.odb
@@ -262,8 +263,8 @@ check-tm2-mask: $(MASK)/final.gds
 check-scan-eco: $(ECO)/final.v
 	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v SCAN_CHAINS=$(MASK)/round/scan_chains.txt
 
-check-xprop-eco: $(ECO)/final.v
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v
+check-xprop-eco: $(ECO)/final.v $(MASK)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v XPROP_DESIGN=$(MASK)/design.json
 
 check-cells-eco: $(ECO)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO)/final.odb

@@ -20,7 +20,7 @@ MASK_RENAMED := config_event=u_registers.commit_in_flight
 MASK_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: mask-src mask mask-timing mask-cells mask-paths
+.PHONY: mask-src mask mask-timing mask-cells mask-cells-selftest mask-paths
 
 mask-src: $(MASK)/design.json
 mask: $(MASK)/final.gds mask-timing mask-paths
@@ -173,3 +173,18 @@ $(MASK)/round/new_paths.txt: $(MASK)/round/final.odb $(MASK)/round/final.spef ec
 	@cat $(MASK)/round/new_paths_slow.txt $(MASK)/round/new_paths_fast.txt > $@
 
 mask-paths: $(MASK)/round/new_paths.txt
+
+# The count must fail on a copy of the functional round's database from
+# which one more base cell, listed nowhere as dead, was taken out
+mask-cells-selftest: $(BUILD)/final.def $(MASK)/final.def tests/drop_component.py scripts/eco_cells.py
+	@mkdir -p build/checks/mask_cells
+	@python3 tests/drop_component.py $(MASK)/final.def build/checks/mask_cells/dropped.def sg13g2_nand2_1 \
+	    > build/checks/mask_cells/dropped.txt
+	@if python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco build/checks/mask_cells/dropped.def --share 0.01 \
+	    --each --removable $(MASK)/round/cells.txt > build/checks/mask_cells/dropped.log 2>&1; then \
+	    echo "eco_cells passed a database with an unlisted cell removed"; exit 1; fi
+	@grep -q "^FAIL eco-cells 1 base cells removed that no round lists as dead, such as $$(cat build/checks/mask_cells/dropped.txt)" \
+	    build/checks/mask_cells/dropped.log || \
+	    { echo "eco_cells failed, but not on the removed cell"; cat build/checks/mask_cells/dropped.log; exit 1; }
+	@echo "eco_cells on a database with $$(cat build/checks/mask_cells/dropped.txt) taken out failed as it must:"; \
+	    grep '^FAIL' build/checks/mask_cells/dropped.log

@@ -11,6 +11,7 @@ CHECKS_BUILD := build/checks
 SCAN_DESIGN ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/scanned.odb)
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 XPROP_NETLIST ?= $(BUILD)/synth.v
+XPROP_DESIGN ?= design.json
 CELLS_DB ?= $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/placed.odb)
 TM2_CHECK := python3 scripts/tm2_spacing.py --top lumihist
 HOLD_DB ?= $(BUILD)/final.odb
@@ -31,7 +32,7 @@ check-scan-selftest:
 	TMPDIR=/tmp python3 scripts/scan_shift_sim.py --netlist $(SCAN_DESIGN) --chains $(SCAN_CHAINS) --break-chain
 
 check-xprop:
-	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST)
+	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --design $(XPROP_DESIGN)
 
 check-xprop-selftest:
 	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST) --break-reset

@@ -132,6 +132,8 @@ def untie_reset(netlist, copy, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/lumihist/synth.v")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose RTL is simulated (a patched copy's for an ECO database)")
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/xprop")
     parser.add_argument("--break-reset", action="store_true",
                         help="tie off the reset of the res_valid flop in a copy of the netlist and expect failure")
@@ -205,7 +207,7 @@ def main():
 
     # RTL
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads(arguments.design.read_text())
         sources = [ROOT / name for name in design["files"]]
         passed, lines, log, label = check_rtl(sources, arguments.build / "rtl")
         print("\n".join(lines))

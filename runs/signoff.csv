@@ -16,16 +16,31 @@ lumihist,timed_endpoints,17498
 lumihist,wire_length_um,1.78488e+06
 lumihist_eco,bench_crossings_lost,0
 lumihist_eco,bench_cycles_per_crossing,2
-lumihist_eco,cell_area_um2,496770
+lumihist_eco,cell_area_um2,496788
 lumihist_eco,core_area_um2,5.58369e+06
 lumihist_eco,die_area_um2,5.68636e+06
-lumihist_eco,excepted_endpoints,1980
+lumihist_eco,excepted_endpoints,1996
 lumihist_eco,exceptions,14
-lumihist_eco,hold_slack_ns,0.039907
+lumihist_eco,hold_slack_ns,0.039833
 lumihist_eco,max_delays_ns,8
 lumihist_eco,period_ns,9.615
-lumihist_eco,power_mw,33.0659
-lumihist_eco,setup_slack_ns,0.433229
-lumihist_eco,synth_cells,24565
-lumihist_eco,timed_endpoints,17498
-lumihist_eco,wire_length_um,1.78505e+06
+lumihist_eco,power_mw,33.06
+lumihist_eco,setup_slack_ns,0.433239
+lumihist_eco,synth_cells,24670
+lumihist_eco,timed_endpoints,17493
+lumihist_eco,wire_length_um,1.78577e+06
+lumihist_mask_eco,bench_crossings_lost,0
+lumihist_mask_eco,bench_cycles_per_crossing,2
+lumihist_mask_eco,cell_area_um2,496788
+lumihist_mask_eco,core_area_um2,5.58369e+06
+lumihist_mask_eco,die_area_um2,5.68636e+06
+lumihist_mask_eco,excepted_endpoints,1996
+lumihist_mask_eco,exceptions,14
+lumihist_mask_eco,hold_slack_ns,0.039833
+lumihist_mask_eco,max_delays_ns,8
+lumihist_mask_eco,period_ns,10
+lumihist_mask_eco,power_mw,32.7482
+lumihist_mask_eco,setup_slack_ns,0.605719
+lumihist_mask_eco,synth_cells,24670
+lumihist_mask_eco,timed_endpoints,17493
+lumihist_mask_eco,wire_length_um,1.78577e+06

@@ -8,7 +8,8 @@ Rows R1 to R12 come from the first review and rows S1 to S4 from the second. Row
 signed-off base database's records before hand-off. Rows F13 to F16 come from the review of the release 1.2 change, in
 which the requirements, the plan and the release 1.1 documents and RTL were read and cases were worked through the
 change. That review left one path unread, the slack of ``last_orbit_start`` into the enable of the transfer register's
-clock gate, which gains one gate and is left to the slack checks of release 1.2's sign-off runs.
+clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns of setup slack at the slow corner and
+0.543 ns of hold slack at the fast one (run record *Release 1.2: the functional ECO round*).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +177,9 @@ clock gate, which gains one gate and is left to the slack checks of release 1.2'
      - High
      - After a sweep a section starts only on a slot-0 entry popped while MASK_PENDING is 0, which also covers a load
        that is queued and not yet issued. Testing the toggle pair alone is not enough.
-     - Patched bench, bring-up run: a commit after each reset and before the first marker, at every cycle offset
-       around the first slot-0 pop, with the one-mask-per-section assertion.
+     - Patched bench, run ``test=mask_resets``: after a core reset and after a bx reset alone, a commit placed from
+       1,000 ns before to 400 ns after the first marker, in steps of 5 to 10 ns around the first slot-0 pop, which must
+       see the start both held and not held, with the one-mask-per-section assertion in every run.
    * - F14
      - A commit in orbit 100 of section k flags k, which is counted with the old mask only. If the applied toggle is
        seen one cycle before the first pop of k+1, the load's flag lands in k's header too and k+1 is not flagged. A bx
@@ -187,15 +189,17 @@ clock gate, which gains one gate and is left to the slack checks of release 1.2'
      - The commit no longer flags a section. A load that carries a commit sets a sticky commit-in-flight bit when it is
        issued, and the next section start moves it into the section flag and STATUS.CONFIG_CHANGED. The commit-queued
        and commit-in-flight bits sit on the core reset.
-     - Patched bench, CONFIG_CHANGED runs: header flags and STATUS read around a commit early in a section, a commit
-       in a last orbit, and a bx reset between a commit and its load.
+     - Patched bench, run ``test=config``: header flags of six sections and STATUS around a commit early in a
+       section, just before and after the last orbit's slot 0, in its last slots and while a load is pending, at N = 1
+       and 2; run ``test=resets``: a bx reset between a commit and its load.
    * - F15
      - After a sweep with a load pending, the slot-0 entry of orbit X is held back from starting the section, but the
        wait state still counts it. Slot 0 is then counted in orbit X, perhaps with the old mask, and again in the 2^N
        orbits of the section that starts at X+1, so its empty count is one too high.
      - Medium
      - The wait state counts a slot-0 entry only when it starts the section, under the same hold.
-     - Patched bench, bring-up run of F13: the count check of slot 0 in the first section.
+     - Patched bench, run ``test=mask_resets``: slot 0 is empty only in the marker's orbit of the F13 sweep, so a held
+       slot-0 entry that is counted shows in the first section's count.
    * - F16
      - A load issued at the last-orbit start of section k is pending when a moved marker arrives at ``expected`` =
        2000. With the apply point at slot 0 but the applied toggle still updated at every marker, the input stage
@@ -204,5 +208,5 @@ clock gate, which gains one gate and is left to the slack checks of release 1.2'
      - Medium
      - The input stage moves its applied toggle only where it takes the mask, at its own slot 0 once locked and at the
        locking marker before that.
-     - Patched bench, moved-marker run: a marker moved while a load is pending, checking the mask in use after the
-       relock.
+     - Patched bench, run ``test=errors``: a marker moved while a load is pending, checking STATUS, MASK_LO, MASK_HI and
+       the counts of the next section after the relock.

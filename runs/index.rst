@@ -207,3 +207,45 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0, 0
      - 0.497, 0.497
      - ``release_1_1.rst``
+   * - Counter words of 8192 and more loaded through the SRAM model's backdoor, saturation run; full sign-off of the
+       base with ``--record``
+     - eac475f (bench), 9465570 (run)
+     - GDS of release 1.1, SIGNOFF PASS, mutants 29 of 30 and 15 of 20
+     - +0.606 at 10.0
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 0.497
+     - ``mutants_range.rst``
+   * - Release 1.2 functional round, first routed attempt (no fanout repair)
+     - 9465570
+     - GDS; sign-off without the bench: equiv, frozen (but one stray except name), slack and clocks pass, electrical
+       fails on two pins at fanout 9 and 10
+     - +0.606 at 10.0
+     - 0.000
+     - +0.040
+     - 0
+     - -
+     - 0.497
+     - ``mask_eco.rst``
+   * - Release 1.2 functional round with fanout repair, full sign-off with ``--record``
+     - bd0c657 (layout), e029b87 (figures)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +0.606 at 10.0
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 0.497
+     - ``mask_eco.rst``
+   * - Release 1.2 timing round 1 on the functional round's database, full sign-off with ``--record``
+     - bd0c657 (layout), e029b87 (figures)
+     - GDS, SIGNOFF PASS; the round changed no cell
+     - +0.433 at 9.615
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 0.497
+     - ``release_1_2.rst``

@@ -75,3 +75,12 @@ section of 8192 orbits and fails on both survivors, applied by hand to copies of
 which mutates its own flattened copy of the design and runs only the bench runs of the design file, so a new draw
 (``signoff run`` with the converter bench as an extra bench) still gave 26 of 30 and 15 of 20 with the same nine
 survivors.
+
+Later draws
+-----------
+
+The saturation run now loads counter words of 8192 to 65535 through a backdoor of the bench's SRAM model (run record
+*Mutants with loaded counter words*). The draw of the base then caught survivors 5, 20 and 25, for 29 of 30 over all
+modules and 15 of 20 in control logic, and left 11, 90, 95, 99, 102 and 109 (98, 101 and 108 in the table above). The draw of release 1.2 mutates the patched copy (``lumihist_mask_eco``, commit
+e029b87) and gave 29 of 30 and 16 of 20. Its survivors 11, 90, 96, 100 and 103 are the survivors 11, 90, 95, 98 and 101 of the
+tables above, renumbered because the patch moved the draw, and keep the reasons given there.

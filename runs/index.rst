@@ -249,3 +249,13 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.497
      - ``release_1_2.rst``
+   * - Release 1.2: clean ``make signoff`` of the three databases, then ``--release`` on both shipped ones
+     - e029b87
+     - GDS, SIGNOFF PASS for all three, own checks pass, release PASS for both shipped
+     - +0.606 at 10.0 (base and functional round), +0.433 at 9.615
+     - 0.000, 0.000, 0.000
+     - +0.040, +0.040, +0.040
+     - 0
+     - 0, 0, 0
+     - 0.497, 0.497, 0.497
+     - ``release_1_2.rst``

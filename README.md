@@ -4,10 +4,36 @@ lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-p
 crossing slot of the orbit and each of four 16-pad groups it counts the orbits with no hit, and at the end of each
 luminosity section it converts the counts to mean interactions per crossing (mu = -ln(empty/orbits)), subtracts the
 afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about 32,000
-standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Two databases ship: the base at 100 MHz, and
-a 104 MHz database made from it by one timing ECO round.
+standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Release 1.2 ships two databases: one at
+100 MHz, made by a functional ECO round on the routed base of release 1.1, and one at 104 MHz, made from it by a timing
+ECO round.
 
-![Routed layout of the 104 MHz database](runs/layout.png)
+![Routed layout of the 104 MHz database of release 1.2](runs/layout.png)
+
+## Release 1.2
+
+Release 1.2 is made from commit e029b87. A mask committed while a section is counted now takes effect at the
+first slot of a later section, so every section is counted with one mask, and CONFIG_CHANGED marks the first section
+counted with the new mask (*lumihist interface*, Mask load). The RTL of release 1.1 stays frozen: the change
+is `eco/mask.patch`, which make applies to a copy of the sources, and a functional ECO round on the routed base
+database copies the changed logic into it (`runs/mask_eco.rst`). One `make signoff` from a clean checkout (84 minutes)
+gave **SIGNOFF PASS for all three databases**, the frozen base and both shipped ones, every own check passing on each,
+and `signoff run --release` then passed on both shipped configurations in 23 minutes. Both shipped abstracts have the
+same pins, SIZE and OVERLAP outline as release 1.1's (`runs/release_1_2.rst`).
+
+| Shipped databases | 100 MHz, release 1.1 | 100 MHz, release 1.2 | 104 MHz, release 1.1 | 104 MHz, release 1.2 |
+|---|---|---|---|---|
+| Setup, func, slow / fast (ns) | +0.606 / +2.805 | +0.606 / +2.805 | +0.433 / +2.632 | +0.433 / +2.633 |
+| Hold, func, slow / fast (ns) | +0.213 / +0.040 | +0.213 / +0.040 | +0.213 / +0.040 | +0.213 / +0.040 |
+| Cells touched by round: added, removed, resized, moved | base | functional: 40, 21, 0, 0 | timing: 10, 0, 0, 0 | functional as at 100 MHz, then timing: 0, 0, 0, 0 |
+| Nets routed again, by round (sign-off's count) | - | 125 | 23 | 125, then 0 |
+| Placed standard cells | 32,257 | 32,276 | 32,267 | 32,276 |
+| Power on the workload, of which the clock (mW) | 32.51, 6.50 | 32.75, 6.50 | 33.07, 6.74 | 33.06, 6.74 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Release 1.1 (commit 014294a) and release 1.0 (commit 4b02d78) are rebuilt by `make signoff` at their commits. At this
+commit `make gds` still rebuilds the frozen base of release 1.1 under `build/lumihist/`, which `signoff/lumihist.toml`
+signs off, and from which both release 1.2 databases are made.
 
 ## Release 1.1
 
@@ -34,44 +60,58 @@ clean run gave SIGNOFF PASS for both databases, and `signoff run --release` pass
 
 ## Targets and results
 
-Sign-off is the `signoff` command. Every figure below comes from the clean `make signoff` of release 1.1 at commit
-014294a (`runs/release_1_1.rst`) unless the run column names another. The table of runs is `runs/index.rst`, which keeps
-the rows of release 1.0.
+Sign-off is the `signoff` command. Every figure below comes from the clean `make signoff` of release 1.2 at commit
+e029b87 (`runs/release_1_2.rst`) unless the run column names another. The frozen base of release 1.1, which is
+built and signed off in the same run, keeps the figures of `runs/release_1_1.rst`. The table of runs is
+`runs/index.rst`, which keeps the rows of releases 1.0 and 1.1.
 
-| Target (specification) | Base, 100 MHz | 104 MHz, by ECO | Run |
+| Target (specification) | 100 MHz database | 104 MHz database | Run |
 |---|---|---|---|
-| core_clk period, setup at the slow corner (5% OCV, 0.3 ns uncertainty) | 10.0 ns: +0.606 ns (func), +2.207 ns (shift) | 9.615 ns: +0.433 ns (func), +2.207 ns (shift) | release 1.1 |
-| Hold, 50 ps uncertainty, slow and fast corners | +0.040 ns worst (fast) | +0.040 ns worst (fast) | release 1.1 |
-| bx_clk 24.95 ns and sc_clk 50 ns; shift at 40 ns | met in both modes at every corner | met in both modes at every corner | release 1.1 |
-| ECO: at most 4% of the base's instances added, resized or moved | - | 10 (10 added, 0 resized, 0 moved) of 32,257, 0.03% | release 1.1 |
-| ECO: function, macros, pins, outline and grid frozen | - | equiv, rtl and frozen checks pass (logic, ports, pins, pin order, outline, clock tree, placement) | release 1.1 |
-| Crossings lost at 40.079 MHz (at most 0) | 0 | 0 | release 1.1, bench `test=workload` |
-| Core cycles per crossing, FIFO backlogged (at most 2.0) | 2.000 | 2.000 | release 1.1, bench `test=backlog` |
+| core_clk period, setup at the slow corner (5% OCV, 0.3 ns uncertainty) | 10.0 ns: +0.606 ns (func), +2.206 ns (shift) | 9.615 ns: +0.433 ns (func), +2.206 ns (shift) | release 1.2 |
+| Hold, 50 ps uncertainty, slow and fast corners | +0.213 ns (slow), +0.040 ns (fast) | +0.213 ns (slow), +0.040 ns (fast) | release 1.2 |
+| bx_clk 24.95 ns and sc_clk 50 ns; shift at 40 ns | met in both modes at every corner | met in both modes at every corner | release 1.2 |
+| Every section counted with one mask (release 1.2) | the patched bench's one-mask assertion holds in all twelve runs, and fails on the release 1.1 RTL | the same netlist function (equiv) | release 1.2, `runs/mask_eco.rst` |
+| Functional round: cells added, removed, resized and moved, each at most 1% of 32,257 | 40, 21, 0 and 0; 125 nets routed again | - | release 1.2 |
+| ECO: at most 4% of the base's instances touched, every round from the base | 61 (0.19%) | 61 (0.19%): the timing round added nothing | release 1.2, `make eco-cells` |
+| ECO: function, macros, pins, outline and grid frozen | equiv with the resynthesized patched copy, rtl with the patched RTL, frozen (ports, pins, pin order, outline, clock tree, placement) | equiv, rtl and frozen (logic as well) against the 100 MHz database | release 1.2 |
+| Crossings lost at 40.079 MHz (at most 0) | 0 | 0 | release 1.2, bench `test=workload` |
+| Core cycles per crossing, FIFO backlogged (at most 2.0) | 2.000 | 2.000 | release 1.2, bench `test=backlog` |
 | Utilization 52% at floorplan, on the L | 52.0% at floorplan | same placement | `make check-floorplan` in CI |
-| About 30,000 placed standard cells | 32,257 | 32,267 | release 1.1 |
-| Outline goal, die at most 5,686,400 um2 | 5,686,359 um2 (2611.68 x 2177.28 um box) | the same | release 1.1 |
-| Static IR drop within 3% per rail (the block's share 0.5%) | 0.026% (0.31 mV) at a 400 um chip TopMetal2 pitch | 0.027% (0.32 mV) | release 1.1 |
-| Registers at ports within 500 ps of the mean clock arrival | 0.198 ns | 0.198 ns | release 1.1 |
-| Clock-path slew at every tree pin, corner and mode (0.6 ns limit) | all within | all within | release 1.1, own clock report |
-| TopMetal2 spacing TM2.bR, measured by our own check | no TopMetal2 shape | no TopMetal2 shape | release 1.1, `make check-tm2` |
-| Slew, capacitance and fanout limits | met | met | release 1.1 |
-| DRC and LVS with the kit's decks | DRC 0, LVS clean (SRAMs as black boxes) | DRC 0, LVS clean | release 1.1 |
-| Coverage of 90% of lines and branches | 99.8% of lines, 99.7% of branches | the same RTL | release 1.1 |
-| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (survivors in `runs/mutants.rst`) | the same RTL | release 1.1 |
-| Power on the workload | 32.5 mW, of which the clock 6.50 mW | 33.1 mW, clock 6.74 mW | release 1.1 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.1 |
+| About 30,000 placed standard cells | 32,276 | 32,276 | release 1.2 |
+| Outline goal, die at most 5,686,400 um2 | 5,686,359 um2 (2611.68 x 2177.28 um box) | the same | release 1.2 |
+| Static IR drop within 3% per rail (the block's share 0.5%) | 0.026% (0.31 mV) at a 400 um chip TopMetal2 pitch | 0.027% (0.32 mV) | release 1.2 |
+| Registers at ports within 500 ps of the mean clock arrival | 0.198 ns | 0.198 ns | release 1.2 |
+| Clock-path slew at every tree pin, corner and mode (0.6 ns limit) | all within | all within | release 1.2, own clock report |
+| TopMetal2 spacing TM2.bR, measured by our own check | no TopMetal2 shape | no TopMetal2 shape | release 1.2, `make check-tm2-mask`, `make check-tm2-eco` |
+| Slew, capacitance and fanout limits | met | met | release 1.2 |
+| DRC and LVS with the kit's decks | DRC 0, LVS clean (SRAMs as black boxes) | DRC 0, LVS clean | release 1.2 |
+| Coverage of 90% of lines and branches | 99.8% of lines, 99.7% of branches (patched RTL) | the same RTL | release 1.2 |
+| Mutants: 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20 (patched RTL and bench) | the same RTL | release 1.2 |
+| Power on the workload | 32.7 mW, of which the clock 6.50 mW | 33.1 mW, clock 6.74 mW | release 1.2 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | release 1.2 |
 
 The L outline is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.40 um (x above 1740.96 um, y above
-1307.88 um), 4.929 mm2 of die and 4.827 mm2 of core. The RTL is frozen at commit 41e5bdf.
+1307.88 um), 4.929 mm2 of die and 4.827 mm2 of core. The RTL is frozen at commit 41e5bdf, and release 1.2 changes it
+only through `eco/mask.patch`.
 
 ## Open items and limits of the checks
 
 - The four-state simulation of the RTL runs on the RTL as Yosys elaborates it (processes turned into flops and muxes),
   because Icarus 13 cannot read `rtl/register_file.sv` itself. It passes, and fails as it must on a copy of the RTL
   without the reset value of `res_valid` (`make check-xprop check-xprop-selftest`).
-- Counts of 8192 and more are tested outside the sign-off bench: the log converter alone over every count for N = 12 to
-  15 (in CI), and one N = 13 section through the top (in `make signoff`). The mutant draw of sign-off still counts
-  survivors 5 and 23 (`runs/operating_range.rst`).
+- The sign-off bench reaches counts of 8192 and more only through a backdoor of its SRAM model, in an N = 2 section,
+  where every loaded count exceeds 2^N and is clamped to mu = 0. The draw now catches survivors 5 and 23 (29 of 30,
+  `runs/mutants_range.rst`), but the logarithm of such counts is checked only by the log converter's own bench (in CI)
+  and one N = 13 section through the top (in `make signoff`). The backdoor model finds the counter banks by instance
+  name, so a renamed bank fails the bench rather than passing it.
+- The functional round's patch is found by simulating both netlists over random values (`runs/mask_eco.rst`). Twice,
+  while the script was written, a net matched only on the patterns and failed on fresh ones. The script now checks its
+  result on three fresh pattern sets, and sign-off's equiv check proves it.
+- The patched bench covers the commit that meets the first slot-0 pop after a reset by a sweep of the commit time, not
+  by an offset that the ports can show. It does not model a commit that meets a last orbit's start or the end of a link
+  reset, and it runs no N = 15 section to its last orbit (the load's issue rule is checked three orbits into one).
+- The mutant survivors of the patched draw are 11, 90, 96, 100 and 103, the same mutants that `runs/mutants.rst`
+  explains under earlier numbers (11, 90, 95, 98 and 101).
 - The SRAMs are black boxes to DRC and LVS. The density rules fail on the block alone, so the chip must fill over it
   (`doc/integration.rst`, Metal fill and density). The IR drop is static, at the typical corner, on one workload.
 - The kit's TM2.bR rule, as KLayout runs its deck, did not flag two 6 um TopMetal2 lines 4 um apart, so the project
@@ -94,10 +134,10 @@ The L outline is 2611.68 x 2177.28 um with the north-east notch of 870.72 x 869.
 | `formal/` | bounded proof of the bank updater against a counting model (SBY) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | the timing ECO rounds on the routed base database, and their make fragment |
+| `eco/` | the release 1.2 patch and its functional round, the timing ECO rounds, and their make fragment |
 | `tests/` | the operating-range tests, the check self-tests, and the committed test vectors in `tests/cases/` |
 | `scripts/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations of both databases and the specification's limits |
+| `signoff/` | sign-off configurations of the three databases and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
@@ -111,15 +151,19 @@ run that ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks, the proof, the flow through global placement and the clock tree, the early sign-off on the placed database, the floorplan check, and the TopMetal2 spacing check's self-test |
+| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks of the base, lock, design and bench of release 1.2 on the patched copy, the proof, the flow through global placement and the clock tree, the early sign-off on the placed database, the floorplan check, and the TopMetal2 spacing check's self-test. It leaves the layouts of all three databases, their sign-off and the own checks on them to `make signoff` |
 | `make place` | synthesis, floorplan, power grid and placement, with timing at 10.0 and 9.615 ns |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make formal` | the bank updater proof |
 | `make model-test` | the reference model's self-test |
 | `make gds` | the flow through clock trees, routing, hold repair on the extracted routes and finishing to `build/lumihist/final.gds` |
-| `make eco` | the 104 MHz database by the ECO rounds on the base, into `build/lumihist_eco/` |
-| `make views` | the hand-off views of both databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
+| `make mask` | release 1.2's 100 MHz database: the patched copy, its synthesis, the patch and the functional round on the base, into `build/lumihist_mask/` |
+| `make eco` | release 1.2's 104 MHz database by the timing rounds on the 100 MHz one, into `build/lumihist_eco/` |
+| `make views` | the hand-off views of the three databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
-| `make signoff` | rebuilds both databases to GDS, signs them off side by side, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on both GDS files, the ECO's cell total, the operating-range tests and the views |
+| `make signoff` | rebuilds the three databases to GDS, signs them off side by side, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the functional round's and the ECO's cell totals, the operating-range tests and the views |
+
+CI aims at 20 minutes. `.ci/run` at commit e029b87 passed its 11 steps in 949 s on a clean clone with an empty HOME
+(THREADS=4, beside the clean `make signoff`).
 
 Build products go to `build/`, which may be a link to a cache folder.

@@ -137,8 +137,10 @@ A negative difference means that the Liberty gives the earlier arrival. In relea
 the ``hit_*`` inputs agreed to 0.01 ps at every corner. Its two abstracts had the same 258 pins with the same 360
 shapes, the same SIZE of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um
 and y > 1307.88 um. Their obstructions differed (10,735 and 10,730 rectangles), as the ECO changed the cells, and both
-had the same pins, SIZE and OVERLAP polygon as those of release 1.0. Release 1.2 keeps those pins and that outline, and
-``compare-views`` holds each of its two abstracts to the base's.
+had the same pins, SIZE and OVERLAP polygon as those of release 1.0. Release 1.2 keeps those pins and that outline. In
+its clean ``make signoff`` (commit e029b87) both abstracts had identical pins, SIZE and OVERLAP outline against the
+base's of the same run and against both abstracts of release 1.1's own clean run, with 11,348 obstruction rectangles
+against release 1.1's 11,352, and each database's Liberty agreed with its own timing at every corner.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
 by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
@@ -181,7 +183,7 @@ the straps of the two nets need not alternate. The chip's straps over the block 
 
 ``make check-tm2``, ``make check-tm2-mask`` and ``make check-tm2-eco`` measure TM2.bR on each database's GDS with our
 own script (``scripts/tm2_spacing.py``). The block draws nothing on TopMetal2, and the ECO rounds leave the grid as it
-is, so nothing there can break it. The same script can serve the chip's own grid. Note that the kit's deck, as KLayout
+is, so nothing there can break it. In the clean run of release 1.2 all three GDS files had no TopMetal2 shape. The same script can serve the chip's own grid. Note that the kit's deck, as KLayout
 0.30.8 runs it, found no violation between two 6 um lines 4 um apart over 60 um, and found the one between a 6 um and a
 2 um line. Its check of a wide line against a wide neighbour is shielded by the line's own copy in the layer, so the
 deck alone does not catch two wide straps too close.
@@ -193,7 +195,8 @@ drop of its own grid, from its pads to the crossings over the block, within the 
 at 800 um (the run record *Static IR drop at coarser chip feeds, and metal density*, commit 1751ace). Release 1.1
 dropped 0.026% (0.31 mV) at 400 um. The 1.0 figure was set next to a clock branch buffer and hold cells at (393,
 1296) um, which the new tree does not have there, and the 1.1 worst drop lies at the root buffer of clock region 2's
-tree at (502, 87) um.
+tree at (502, 87) um. Release 1.2 drops 0.026% (0.31 mV) in its 100 MHz database and 0.027% (0.32 mV) in its 104 MHz
+one (clean run at commit e029b87).
 
 In release 1.0 the block drew 27.7 mA on each net at the typical corner on that workload. A crossing then carried at
 most 0.34 mA at a 400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so
@@ -332,10 +335,10 @@ synthesized with the frozen script, a script of ours simulates the base's layout
 to find the patch, and one functional ECO round puts it into the routed base (run record *Release 1.2: the functional
 ECO round*). Sign-off checks the result for equivalence with the patched netlist.
 
-The round added 29 logic gates, each placed beside its loads, and about 10 hold buffers. It removed 20 gates that the
-new logic left without loads, and the register ``u_registers.applied_seen``, which release 1.2 no longer reads. Every
-other cell keeps its place, and the clock tree, pins, outline and power grid are those of the base. Only the 97 nets
-that the round changed were routed again.
+The round added 40 cells: 29 logic gates, each placed beside its loads, 10 hold buffers and one fanout buffer. It
+removed 20 gates that the new logic left without loads, and the register ``u_registers.applied_seen``, which release
+1.2 no longer reads. Every other cell keeps its place, and the clock tree, pins, outline and power grid are those of the
+base. Only the nets that the round changed were routed again (125 by sign-off's count).
 
 For the chip, the ports, clocks, resets and register map are those of release 1.1, and ``compare-views`` holds both
 abstracts of release 1.2 to the base's. A chip laid out for release 1.1 takes either database of release 1.2 by

@@ -163,7 +163,8 @@ run that ends in `SIGNOFF PASS` is signed off.
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
 | `make signoff` | rebuilds the three databases to GDS, signs them off side by side, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the functional round's and the ECO's cell totals, the operating-range tests and the views |
 
-CI aims at 20 minutes. `.ci/run` at commit e029b87 passed its 11 steps in 949 s on a clean clone with an empty HOME
-(THREADS=4, beside the clean `make signoff`).
+CI aims at 20 minutes. `.ci/run` passed its 11 steps on a clean clone with an empty HOME and THREADS=4 in 949 s at
+commit e029b87 (beside the clean `make signoff`) and in 1,075 s at commit 2f891d3, the last change to a file that CI
+reads.
 
 Build products go to `build/`, which may be a link to a cache folder.

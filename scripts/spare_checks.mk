@@ -2,6 +2,8 @@
 #   include scripts/spare_checks.mk   (after scripts/checks.mk)
 
 SPARE_DEF ?= build/lumihist_spare/final.def
+METAL_DEF ?= build/lumihist_metal/final.def
+GRADE_DEF ?= build/lumihist_110/final.def
 SPARE_MIX ?= eco/spare_cluster.txt
 LAYERS_REFERENCE ?= build/lumihist_spare/final.gds
 LAYERS_GDS ?=
@@ -13,38 +15,68 @@ LAYERS_CI = $(CHECKS_BUILD)/layers/ci
 SCAN_CI = $(CHECKS_BUILD)/scan/ci
 GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
 
-.PHONY: check-spare-reach check-spare-reach-selftest check-spare-reach-selftest-ci check-layers \
-    check-layers-selftest check-layers-selftest-ci check-scan-spare-selftest check-scan-spare-selftest-ci
+.PHONY: check-spare-reach check-spare-reach-metal check-spare-reach-110 check-spare-reach-selftest \
+    check-spare-reach-selftest-ci check-layers check-layers-selftest check-layers-selftest-ci \
+    check-scan-spare-selftest check-scan-spare-selftest-ci
 
 check-spare-reach:
 	@$(SPARE_REACH) $(SPARE_DEF)
 
-# Without the cluster that alone covers the most logic cells, exactly those cells must fail
+# On a metal revision the reach and the free spares are recorded, and only a DEF that cannot be
+# measured against the spare database fails
+check-spare-reach-metal:
+	@$(SPARE_REACH) $(METAL_DEF) --record --reference $(SPARE_DEF)
+
+check-spare-reach-110:
+	@$(SPARE_REACH) $(GRADE_DEF) --record --reference $(SPARE_DEF)
+
+# Without the cluster that alone covers the most logic cells, or with one of its gates wired to
+# logic, exactly those cells must fail
 check-spare-reach-selftest:
 	@mkdir -p $(CHECKS_BUILD)/spare_reach
 	@$(SPARE_REACH) $(SPARE_DEF) --drop-cluster $(CHECKS_BUILD)/spare_reach/dropped.def \
-	    > $(CHECKS_BUILD)/spare_reach/selftest.txt; \
-	status=$$?; grep -vE '^FIGURE spare_cells' $(CHECKS_BUILD)/spare_reach/selftest.txt; exit $$status
+	    --use-spare $(CHECKS_BUILD)/spare_reach/used.def > $(CHECKS_BUILD)/spare_reach/selftest.txt; \
+	status=$$?; grep -vE '^FIGURE (spare_cells|free_spares )' $(CHECKS_BUILD)/spare_reach/selftest.txt; exit $$status
 
 # A generated DEF with twelve clusters must pass, and fail without the cluster west00 or its flop
+# and with a gate of west00 wired to logic. Recorded against the generated DEF, the used copy
+# must pass with west00 incomplete, and a spare missing from the reference must fail.
 check-spare-reach-selftest-ci:
 	@mkdir -p $(REACH_CI)
 	@python3 tests/make_spare_def.py --mix $(SPARE_MIX) $(REACH_CI)/spare.def
 	@python3 tests/make_spare_def.py --mix $(SPARE_MIX) --drop-member flop $(REACH_CI)/incomplete.def
+	@python3 tests/make_spare_def.py --mix $(SPARE_MIX) --use-spare nand2a $(REACH_CI)/used.def
 	@$(SPARE_REACH) $(REACH_CI)/spare.def > $(REACH_CI)/spare.log || \
 	    { echo "spare_reach failed the generated DEF"; cat $(REACH_CI)/spare.log; exit 1; }
 	@$(SPARE_REACH) $(REACH_CI)/spare.def --drop-cluster $(REACH_CI)/dropped.def \
-	    > $(REACH_CI)/dropped.log || \
-	    { echo "spare_reach self-test failed"; cat $(REACH_CI)/dropped.log; exit 1; }
-	@grep -q '^PASS spare-reach self-test, cluster west00 dropped' $(REACH_CI)/dropped.log || \
-	    { echo "spare_reach self-test dropped another cluster than west00"; cat $(REACH_CI)/dropped.log; exit 1; }
+	    --use-spare $(REACH_CI)/used_gate.def > $(REACH_CI)/copies.log || \
+	    { echo "spare_reach self-test failed"; cat $(REACH_CI)/copies.log; exit 1; }
+	@grep -q '^PASS spare-reach self-test, cluster west00 dropped' $(REACH_CI)/copies.log && \
+	    grep -q '^PASS spare-reach self-test, spare_west00_inv used, west00 incomplete' $(REACH_CI)/copies.log || \
+	    { echo "spare_reach self-test changed another cluster than west00"; cat $(REACH_CI)/copies.log; exit 1; }
 	@if $(SPARE_REACH) $(REACH_CI)/incomplete.def > $(REACH_CI)/incomplete.log; then \
 	    echo "spare_reach passed a cluster without its flop"; exit 1; fi
 	@grep -q '^FAIL spare-reach 1 incomplete spare clusters: west00 (no flop)$$' $(REACH_CI)/incomplete.log || \
 	    { echo "spare_reach failed, but not on the incomplete cluster"; cat $(REACH_CI)/incomplete.log; exit 1; }
+	@if $(SPARE_REACH) $(REACH_CI)/used.def > $(REACH_CI)/used.log; then \
+	    echo "spare_reach passed a cluster with a used spare"; exit 1; fi
+	@grep -q '^FAIL spare-reach 1 incomplete spare clusters: west00 (used nand2a)$$' $(REACH_CI)/used.log || \
+	    { echo "spare_reach failed, but not on the used spare"; cat $(REACH_CI)/used.log; exit 1; }
+	@$(SPARE_REACH) $(REACH_CI)/used.def --record --reference $(REACH_CI)/spare.def > $(REACH_CI)/record.log || \
+	    { echo "spare_reach --record failed a used spare"; cat $(REACH_CI)/record.log; exit 1; }
+	@grep -q '^INFO spare-reach 1 incomplete spare clusters: west00 (used nand2a)$$' $(REACH_CI)/record.log && \
+	    grep -q '^FIGURE free_spares west00 12 of 13$$' $(REACH_CI)/record.log || \
+	    { echo "spare_reach --record did not report west00 incomplete"; cat $(REACH_CI)/record.log; exit 1; }
+	@if $(SPARE_REACH) $(REACH_CI)/spare.def --record --reference $(REACH_CI)/incomplete.def \
+	    > $(REACH_CI)/unknown.log; then echo "spare_reach --record passed a spare missing from the reference"; exit 1; fi
+	@grep -q '^FAIL spare-reach 1 spare cells of .* not in the reference' $(REACH_CI)/unknown.log || \
+	    { echo "spare_reach failed, but not on the spare missing from the reference"; cat $(REACH_CI)/unknown.log; exit 1; }
 	@{ grep -E '^(PASS|FAIL) ' $(REACH_CI)/spare.log; \
-	    grep -E '^(Without|FAIL|PASS) ' $(REACH_CI)/dropped.log; \
-	    echo "Without the flop of west00:"; grep '^FAIL ' $(REACH_CI)/incomplete.log; } | \
+	    grep -E '^(Without|With|FAIL|PASS) ' $(REACH_CI)/copies.log; \
+	    echo "Without the flop of west00:"; grep '^FAIL ' $(REACH_CI)/incomplete.log; \
+	    echo "With nand2a of west00 used:"; grep -E '^(INFO|FAIL) ' $(REACH_CI)/used.log; \
+	    echo "The same, recorded:"; grep -E '^(FIGURE free_spares_total|INFO|PASS) ' $(REACH_CI)/record.log; \
+	    echo "Recorded against the DEF without the flop of west00:"; grep '^FAIL ' $(REACH_CI)/unknown.log; } | \
 	    tee $(REACH_CI)/selftest.txt
 
 check-layers:

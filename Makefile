@@ -8,7 +8,9 @@ ECO := build/lumihist_eco
 MASK := build/lumihist_mask
 SPARE := build/lumihist_spare
 METAL := build/lumihist_metal
+GRADE := build/lumihist_110
 ECO_PERIOD := 9.615
+GRADE_PERIOD := 9.091
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -54,7 +56,8 @@ SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scrip
 .PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco check-layers-eco \
     check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask check-tm2-mask \
     check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare check-tm2-spare \
-    check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal check-layers-metal
+    check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal check-layers-metal \
+    check-clocks-110 check-scan-110 check-xprop-110 check-cells-110 check-tm2-110 check-layers-110 eco-cells-110
 .PHONY: synth floorplan pdn place timing scan cts cts-timing route hold finish gds picture final-timing \
     ci-flow check-floorplan check-floorplan-selftest check-clocks check-clocks-final check-clocks-selftest \
     project-checks signoff formal model-test clean FORCE
@@ -240,11 +243,11 @@ include eco/eco.mk
 include tests/tests.mk
 include scripts/power.mk
 
-# Sign-off of the five databases from the checkout to GDS, each with its
+# Sign-off of the six databases from the checkout to GDS, each with its
 # own configuration, and the project's own checks on each: the frozen base
 # (release 1.1), the functional round of release 1.2, the spare round whose
-# base layers both shipped databases share, the metal-only round at 100 MHz
-# and the 104 MHz database on top of it. The sign-off runs and the checks go
+# base layers the three shipped databases share, the metal-only round at
+# 100 MHz, and the 104 MHz and 110 MHz databases on top of it. The sign-off runs and the checks go
 # side by side, since much of each run is spent in single-threaded decks.
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
@@ -253,9 +256,11 @@ MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-ma
 SPARE_CHECKS := check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare \
     check-tm2-spare check-spare-reach check-spare-reach-selftest
 METAL_CHECKS := check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal \
-    check-layers-metal check-layers-selftest
+    check-layers-metal check-layers-selftest check-spare-reach-metal
 ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells eco-cells-selftest check-tm2-eco \
     check-layers-eco
+GRADE_CHECKS := check-clocks-110 check-scan-110 check-xprop-110 check-cells-110 eco-cells-110 check-tm2-110 \
+    check-layers-110 check-spare-reach-110
 
 # The functional round takes one register out of a chain, so every later
 # database is shifted along the round's own chain report. Spare flops are on
@@ -323,24 +328,43 @@ check-layers-eco: $(ECO)/final.gds $(SPARE)/final.gds
 	@$(MAKE) --no-print-directory check-layers \
 	    LAYERS_REFERENCE=$(SPARE)/final.gds LAYERS_GDS=$(ECO)/final.gds
 
-# Hand-off views of the base and of both shipped databases, with the
+check-clocks-110: $(GRADE)/final.odb $(GRADE)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_110,$(GRADE)/final.odb,$(GRADE)/final.spef,CORE_PERIOD=$(GRADE_PERIOD))
+
+check-scan-110: $(GRADE)/final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(GRADE)/final.v SCAN_CHAINS=$(METAL)/round/scan_chains.txt
+
+check-xprop-110: $(GRADE)/final.v $(METAL)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(GRADE)/final.v XPROP_DESIGN=$(METAL)/design.json
+
+check-cells-110: $(GRADE)/final.odb
+	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(GRADE)/final.odb
+
+check-tm2-110: $(GRADE)/final.gds
+	@python3 scripts/tm2_spacing.py --top lumihist $(GRADE)/final.gds
+
+check-layers-110: $(GRADE)/final.gds $(SPARE)/final.gds
+	@$(MAKE) --no-print-directory check-layers \
+	    LAYERS_REFERENCE=$(SPARE)/final.gds LAYERS_GDS=$(GRADE)/final.gds
+
+# Hand-off views of the base and of the three shipped databases, with the
 # comparison of the abstracts and of each Liberty file against its
 # database's timing
-views: $(BUILD)/final.gds $(METAL)/final.gds $(ECO)/final.gds
-	@$(MAKE) --no-print-directory -f flow/views.mk views views-metal views-eco compare-views
+views: $(BUILD)/final.gds $(METAL)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk views views-metal views-eco views-110 compare-views
 
 own-checks:
-	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(VIEW_CHECKS); do \
+	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(VIEW_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
-# The two shipped databases are judged with the release bars too, so that
-# nothing may stand open for them
-SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco
-SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco
+# The three shipped databases are judged with the release bars too, so
+# that nothing may stand open for them
+SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco lumihist_110
+SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing mask $(MASK)/layout.png spare $(SPARE)/layout.png \
-    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png
+    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade
 	@status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    release=; case " $(SIGNOFF_RELEASED) " in *" $$config "*) release=--release;; esac; \

@@ -296,3 +296,61 @@ $(METAL)/round/timing.txt: $(STAMPS)/metal_timing.sha256
 	@cat $@
 
 metal-timing: $(METAL)/round/timing.txt
+
+
+# The 110 MHz grade of release 1.4. Its rounds may use spare cells and wires
+# only, so that it keeps the spare database's base layers. It first times
+# the metal database at the grade's period, in both modes at both corners,
+# with the Liberty that sign-off reads and with the kit's newer one. Where
+# nothing is short by the first, the grade is the metal database as it
+# stands, and the second is kept as a record.
+GRADE ?= build/lumihist_110
+GRADE_MODES := func shift
+GRADE_CORNERS := slow fast
+GRADE_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
+GRADE_LIBERTY_signoff_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(GRADE_SRAM_LIB)_slow_1p08V_125C.lib
+GRADE_LIBERTY_signoff_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(GRADE_SRAM_LIB)_fast_1p32V_m55C.lib
+
+.PHONY: grade grade-timing eco-cells-110
+
+grade: $(GRADE)/final.gds $(GRADE)/design.json grade-timing
+
+# The grade's design file gives core_clk its period, so that every bench
+# run, the gate simulations and the throughput figures are made at 9.091 ns
+$(GRADE)/design.json: $(METAL)/design.json
+	@mkdir -p $(GRADE)
+	jq --argjson period $(GRADE_PERIOD) \
+	    'if .clocks[0].port != "core_clk" then error("core_clk is not the first clock") else . end \
+	    | .clocks[0].period_ns = $$period | .clocks[0].target_ns = $$period' $< > $@.new && mv $@.new $@
+
+INPUTS_grade_check := GRADE_CHECK_INPUTS
+GRADE_CHECK_INPUTS := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/grade_read.tcl eco/group_paths.py \
+    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON)
+$(STAMPS)/grade_check.sha256: $(GRADE_CHECK_INPUTS)
+
+# One session a corner and mode, for each Liberty set
+$(GRADE)/check/paths.txt: $(STAMPS)/grade_check.sha256
+	@mkdir -p $(GRADE)/check
+	@start=$$(date +%s); for liberty in signoff kit; do for mode in $(GRADE_MODES); do for corner in $(GRADE_CORNERS); do \
+	    log=$(GRADE)/check/$$liberty/$${mode}_$$corner.log; mkdir -p $(GRADE)/check/$$liberty; \
+	    files=; [ $$liberty = signoff ] && { [ $$corner = slow ] && files="$(GRADE_LIBERTY_signoff_slow)" || \
+	        files="$(GRADE_LIBERTY_signoff_fast)"; }; \
+	    env $${files:+LIBERTY="$$files"} DATABASE=$(METAL)/round OUT_DIR=$(GRADE)/check/$$liberty MODE=$$mode \
+	        CORNER=$$corner PERIOD=$(GRADE_PERIOD) SLACK_BAR=0.3 $(OPENROAD) eco/grade_read.tcl > $$log 2>&1 || \
+	        { tail -5 $$log; exit 1; }; \
+	done; done; done; echo $$(( $$(date +%s) - start )) > $(LOGS)/grade_check.seconds
+	python3 eco/group_paths.py --period $(GRADE_PERIOD) --decides signoff=$(GRADE)/check/signoff \
+	    --record kit=$(GRADE)/check/kit > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+$(GRADE)/final.odb $(GRADE)/final.def $(GRADE)/final.v $(GRADE)/final.spef $(GRADE)/final.gds &: $(GRADE)/check/paths.txt $(METAL)/final.gds
+	for view in odb def v spef gds; do cp $(METAL)/final.$$view $(GRADE)/final.$$view; done
+
+grade-timing: $(GRADE)/check/paths.txt
+
+# Every round from the base together, spare cells included, against 4% of
+# the base's cells
+eco-cells-110: $(BUILD)/final.def $(GRADE)/final.def
+	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(GRADE)/final.def --removable $(MASK)/round/cells.txt

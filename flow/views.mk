@@ -1,5 +1,5 @@
 # Hand-off views of the finished databases, and their comparison
-#   make -f flow/views.mk views | views-metal | views-eco | compare-views | compare-views-selftest
+#   make -f flow/views.mk views | views-metal | views-eco | views-110 | compare-views | compare-views-selftest
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
@@ -10,12 +10,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 BASE_DB := build/lumihist
 ECO_DB := build/lumihist_eco
 METAL_DB := build/lumihist_metal
+GRADE_DB := build/lumihist_110
 BASE_PERIOD := 10.0
 ECO_PERIOD := 9.615
+GRADE_PERIOD := 9.091
 VIEWS_THREADS ?= 2
 VIEWS_MAKE := $(MAKE) --no-print-directory -f flow/views.mk
 
-.PHONY: views views-metal views-eco view-files compare-views compare-views-selftest VIEWS_FORCE
+.PHONY: views views-metal views-eco views-110 view-files compare-views compare-views-selftest VIEWS_FORCE
 
 views:
 	@$(VIEWS_MAKE) view-files VIEW_DB=$(BASE_DB) CORE_PERIOD=$(BASE_PERIOD)
@@ -27,6 +29,10 @@ views-metal:
 views-eco:
 	@test -f $(ECO_DB)/final.odb || { echo "views-eco: no $(ECO_DB)/final.odb yet"; exit 1; }
 	@$(VIEWS_MAKE) view-files VIEW_DB=$(ECO_DB) CORE_PERIOD=$(ECO_PERIOD)
+
+views-110:
+	@test -f $(GRADE_DB)/final.odb || { echo "views-110: no $(GRADE_DB)/final.odb yet"; exit 1; }
+	@$(VIEWS_MAKE) view-files VIEW_DB=$(GRADE_DB) CORE_PERIOD=$(GRADE_PERIOD)
 
 # One database's views, given VIEW_DB and CORE_PERIOD
 VIEW_DB ?= $(BASE_DB)
@@ -105,18 +111,21 @@ $(VIEW_DIR)/lumihist_%.lib: $(VIEW_STAMPS)/liberty_%.sha256
 	$(call run_view,liberty_$*,env CORNER=$* $(VIEW_OPENROAD) flow/views.tcl)
 
 # Comparison: the abstracts of the ECO databases against the base's (release
-# 1.1), and each database's Liberty against its own static timing at every
+# 1.1), the 110 MHz grade's against the 100 MHz database's (release 1.3),
+# and each database's Liberty against its own static timing at every
 # corner. Until the ECO databases exist, the base abstract is held against
 # itself.
 COMPARE := python3 scripts/compare_views.py
 BASE_VIEWS := $(BASE_DB)/views
 ECO_VIEWS := $(ECO_DB)/views
 METAL_VIEWS := $(METAL_DB)/views
+GRADE_VIEWS := $(GRADE_DB)/views
 HAVE_ECO := $(wildcard $(ECO_DB)/final.odb)
 HAVE_METAL := $(wildcard $(METAL_DB)/final.odb)
+HAVE_GRADE := $(wildcard $(GRADE_DB)/final.odb)
 COMPARE_DIR := $(BASE_VIEWS)/compare
 
-compare-views: views $(if $(HAVE_METAL),views-metal) $(if $(HAVE_ECO),views-eco)
+compare-views: views $(if $(HAVE_METAL),views-metal) $(if $(HAVE_ECO),views-eco) $(if $(HAVE_GRADE),views-110)
 	@mkdir -p $(COMPARE_DIR)
 	@status=0; \
 	$(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(if $(HAVE_ECO),$(ECO_VIEWS),$(BASE_VIEWS))/lumihist.lef \
@@ -135,6 +144,13 @@ compare-views: views $(if $(HAVE_METAL),views-metal) $(if $(HAVE_ECO),views-eco)
 	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(ECO_DB) --views $(ECO_VIEWS) \
 	        | tee $(ECO_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	else echo "compare-views: no ECO database yet, so its views were not compared"; fi; \
+	if [ -n "$(HAVE_GRADE)" ]; then \
+	    mkdir -p $(GRADE_VIEWS)/compare; \
+	    $(COMPARE) lef $(METAL_VIEWS)/lumihist.lef $(GRADE_VIEWS)/lumihist.lef \
+	        | tee $(GRADE_VIEWS)/compare/lef.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(GRADE_DB) --views $(GRADE_VIEWS) \
+	        | tee $(GRADE_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	else echo "compare-views: no 110 MHz database yet, so its views were not compared"; fi; \
 	exit $$status
 
 # The comparison must fail on an abstract with one pin moved by a site

@@ -14,6 +14,21 @@ lumihist,setup_slack_ns,0.6056
 lumihist,synth_cells,24565
 lumihist,timed_endpoints,17498
 lumihist,wire_length_um,1.78488e+06
+lumihist_110,bench_crossings_lost,0
+lumihist_110,bench_cycles_per_crossing,2
+lumihist_110,cell_area_um2,503614
+lumihist_110,core_area_um2,5.58369e+06
+lumihist_110,die_area_um2,5.68636e+06
+lumihist_110,excepted_endpoints,1996
+lumihist_110,exceptions,14
+lumihist_110,hold_slack_ns,0.04173
+lumihist_110,max_delays_ns,8
+lumihist_110,period_ns,9.091
+lumihist_110,power_mw,34.088
+lumihist_110,setup_slack_ns,0.173427
+lumihist_110,synth_cells,24450
+lumihist_110,timed_endpoints,17524
+lumihist_110,wire_length_um,1.80593e+06
 lumihist_eco,bench_crossings_lost,0
 lumihist_eco,bench_cycles_per_crossing,2
 lumihist_eco,cell_area_um2,496788

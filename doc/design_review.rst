@@ -10,7 +10,8 @@ which the requirements, the plan and the release 1.1 documents and RTL were read
 change. That review left one path unread, the slack of ``last_orbit_start`` into the enable of the transfer register's
 clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns of setup slack at the slow corner and
 0.543 ns of hold slack at the fast one (run record *Release 1.2: the functional ECO round*). Rows F17 to F20 come from
-the review of the release 1.3 change and have a section of their own below.
+the review of the release 1.3 change and rows F21 to F24 from the review of the release 1.4 change, and each review has
+a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,71 @@ IHP.
      - REVISION identifies release 1.3 and later metal revisions. The documents say that 0 means release 1.1 or 1.2,
        and how the firmware tells the two apart by their behaviour.
      - The REVISION row of *lumihist interface*, Registers, and the patched bench's reads of REVISION after each reset.
+
+Review of the release 1.4 change
+--------------------------------
+
+The release 1.4 change adds the 110 MHz grade, a third shipped database made from the metal database with spare cells
+and wires only. One reviewer read the requirements, the whole plan, the project's documents, constraints, sign-off
+configurations, ECO scripts and own checks, and recomputed the budgets at 9.091 ns.
+
+The review corrected the plan in one point. Sign-off's bench takes its period from the design file, so the grade's
+design file gives core_clk 9.091 ns, and the bench runs, the gate simulations, the workload, the backlog run and the
+power workload are all made at the grade's period.
+
+The same reading found sound the ``res_ready`` budget, which keeps about +0.17 ns at 9.091 ns in sign-off, the
+``res_*`` outputs and the SRAM read path. The 8 ns bound on the crossings stays below the new period, and the reset
+minimums are given in ns, so they hold at any core_clk. The backlog run, with bx_clk at 17 ns, is still backlogged
+against two core cycles of 18.18 ns. It also found sound the power of about 35 mW and its IR drop, the frozen logic keep
+with resizes and buffers, and the shift mode. It did not read the RTL, the flow scripts outside ``eco/``, the hold in
+shift mode after a resize, the flow's hold optimism against the repair margin of 0.04 ns, or the time that the grade
+adds to ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F21
+     - The first plan counted the grade's 4% cap from the metal database's 32,837 cells (1,313). A grade that spent it
+       would bring all rounds from the base to 1,935 cells (6.0%), while its own count and its goals passed.
+     - Medium
+     - The grade's rounds count with every other round from the base and may touch at most the 668 cells left.
+       ``make signoff`` holds the total to 1,290, and the configuration's goals match.
+     - ``make eco-cells-110`` in ``make signoff`` (622 of 1,290 on the grade), and ``make eco-cells-selftest``, which
+       fails on a copy with 1,400 resized cells.
+   * - F22
+     - Resizing one buffer from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` changes Activ, GatPoly, Cont, pSD and NWell. A
+       grade made with cell changes would quietly start a second set of base layers, a later metal fix on the spare
+       database could not go onto it, and with ``--release`` no run would check its new cells against the kit's extra
+       DRC rules.
+     - Medium
+     - The grade is first sought as a metal revision of the spare database. Only after three well-founded metal-only
+       misses may its rounds change cells. The grade then has base masks of its own, its configuration drops the
+       base_layers keep and gives that reason, its DRC runs with the extra rules, and the documents limit the shared
+       base layers to the databases that keep them.
+     - Sign-off of lumihist_110 with base_layers kept, and ``make check-layers-110``.
+   * - F23
+     - The reach script counted a cluster as complete when every member master was present. On the metal database it
+       reported 33 complete clusters, although gates of southwest00 and southwest05 are wired into REVISION. A resized
+       spare failed the whole check, and a moved one kept counting.
+     - Medium
+     - A spare is free only while its inputs are on tie cells (a flop's clock and reset aside), its output is open, and
+       its master and place are those of the spare database. The reach is measured over free spares. It is a limit on
+       the spare database and a recorded figure, with the free spares of each cluster, on the metal database and the
+       grade.
+     - The reach script on the spare, metal and grade databases (``make check-spare-reach``, ``make
+       check-spare-reach-metal``, ``make check-spare-reach-110``), and its self-test, in which a used spare no longer
+       counts.
+   * - F24
+     - The planned grade configuration kept ports, pins, pin order, outline and logic but not the clock tree, and the
+       clock report ran only if useful skew was used. The leaves are tight. In the spare round's first attempt a spare
+       flop's clock pin reached 150.5 ps against 150 ps.
+     - Medium
+     - The grade keeps clock_tree against its start. A round that moves a clock pin or changes the tree lists those
+       nets under except with the reason, and the clock report runs on the grade in ``make signoff`` every time.
+     - Sign-off of lumihist_110 (frozen and clocks), and ``make check-clocks-110``.

@@ -6,23 +6,27 @@ L-shaped layout in IHP SG13G2 that contains its eight SRAMs, routes its signals 
 supply up to TopMetal1. TopMetal2 is left to the chip. The north-east corner of the bounding box is not part of the block
 and is meant for the link serializer next to the optical driver pads.
 
-Release 1.3 ships two databases. The 100 MHz database (``lumihist_metal``) is for boards that run core_clk at
-100 MHz, and the 104 MHz database (``lumihist_eco``) is for the readout board's second revision, which may move its
-oscillator to 104 MHz. In both, as in release 1.2, a committed mask takes effect at a section start, and every section
-is counted with one mask (*lumihist interface*, Mask load). The register map gains the read-only REVISION register at
-0x0006, which reads 0x00000103 in both databases. The ports, throughput and resets are those of release 1.1. Both
-databases keep the pins and outline of release 1.1, so the chip can take either without a change to its floorplan.
+Release 1.4 ships three databases, one for each core_clk frequency. The 100 MHz database (``lumihist_metal``) is for
+boards that run core_clk at 100 MHz, the 104 MHz database (``lumihist_eco``) is for the readout board's second
+revision, which may move its oscillator to 104 MHz, and the 110 MHz database (``lumihist_110``), new in release 1.4, is
+for boards that run it at 110 MHz. All three have the function of release 1.3. As in release 1.2, a committed mask
+takes effect at a section start, and every section is counted with one mask (*lumihist interface*, Mask load). The
+read-only REVISION register at 0x0006 reads 0x00000103 in all three. The ports, throughput and resets are those of
+release 1.1. Every shipped database keeps the pins and outline of release 1.1, so the chip can take any of them without a
+change to its floorplan.
 
-New in release 1.3, both shipped databases are built on one set of base layers, that of a spare database whose base
-layers carry clusters of spare cells. A later fix can then be made as a metal revision, which changes only the Metal1
-to Metal5 and Via1 to Via4 masks and serves both databases (see Spare cells and metal revisions). The 100 MHz database
-of release 1.2 (``lumihist_mask``) no longer ships.
+From release 1.3 the shipped databases are built on one set of base layers, that of a spare database whose base layers
+carry clusters of spare cells. A later fix can then be made as a metal revision, which changes only the Metal1 to
+Metal5 and Via1 to Via4 masks and serves all three databases (see Spare cells and metal revisions). In release 1.4 the
+three have the same metal layers as well, so they are one layout signed off at three periods. The 100 MHz database of
+release 1.2 (``lumihist_mask``) no longer ships.
 
 The database of release 1.1 is the start of the chain and no longer ships either. Make still rebuilds it from the
 frozen RTL (``make gds``), and every later database from the routed one before it: the functional round of release 1.2
 (``make mask``), the spare round (``make spare``), the metal-only round that adds REVISION (``make metal``, the 100 MHz
-database) and the timing round on the metal database (``make eco``, the 104 MHz database). The base's views are kept
-as the reference for the abstracts of release 1.3.
+database), the timing round on the metal database (``make eco``, the 104 MHz database) and the 110 MHz grade on the
+metal database (``make grade``). The base's views are kept as the reference for the abstracts of release 1.3, and the
+100 MHz database's for the abstract of the 110 MHz database.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
 specification*.
@@ -48,23 +52,24 @@ SDC         one file per mode, ``func`` and ``shift``
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` builds the views of the three databases and compares them, and ``make signoff`` runs it among its own
-checks, beside the five sign-off runs.
+``make views`` builds the views of the base and the three shipped databases and compares them, and ``make signoff``
+runs it among its own checks, beside the six sign-off runs.
 
 The views of each database are written by make from its finished layout (``final.odb``, ``final.v`` and
 ``final.gds``), each into the database's own ``views`` folder. A view is written again only when the content of its
 inputs changes, and its log and run time are kept under ``views/logs``.
 
 =====================================  ========================  ========  ===============================  ==============
-command                                database                  core_clk  views written to                 in release 1.3
+command                                database                  core_clk  views written to                 in release 1.4
 =====================================  ========================  ========  ===============================  ==============
 ``make -f flow/views.mk views``        ``build/lumihist``        10.0 ns   ``build/lumihist/views/``        not shipped
 ``make -f flow/views.mk views-metal``  ``build/lumihist_metal``  10.0 ns   ``build/lumihist_metal/views/``  shipped
 ``make -f flow/views.mk views-eco``    ``build/lumihist_eco``    9.615 ns  ``build/lumihist_eco/views/``    shipped
+``make -f flow/views.mk views-110``    ``build/lumihist_110``    9.091 ns  ``build/lumihist_110/views/``    shipped
 =====================================  ========================  ========  ===============================  ==============
 
-The views to hand off are those of the metal and 104 MHz databases. In release 1.2 the 100 MHz views were those of
-``build/lumihist_mask``, which make no longer writes views for.
+The views to hand off are those of the metal, 104 MHz and 110 MHz databases. In release 1.2 the 100 MHz views were
+those of ``build/lumihist_mask``, which make no longer writes views for.
 
 The corner is slow, typ or fast in the names below, and the mode func or shift.
 
@@ -98,8 +103,10 @@ adds its own drivers, clock tree and derates. Each clock port also has ``min_clo
 Release 1.1 rebuilt the core_clk tree (*lumihist specification*, Clock tree), and its clock arcs changed with it. A chip
 that was balanced against the views of release 1.0 must take the new ones. The SRAM pins are among the registers here,
 so the minimum is an SRAM pin's arrival. bx_clk and sc_clk moved by less than 0.02 ns. Release 1.2 keeps the tree of
-release 1.1. Release 1.3 keeps its buffers too, and hangs each spare flop on one of its leaf nets. The arcs of release
-1.3 are in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of five databases*.
+release 1.1. Release 1.3 keeps its buffers too, and hangs each spare flop on one of its leaf nets. The 110 MHz database
+keeps the tree of release 1.3 as it is. The arcs of release 1.3 are in the run record *Release 1.3: spare cells and a
+metal-only REVISION, clean make signoff of five databases*, and those of the 110 MHz database in the run record *Release
+1.4: the 110 MHz grade, clean make signoff of six databases*.
 
 =======  ==============================  ==============================  ==============================
 corner   arc (rise)                      release 1.0                     release 1.1
@@ -121,15 +128,16 @@ the same in all three.
 What was compared
 ^^^^^^^^^^^^^^^^^
 
-``make -f flow/views.mk compare-views`` holds the abstracts of both shipped databases against the base's, and the
-Liberty of each of the three databases against its own static timing. The abstracts must have the same SIZE, the same
-OVERLAP polygon, and the same pins with the same direction, use, layers and shapes. Obstructions follow each layout and
-are not compared. For the Liberty, OpenSTA times the same database at the same corner with the view's own SPEF, its
-``lumihist_func_model.sdc``, no derates and zero input delays, as ``write_timing_model`` does. Every setup and hold arc
-of the inputs is compared with the worst margin of its paths (data arrival less the register's clock arrival plus its
-check), and every clock-to-output arc, read at the SDC's 20 fF port load, with the latest arrival at the output. The
-limits are 1 ps on checks and 10 ps on clock-to-output, because the model's tables take the port load as the whole load
-of the driver and leave out the block's wire to the pin.
+``make -f flow/views.mk compare-views`` holds the abstracts of the 100 MHz and 104 MHz databases against the base's, the
+abstract of the 110 MHz database against the 100 MHz database's (release 1.3), and the Liberty of each of the four
+databases against its own static timing. The abstracts must have the same SIZE, the same OVERLAP polygon, and the same
+pins with the same direction, use, layers and shapes. Obstructions follow each layout and are not compared. For the
+Liberty, OpenSTA times the same database at the same corner with the view's own SPEF, its ``lumihist_func_model.sdc``,
+no derates and zero input delays, as ``write_timing_model`` does. Every setup and hold arc of the inputs is compared
+with the worst margin of its paths (data arrival less the register's clock arrival plus its check), and every
+clock-to-output arc, read at the SDC's 20 fF port load, with the latest arrival at the output. The limits are 1 ps on
+checks and 10 ps on clock-to-output, because the model's tables take the port load as the whole load of the driver and
+leave out the block's wire to the pin.
 
 The figures below are those of release 1.1, from the views of its two databases in its clean ``make signoff`` (commit
 014294a). Both databases gave the same largest differences to 0.01 ps, as the views of release 1.0 did. The self-test
@@ -153,6 +161,7 @@ its clean ``make signoff`` (commit e029b87) both abstracts had identical pins, S
 base's of the same run and against both abstracts of release 1.1's own clean run, with 11,348 obstruction rectangles
 against release 1.1's 11,352, and each database's Liberty agreed with its own timing at every corner. The comparison of
 release 1.3's views is in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of five
+databases*, and that of release 1.4's in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
 databases*.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
@@ -167,7 +176,7 @@ Outline and pins
 ----------------
 
 The bounding box is W x H with the notch at its north-east corner, W/3 wide and 0.4 H tall. On the frozen netlist the
-die is 2611.68 x 2177.28 um, with the notch at x > 1740.96 um and y > 1307.88 um (870.72 x 869.40 um). The LEF of either
+die is 2611.68 x 2177.28 um, with the notch at x > 1740.96 um and y > 1307.88 um (870.72 x 869.40 um). The LEF of any
 shipped database is the reference. The block places and routes nothing in the notch, on any layer.
 
 =============  ============  ===========  ===============  ====================================================
@@ -195,12 +204,12 @@ the straps of the two nets need not alternate. The chip's straps over the block 
 (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um).
 
 ``make check-tm2`` measures TM2.bR on the base's GDS with our own script (``scripts/tm2_spacing.py``), and
-``check-tm2-mask``, ``check-tm2-spare``, ``check-tm2-metal`` and ``check-tm2-eco`` on the GDS of the other four
-databases. The block draws nothing on TopMetal2, and the ECO rounds leave the grid as it is, so nothing there can break
-it. In the clean run of release 1.2 all three GDS files had no TopMetal2 shape. The same script can serve the chip's own
-grid. Note that the kit's deck, as KLayout 0.30.8 runs it, found no violation between two 6 um lines 4 um apart over
-60 um, and found the one between a 6 um and a 2 um line. Its check of a wide line against a wide neighbour is shielded by
-the line's own copy in the layer, so the deck alone does not catch two wide straps too close.
+``check-tm2-mask``, ``check-tm2-spare``, ``check-tm2-metal``, ``check-tm2-eco`` and ``check-tm2-110`` on the GDS of the
+other five databases. The block draws nothing on TopMetal2, and the ECO rounds leave the grid as it is, so nothing there
+can break it. In the clean run of release 1.2 all three GDS files had no TopMetal2 shape. The same script can serve the
+chip's own grid. Note that the kit's deck, as KLayout 0.30.8 runs it, found no violation between two 6 um lines 4 um
+apart over 60 um, and found the one between a 6 um and a 2 um line. Its check of a wide line against a wide neighbour is
+shielded by the line's own copy in the layer, so the deck alone does not catch two wide straps too close.
 
 The specification's limit is 3% static IR drop per rail, from the pads to the cells, and the drops of the chip grid and
 of the block grid add. The block keeps 0.5% (6 mV) for its own grid below the crossings. The chip must hold the static
@@ -211,7 +220,8 @@ pitch the block's own drop was 0.070% (0.85 mV) on the workload's 33.3 mW in rel
 new tree does not have there, and the 1.1 worst drop lies at the root buffer of clock region 2's tree at (502, 87) um.
 Release 1.2 drops 0.026% (0.31 mV) in its 100 MHz database and 0.027% (0.32 mV) in its 104 MHz one (clean run at commit
 e029b87). The drops of release 1.3 are in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make
-signoff of five databases*.
+signoff of five databases*, and that of the 110 MHz database in the run record *Release 1.4: the 110 MHz grade, clean
+make signoff of six databases*.
 
 In release 1.0 the block drew 27.7 mA on each net at the typical corner on that workload. A crossing then carried at
 most 0.34 mA at a 400 um pitch and 0.97 mA at 800 um, far below the current that a single TopVia2 cut is rated for, so
@@ -253,7 +263,7 @@ Clocks and resets
 ========  ==================================  ==================================================================
 clock     frequency                           note
 ========  ==================================  ==================================================================
-core_clk  100 MHz or 104 MHz, by database     setup uncertainty 0.3 ns in the block's timing
+core_clk  100, 104 or 110 MHz, by database    setup uncertainty 0.3 ns in the block's timing
 bx_clk    40.079 MHz                          the clock the aggregator launches the hits on, uncertainty 0.75 ns
 sc_clk    20 MHz                              the clock of the register master, uncertainty 1.5 ns
 ========  ==================================  ==================================================================
@@ -276,7 +286,7 @@ count from the mean clock arrival at the block's port registers, and every minim
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 8 17 15 15
+   :widths: 30 10 8 16 12 12 12
 
    * - ports
      - clock
@@ -284,9 +294,11 @@ count from the mean clock arrival at the block's port registers, and every minim
      - budget
      - at 100 MHz
      - at 104 MHz
+     - at 110 MHz
    * - ``hit_map``, ``hit_bcn``, ``hit_orbit``, ``hit_valid``
      - bx_clk
      - in
+     - 10.0 ns
      - 10.0 ns
      - 10.0 ns
      - 10.0 ns
@@ -296,15 +308,18 @@ count from the mean clock arrival at the block's port registers, and every minim
      - 55.2% of the period
      - 5.52 ns
      - 5.31 ns
+     - 5.018 ns
    * - ``res_data``, ``res_valid``, ``res_last``
      - core_clk
      - out
      - 50% of the period
      - 5.00 ns
      - 4.81 ns
+     - 4.545 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - sc_clk
      - in
+     - 22 ns
      - 22 ns
      - 22 ns
      - 22 ns
@@ -314,10 +329,12 @@ count from the mean clock arrival at the block's port registers, and every minim
      - 22 ns
      - 22 ns
      - 22 ns
+     - 22 ns
    * - ``scan_in``, ``scan_out``, ``scan_en``, and every port in shift
      - own clock
      - in, out
      - 40% of the period
+     - 16 ns in shift
      - 16 ns in shift
      - 16 ns in shift
 
@@ -334,7 +351,8 @@ Scan
 The block has full scan with ten chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked
 by core_clk, chain 8 by bx_clk and chain 9 by sc_clk, and none of them mixes clocks. A chain holds at most about 500
 flops, so at 25 MHz a load takes 20 us. In release 1.2 chain 1 is one flop shorter than in release 1.1 (see The
-functional round of release 1.2). Release 1.3 keeps the chains of release 1.2. Its spare flops (``spare_*``) are scan
+functional round of release 1.2). Release 1.3 keeps the chains of release 1.2, and the 110 MHz database, whose netlist
+is that of the 100 MHz database, keeps those of release 1.3. The spare flops (``spare_*``) are scan
 flops on no chain, with scan enable and D tied low, so pattern generation must treat them as flops outside the chains
 that capture 0. A metal revision that puts a spare flop to use stitches it into a chain and writes the chain report
 again.
@@ -375,26 +393,38 @@ Spare cells and metal revisions
 Release 1.3 adds spare cells to the base layers, in clusters near the logic of every region (*lumihist specification*,
 Spare cells). A cluster holds 12 gates and one spare scan flop, with four tie cells that hold every spare input low.
 The gate outputs are open, and each spare flop hangs on a leaf net of its region's clock tree and on its domain's reset,
-off the scan chains. The spares change no function. They are in the netlist and the GDS of both shipped databases,
-named ``spare_*``, and the chip must keep them as they are, because a later metal revision is wired from them.
+off the scan chains. The spares change no function. They are in the netlist and the GDS of all three shipped
+databases, named ``spare_*``, and the chip must keep them as they are, because a later metal revision is wired from
+them.
+
+A spare is free only while its inputs are on tie cells (the clock and reset of a flop aside), its output is open, and
+its master and place are those of the spare database. The reach of the spare cells is measured over complete clusters
+of free spares. On the spare database every logic cell lies within 250 um of one (``make check-spare-reach``). REVISION
+uses 15 spares of the clusters southwest00, southwest01, southwest04 and southwest05, so on the shipped databases the
+reach and the free spares of each cluster are recorded rather than held to a limit (``make check-spare-reach-metal`` on
+the 100 MHz database, whose layout the 104 MHz one shares, and ``make check-spare-reach-110``). A later metal revision
+must plan from those figures, which are in the run record *Release 1.4: the 110 MHz grade*.
 
 A metal revision of lumihist changes only Metal1 to Metal5 and Via1 to Via4. Every other layer is a base layer and
 stays as the spare database has it: the wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with
-their vias, which carry the grid. Both shipped databases share these base layers, so as far as the block is concerned a
-chip can move from one database to the other, or to a later metal revision of either, with new metal and via masks
+their vias, which carry the grid. The three shipped databases share these base layers, so as far as the block is
+concerned a chip can move from one database to another, or to a later metal revision, with new metal and via masks
 alone. A fix that needs a new cell is not a metal revision and needs new base masks.
 
 Release 1.3 takes its one change through this path. The REVISION register is built from spare gates of the clusters
-nearest the register file, and the metal round adds, removes, moves and resizes no cell. Every metal revision raises
-the minor number of REVISION together with its own fix, so the firmware can read which revision it runs on. Release 1.3
-reads 0x00000103. Releases 1.1 and 1.2 read 0, and the firmware tells them apart by behaviour, as *lumihist interface*,
-Registers describes.
+nearest the register file, and the metal round adds, removes, moves and resizes no cell. Every metal revision that
+changes the function raises the minor number of REVISION together with its own fix, so the firmware can read which
+revision it runs on. A revision that changes only timing keeps the number, because REVISION names the function revision.
+Release 1.3 reads 0x00000103, and so does the 110 MHz database of release 1.4. Releases 1.1 and 1.2 read 0, and the
+firmware tells them apart by behaviour, as *lumihist interface*, Registers describes.
 
-The configurations of the metal round and the 104 MHz round keep base_layers against the spare database and allow no
-cell to be added, removed, resized or moved. ``make check-layers-metal`` and ``make check-layers-eco`` compare each
-shipped GDS with the spare database's layer by layer, and fail if any layer other than Metal1 to Metal5 and Via1 to Via4
-differs. The cell counts, timing and power of every database of the chain are in the run record *Release 1.3: spare
-cells and a metal-only REVISION, clean make signoff of five databases*.
+The configurations of the metal round, the 104 MHz round and the 110 MHz grade keep base_layers against the spare
+database and allow no cell to be added, removed, resized or moved. ``make check-layers-metal``, ``make
+check-layers-eco`` and ``make check-layers-110`` compare each shipped GDS with the spare database's layer by layer, and
+fail if any layer other than Metal1 to Metal5 and Via1 to Via4 differs. The cell counts, timing and power of every
+database of the chain are in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of
+five databases*, and those of release 1.4 in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
+databases*.
 
 Scan patterns made for release 1.2 must be generated again from the netlist of release 1.3, because the REVISION logic
 changes what the register file's read register captures.
@@ -413,7 +443,7 @@ Liberty, SPEF and GDS are the database's own. The SDC differs only in the core_c
 given as a share of the period follow it as the table shows.
 
 If 104 MHz ever needs a new cell, that cell goes in ahead of the spare round, so that the spare database carries it and
-both shipped databases keep one set of base layers. What the round of release 1.3 changed is in the run record
+every shipped database keeps one set of base layers. What the round of release 1.3 changed is in the run record
 *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of five databases*.
 
 In release 1.2 one round was enough, and it changed nothing. On the 100 MHz database no path was short of its margin at
@@ -422,22 +452,55 @@ added 10 hold buffers where hold was short of its 0.04 ns margin, 10 of the base
 the base of release 1.0 it had given the kit's shortest delay cell to 13 over-long hold delay cells on setup-critical
 paths and added 19 hold buffers, 32 of 33,012 cells.
 
-Make builds the five databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make mask``
+The 110 MHz database
+--------------------
+
+The 110 MHz database (``lumihist_110``) is new in release 1.4, with the function of release 1.3. ``make grade`` makes
+it from the routed metal database with core_clk at 9.091 ns, and like the 104 MHz round it may use spare cells and
+change wires, and nothing else. It first times the metal database at 9.091 ns in both modes at the slow and fast
+corners, with the Liberty that sign-off reads, and takes the database unchanged where nothing is short. Nothing was, so
+the 110 MHz database has the same cells, wires and GDS as the 100 MHz and 104 MHz databases. Its configuration
+(``signoff/lumihist_110.toml``) keeps base_layers, ports, pins, pin order, outline, clock tree and placement against the
+spare database, allows no cell to be added, removed, resized or moved, and proves equivalence with the netlist with
+both patches. ``make check-layers-110`` compares its GDS with the spare database's, and ``make check-clocks-110`` runs
+the clock report on it.
+
+Make writes its views like those of the other databases (``make -f flow/views.mk views-110``), and ``compare-views``
+holds its abstract to that of the 100 MHz database (release 1.3) and its Liberty to its own timing. The GDS, netlist
+and SPEF describe the layout of the 100 MHz database. The SDC and the Liberty differ in the core_clk period of
+9.091 ns and in the budgets that follow it, as the port budget table shows. bx_clk, sc_clk, the 8 ns bound on the
+crossings, the slew, capacitance and fanout limits, the IR drop share and the DRC and LVS decks are those of the other
+databases.
+
+Sign-off timed the database at 9.091 ns with +0.173 ns of setup slack at the slow corner (``res_ready`` to
+``res_data[59]``) and +2.390 ns at the fast corner, +0.219 ns and +0.042 ns of hold at the two corners, and no negative
+slack (run record *Release 1.4: the 110 MHz grade*). ``res_ready`` and the first cycle of the afterglow loop are the two
+binding paths, and their slacks are in *lumihist specification*, Timing budget at 104 MHz. The grade holds only with the
+Liberty that sign-off reads (see What was not checked).
+
+A grade that cannot be met on spare cells and wires needs a round that changes cells, and it then has base masks of its
+own. Its DRC runs with the kit's extra rules, and its metal revisions are made on its own base layers, apart from those
+of the other two databases.
+
+Make builds the six databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make mask``
 the functional round's database under ``build/lumihist_mask/``, ``make spare`` the spare database under
-``build/lumihist_spare/``, ``make metal`` the 100 MHz database under ``build/lumihist_metal/``, and ``make eco`` the
-104 MHz database under ``build/lumihist_eco/``. ``make signoff`` builds all five and signs each off in its own
-configuration (lumihist, lumihist_mask_eco, lumihist_spare_eco, lumihist_metal_eco and lumihist_eco).
+``build/lumihist_spare/``, ``make metal`` the 100 MHz database under ``build/lumihist_metal/``, ``make eco`` the
+104 MHz database under ``build/lumihist_eco/`` and ``make grade`` the 110 MHz database under ``build/lumihist_110/``.
+``make signoff`` builds all six and signs each off in its own configuration (lumihist, lumihist_mask_eco,
+lumihist_spare_eco, lumihist_metal_eco, lumihist_eco and lumihist_110), the three shipped ones also with the release
+bars (``--release``).
 
 Choosing a database
-~~~~~~~~~~~~~~~~~~~
+-------------------
 
-Take the 100 MHz database when core_clk runs at 100 MHz, and the 104 MHz database when it runs at 104 MHz. The two
-have the same cells and base layers, and the 104 MHz database also works at 100 MHz, but it is signed off at 9.615 ns
-only, and its port budgets for ``res_ready`` and the ``res_*`` outputs are the shorter ones of the table above. Since
-the abstracts have the same pins and outline, the choice can be made late, by swapping the netlist, Liberty, SPEF and
-GDS. The chip's timing must then be run again with the chosen views.
+Take the database that matches the board's core_clk: the 100 MHz database at 100 MHz, the 104 MHz database at
+104 MHz and the 110 MHz database at 110 MHz. The three have the same layout, and a faster database also works at a
+slower clock, but each is signed off at its own period only. Their SDC and Liberty differ in that period and in the
+port budgets that follow it, so a faster database on a slower clock holds the chip to its shorter budgets for
+``res_ready`` and the ``res_*`` outputs. Since the abstracts have identical pins, SIZE and OVERLAP outline, the choice
+can be made late, by swapping the views. The chip's timing must then be run again with the chosen views.
 
-The base, the functional round's database and the spare database are not a choice for release 1.3. The base keeps the
+The base, the functional round's database and the spare database are not a choice for release 1.4. The base keeps the
 mask timing of release 1.1, in which a section can be counted with two masks (*lumihist interface*, Mask load), and
 none of the three has REVISION.
 
@@ -445,6 +508,12 @@ What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
+- The 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
+  0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
+  misses 9.091 ns by 0.028 ns at the slow corner, on three endpoints, because its cells on that path read 0.235 ns (3%)
+  slower. ``res_ready`` keeps +0.081 ns and the fast-corner hold +0.012 ns. Our own scaled SPEF and sign-off's
+  extraction give the same slack, so the whole difference is the Liberty revision (run record *Release 1.4: the
+  110 MHz grade*).
 - Density was checked only for information, on the block alone, and fails as the fill section says.
 - The static IR drop is an estimate at the typical corner on one workload, without glitch power, fed at ideal points of
   an assumed chip grid. Dynamic drop was not analysed.

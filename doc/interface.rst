@@ -243,11 +243,12 @@ SECTION is 0 for the first section after a core reset and advances at every sect
 a restart and the next section start it keeps the number of the abandoned section. CROSSINGS counts every entry the core
 takes from the input FIFO, also while it sweeps or waits. Once the input stage is locked it advances by 3564 per orbit.
 
-REVISION is a constant that names the release of the layout, with the major number in bits [15:8] and the minor
-number in bits [7:0]. The other bits read 0. Release 1.3 reads 0x00000103 in both its databases, at 100 and 104 MHz.
-A write to REVISION is ignored and acknowledged like a write to any read-only address. A later metal revision changes
-the minor number together with its own fix, so the firmware can tell every metal revision from release 1.3 on by this
-one read.
+REVISION is a constant that names the function revision of the layout, with the major number in bits [15:8] and the
+minor number in bits [7:0]. The other bits read 0. Release 1.3 reads 0x00000103 in both its databases, at 100 and
+104 MHz, and release 1.4 reads the same in all three, the 110 MHz database included, because its function is release
+1.3's. A write to REVISION is ignored and acknowledged like a write to any read-only address. A later metal revision
+that changes the function raises the minor number together with its own fix, so the firmware can tell every such
+revision from release 1.3 on by this one read. A revision that changes only timing keeps the number.
 
 Releases 1.1 and 1.2 have no REVISION and read 0 at 0x0006, as at any unlisted address. A value of 0 therefore means
 release 1.1 or 1.2, and the firmware tells the two apart by their mask timing. At N = 12 it commits a mask in the first

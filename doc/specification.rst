@@ -47,19 +47,20 @@ register file        core_clk  1      registers, mask load, coefficient snapshot
 Clocks
 ------
 
-=========  ================================================  ======================================
-clock      frequency                                         drives
-=========  ================================================  ======================================
-core_clk   100 MHz base (10 ns), 104 MHz final (9.615 ns)    core logic and all eight SRAMs
-bx_clk     40.079 MHz (24.95 ns)                             input stage, one crossing slot a cycle
-sc_clk     20 MHz (50 ns)                                    register interface
-=========  ================================================  ======================================
+=========  ==============================================================  ======================================
+clock      frequency                                                       drives
+=========  ==============================================================  ======================================
+core_clk   100 MHz base (10 ns), 104 MHz (9.615 ns) or 110 MHz (9.091 ns)  core logic and all eight SRAMs
+bx_clk     40.079 MHz (24.95 ns)                                           input stage, one crossing slot a cycle
+sc_clk     20 MHz (50 ns)                                                  register interface
+=========  ==============================================================  ======================================
 
 The three clocks are mutually asynchronous. In scan shift every clock runs at 25 MHz (40 ns).
 
-The core takes at most one crossing every second cycle, which is 50 MHz at 100 MHz and 52 MHz at 104 MHz. Crossings
-arrive at 40.079 MHz, so the core has 2.495 cycles per crossing at 100 MHz (2.59 at 104 MHz) and the input FIFO never
-fills in operation. A bx_clk above 50 MHz keeps it full, and the core then pops exactly one entry every two cycles.
+The core takes at most one crossing every second cycle, which is 50 MHz at 100 MHz, 52 MHz at 104 MHz and 55 MHz at
+110 MHz. Crossings arrive at 40.079 MHz, so the core has 2.495 cycles per crossing at 100 MHz (2.59 at 104 MHz, 2.74 at
+110 MHz) and the input FIFO never fills in operation. A bx_clk period shorter than two core cycles keeps it full (above
+50 MHz at the 100 MHz base), and the core then pops exactly one entry every two cycles.
 
 Clock tree
 ----------
@@ -233,7 +234,7 @@ acknowledge level follows the request level one cycle later. The registers are l
 Registers.
 
 REVISION (0x0006) holds no state. In the RTL it is one more case of the read multiplexer, with the constant
-0x00000103, and in the layout of release 1.3 it is built from spare cells (see Metal-only revisions).
+0x00000103, and in the layouts from release 1.3 on it is built from spare cells (see Metal-only revisions).
 
 Mask load
 ~~~~~~~~~
@@ -459,8 +460,8 @@ pin resets and the link reset              each domain   ``reset_sync``
 =========================================  ============  =============================================
 
 Every crossing and every asynchronous input is bounded by a maximum delay of 8.0 ns, with the clock latency ignored and
-no hold check. The bound is shorter than one period of the fastest clock (9.615 ns), so qualified data has settled at the
-far side before its qualifier leaves the two-flop synchronizer.
+no hold check. The bound is shorter than one period of the fastest clock (9.091 ns in the 110 MHz database), so
+qualified data has settled at the far side before its qualifier leaves the two-flop synchronizer.
 
 Clock gating and scan
 ---------------------
@@ -524,6 +525,28 @@ of that hold is met by buffers on the SRAM inputs. Synthesis must keep the 16-bi
 ``res_ready`` input arrives at 55.2% of the period (5.31 ns at 104 MHz), so it reaches only registers next to the pin.
 
 At the 100 MHz base every one of these paths gains 0.385 ns.
+
+The 110 MHz grade runs core_clk at 9.091 ns, so every path loses 0.524 ns against 104 MHz and 8.79 ns is left for a
+register-to-register path. The uncertainties, the derate and the shares of the period stay as they are, and
+``res_ready`` arrives at 5.018 ns. Sign-off timed the metal database at 9.091 ns (run record *Release 1.4: the 110 MHz
+grade*), with these setup slacks at the slow corner:
+
+================================================================================  ==========
+path, with its worst endpoint                                                     slack
+================================================================================  ==========
+``res_ready`` to the output FIFO (``res_ready`` to ``res_data[59]``)              +0.173 ns
+afterglow, first cycle (``mu_slot[10]`` to ``u_afterglow_0.sum_row_q[12]``)       +0.260 ns
+result SRAM read into the stream reader                                           +0.607 ns
+forward into ``wr_q``                                                             +0.691 ns
+counter SRAM read into ``rd_q``                                                   +1.086 ns
+``res_*`` outputs                                                                 +1.965 ns
+SRAM inputs                                                                       +4.10 ns
+================================================================================  ==========
+
+At 110 MHz the two binding paths are therefore ``res_ready`` and the first cycle of the afterglow loop. Setup has
++2.390 ns at the fast corner. Hold has +0.219 ns at the slow corner and +0.042 ns at the fast one (``scan_in[5]`` into a
+scan input), and the total negative slack is 0. The kit's newer standard-cell Liberty reads the afterglow cells slower,
+and by it the first cycle misses 9.091 ns by 0.028 ns (*lumihist integration notes*, What was not checked).
 
 Size
 ----
@@ -659,7 +682,8 @@ is 0.064% (0.77 mV) with chip straps 100 um apart, 0.070% (0.85 mV) at 400 um ov
 0.086% (1.03 mV) at 800 um (run record *Static IR drop at coarser chip feeds, and metal density*).
 The worst cells sit in the rows just south of an SRAM, and nearly all of their drop is in the Metal1 rails and the via
 stacks up to the straps, so the chip's pitch moves it little. The share is seven times the figure at 400 um, which
-leaves room for the 104 MHz database, activity above the workload and the glitch power that the estimate leaves out.
+leaves room for the 104 MHz and 110 MHz databases, activity above the workload and the glitch power that the estimate
+leaves out.
 The share is held as a goal of every sign-off configuration (``ir_drop_pct`` at most 0.5).
 
 ECO rounds
@@ -670,8 +694,8 @@ the flow's correlation with sign-off. Its logic depth is already judged at 9.615
 104 MHz needs no change of logic.
 
 Every change after release 1.1 goes in by ECO rounds on routed databases. A round starts from the routed database before
-it and has its own sign-off configuration, and make rebuilds the whole chain from the frozen base. Release 1.3 has five
-databases, of which the last two ship.
+it and has its own sign-off configuration, and make rebuilds the whole chain from the frozen base. Release 1.4 has six
+databases, of which the last three ship.
 
 .. list-table::
    :header-rows: 1
@@ -707,14 +731,22 @@ databases, of which the last two ship.
      - ``signoff/lumihist_eco.toml``
      - 9.615 ns
      - yes, 104 MHz
+   * - ``build/lumihist_110``
+     - 110 MHz grade on the metal database (``make grade``), with spare cells and wires only
+     - ``signoff/lumihist_110.toml``
+     - 9.091 ns
+     - yes, 110 MHz
 
-Both shipped databases share one base-layer set, that of the spare database, so a later metal revision serves both.
-The base layers are all layers other than Metal1 to Metal5 and Via1 to Via4: the wells, active, poly, implants and
-contacts, and TopMetal1 and TopMetal2 with their vias, which carry the grid.
+The three shipped databases share one base-layer set, that of the spare database, and in release 1.4 their metal
+layers are the same too. A later metal revision therefore serves all three. The base layers are all layers other than
+Metal1 to Metal5 and Via1 to Via4: the wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with
+their vias, which carry the grid.
 
 ``make eco-cells`` counts the cells that all rounds from the base have added, removed, resized or moved, spare cells
 included, and holds the total to 4% of the base's 32,257 instances (1,290). The functional round's 61 cells and the
-spare round's cap of 645 together stay well below it.
+spare round's cap of 645 together stay well below it. The cap covers every round from the frozen base, whichever
+database it leads to. Release 1.3 used 622 cells of it, so the rounds of the 110 MHz grade may touch at most 668 more,
+and they touched none. ``make eco-cells-110`` holds the grade's own total to 1,290.
 
 Functional round of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -740,7 +772,45 @@ tree and placement against the spare database, with cells added, removed, resize
 therefore ship with identical pins and outline.
 
 If 104 MHz ever needs a new cell, that cell goes in by a timing round on the functional round's database, ahead of the
-spare round, so that the spare database and with it both shipped databases carry it.
+spare round, so that the spare database and with it every shipped database carries it.
+
+The 110 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the 110 MHz grade (``build/lumihist_110``, made by ``make grade``), with the function of release 1.3.
+The RTL, the patches, the model and the testbench are unchanged. Like the 104 MHz round, the grade's rounds work on the
+routed metal database and may use spare cells and change wires, and nothing else.
+
+``make grade`` first times the metal database at 9.091 ns in both modes (func and shift) at the slow and fast corners,
+one session each, with two sets of standard-cell Liberty (``eco/grade_read.tcl``). The first set is the platform's copy
+(revision 0.1.3, under the flow's platform folder), which sign-off reads. The second is the kit's own (revision 0.1.4,
+under the PDK), which the flow has read since release 1.0. ``eco/group_paths.py`` then sorts every endpoint with less
+than 0.3 ns of slack by path: res_ready, SRAM read, SRAM inputs, forward into wr_q, scan, afterglow, res_* out,
+crossings and other. The platform's Liberty decides. Where no path is short by it, the grade is the metal database as
+it stands, and the figures of the kit's Liberty are kept as a record. No path was short (see Timing budget at
+104 MHz), so the 110 MHz database has the cells, wires and GDS of the 100 MHz and 104 MHz databases. Its constraints
+(the core_clk period), its views and its sign-off are its own.
+
+Its configuration (``signoff/lumihist_110.toml``) has the goal of a core period of at most 9.091 ns and proves
+equivalence with the resynthesized copy with both patches. It keeps base_layers, ports, pins, pin order, outline, clock
+tree and placement against the spare database, with cells added, removed, resized and moved held at 0. ``make
+check-layers-110`` compares its GDS with the spare database's layer by layer. No register clock pin was moved. A round
+that moves a clock pin or changes the tree must list those nets under except in the configuration, with the reason,
+because the clock leaves have little room. ``make check-clocks-110`` runs the project's clock report on the grade
+(slew at every tree pin at every corner and mode, register spread and port skew).
+
+A grade that cannot be met on spare cells and wires is first sought in further metal-only attempts. Only after three
+of them have missed for a reason that the reports show may a round change cells. The grade then has base masks of its
+own: its configuration drops the base_layers keep and says why, its DRC runs with the kit's extra rules, and a later
+metal revision of the grade must be made on its own base layers rather than the spare database's.
+
+Make writes the grade's design file (``build/lumihist_110/design.json``) from the metal database's with core_clk at
+9.091 ns. Every bench run, the gate simulations, the workload (no crossing lost), the backlog run and the power
+workload therefore run at the grade's period. The backlog run keeps bx_clk at 17 ns, which is still shorter than two
+core cycles (18.18 ns), so the FIFO stays backlogged and the core takes 2.0 cycles per crossing. The period must come
+from the design file, because sign-off counts its extra bench runs only for coverage and mutants, and not at a release.
+The figures of the grade's clean run are in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
+databases*.
 
 Spare cells
 -----------
@@ -795,9 +865,10 @@ writes the chain report again.
 Placement
 ~~~~~~~~~
 
-The clusters are placed where the logic is, following the data flow, and not in the empty corners. Every logic cell
-must lie within 250 um (Manhattan) of a complete cluster, measured to the cluster's location, which is the mean of its
-gates' positions. The flop counts for completeness, and its own distance from the gates is reported apart.
+The clusters are placed where the logic is, following the data flow, and not in the empty corners. On the spare database
+every logic cell must lie within 250 um (Manhattan) of a complete cluster of free spares, measured to the cluster's
+location, which is the mean of its gates' positions. The flop counts for completeness, and its own distance from the
+gates is reported apart.
 
 ``eco/spare_sites.py`` picks the sites on the routed database of the functional round. It takes sites greedily among
 the logic cells' own positions until every logic cell lies within 235 um of one. It then drops every cluster whose
@@ -815,9 +886,16 @@ output     output stage under the notch floor
 southwest  sequencer, log converters, afterglow units and register file, in the open south-west region
 =========  ==========================================================================================
 
-The clusters of each region are counted in the run record *Release 1.3: the spare round*. ``scripts/spare_reach.py``
-(``make check-spare-reach``) measures the reach on the placed database, and ``make check-spare-reach-selftest`` shows
-it failing with one cluster taken out.
+The clusters of each region are counted in the run record *Release 1.3: the spare round*.
+
+A spare counts as free only while its inputs are on tie cells (the flop's clock and reset aside), its output is open,
+and its master and place are those of the spare database. ``scripts/spare_reach.py`` measures the reach over complete
+clusters of free spares only. On the spare database the 250 um reach is a limit (``make check-spare-reach``). A metal
+revision uses spares up, so on the metal database and the 110 MHz grade, whose REVISION takes 15 spares of the clusters
+southwest00, southwest01, southwest04 and southwest05, the reach and the free spares of each cluster are recorded
+figures instead (``make check-spare-reach-metal``, ``make check-spare-reach-110``). They are given in the run record
+*Release 1.4: the 110 MHz grade*. ``make check-spare-reach-selftest`` shows the check failing with one cluster taken
+out, and with one gate of that cluster wired to logic, so that a used spare is never counted as free.
 
 Spare round
 ~~~~~~~~~~~
@@ -836,8 +914,10 @@ Metal-only revisions
 --------------------
 
 A metal revision changes only Metal1 to Metal5 and Via1 to Via4, so only those nine masks are made again and the base
-layers of the spare database stay as they are. Every metal revision raises the minor number of REVISION together with
-its own fix (*lumihist interface*, Registers).
+layers of the spare database stay as they are. Every metal revision that changes the function raises the minor number
+of REVISION together with its own fix (*lumihist interface*, Registers). A metal revision that changes only timing
+keeps the number, because REVISION names the function revision. The 110 MHz grade therefore reads 0x00000103, like
+both databases of release 1.3.
 
 The change is kept as a patch in ``eco/``, which make applies to a copy of the sources after the patches before it,
 and the copy is resynthesized with the frozen script. The metal round works on the routed spare database and builds the
@@ -850,8 +930,8 @@ The round's configuration proves equivalence with the resynthesized copy with ev
 base_layers, ports, pins, pin order, outline, clock tree and placement against the spare database, and holds cells
 added, removed, resized and moved to 0. ``scripts/gds_layers.py`` compares the round's GDS with the spare database's
 layer by layer and fails if any layer other than Metal1 to Metal5 and Via1 to Via4 differs (``make
-check-layers-metal``, and ``make check-layers-eco`` for the 104 MHz database). ``make check-layers-selftest`` shows it
-failing on a copy with one standard cell moved.
+check-layers-metal``, and ``make check-layers-eco`` and ``make check-layers-110`` for the 104 MHz and 110 MHz
+databases). ``make check-layers-selftest`` shows it failing on a copy with one standard cell moved.
 
 REVISION in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~

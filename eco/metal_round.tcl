@@ -379,6 +379,43 @@ global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
 # long wires end on their outputs, and the round stops if one is left.
 detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $round_dir/antenna.rpt
+
+# A net that still climbs to Metal5 through the little capacity left there
+# is routed again with none, so that it joins its driver below Metal5. On
+# one rebuild of the base the 5% left let ack_level climb, and a Metal4
+# piece on a spare gate's input reached a ratio of 201.6.
+set antenna_round 0
+while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
+    incr antenna_round
+    set report [open $round_dir/antenna.rpt r]
+    set violating {}
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            lappend violating $name
+        }
+    }
+    close $report
+    set nets {}
+    foreach name $violating {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [lsearch -exact $reroute $net] < 0} {
+            error "antenna violation on $name, which the round did not route ($round_dir/antenna.rpt)"
+        }
+        lappend nets $net
+    }
+    puts "antenna round $antenna_round: [llength $nets] nets routed again without Metal5: $violating"
+    set_global_routing_layer_adjustment Metal5 1.0
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $round_dir/congestion_antenna.rpt
+    detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
+    check_antennas -report_file $round_dir/antenna.rpt
+}
 if {[ant::antenna_violation_count] > 0} {
     error "[ant::antenna_violation_count] antenna violations on the routed nets ($round_dir/antenna.rpt)"
 }

@@ -317,13 +317,14 @@ GRADE_LIBERTY_signoff_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdce
 
 grade: $(GRADE)/final.gds $(GRADE)/design.json grade-timing
 
+GRADE_DESIGN_PERIOD := if .clocks[0].port != "core_clk" then error("core_clk is not the first clock") else . end \
+    | .clocks[0].period_ns = $$period | .clocks[0].target_ns = $$period
+
 # The grade's design file gives core_clk its period, so that every bench
 # run, the gate simulations and the throughput figures are made at 9.091 ns
 $(GRADE)/design.json: $(METAL)/design.json
 	@mkdir -p $(GRADE)
-	jq --argjson period $(GRADE_PERIOD) \
-	    'if .clocks[0].port != "core_clk" then error("core_clk is not the first clock") else . end \
-	    | .clocks[0].period_ns = $$period | .clocks[0].target_ns = $$period' $< > $@.new && mv $@.new $@
+	jq --argjson period $(GRADE_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
 
 INPUTS_grade_check := GRADE_CHECK_INPUTS
 GRADE_CHECK_INPUTS := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/grade_read.tcl eco/group_paths.py \

@@ -338,7 +338,11 @@ while {[llength $terms] > 1} {
         error "[llength $lows] NAND terms are more than one NOR joins"
     }
 }
-set select [lindex $terms 0]
+
+# The select drives six mux pins around the read register. The kit's
+# smallest NOR3 rose in 2.53 ns there on one rebuild, over the slew limit of
+# 2.51 ns, so a spare buffer beside the last gate drives the select.
+set select [spare_gate sg13g2_buf_2 [list [lindex $terms 0]]]
 
 # Each set bit: the mux passes the select itself, which is 1, when the
 # REVISION read is served, and the old next state otherwise

@@ -387,15 +387,25 @@ check_antennas -report_file $round_dir/antenna.rpt
 # A net that still climbs to Metal5 through the little capacity left there
 # is routed again with none, so that it joins its driver below Metal5. On
 # one rebuild of the base the 5% left let ack_level climb, and a Metal4
-# piece on a spare gate's input reached a ratio of 201.6.
+# piece on a spare gate's input reached a ratio of 201.6. A long net between
+# clusters can break the ratio on one layer alone (revision_term_2 reached
+# 315 on Metal4 over about 400 um), so each pass also cuts the net with a
+# spare buffer halfway to the gate whose input breaks it.
+set repeat_count 0
 set antenna_round 0
-while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
+while {[ant::antenna_violation_count] > 0 && $antenna_round < 3} {
     incr antenna_round
     set report [open $round_dir/antenna.rpt r]
     set violating {}
+    set pins {}
+    set net_name ""
+    set pin_name ""
     foreach line [split [read $report] "\n"] {
-        if {[regexp {^Net: (\S+)} $line -> name]} {
-            lappend violating $name
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            lappend violating $net_name
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[string match *VIOLATED* $line] && [lsearch -exact $pins [list $net_name $pin_name]] < 0} {
+            lappend pins [list $net_name $pin_name]
         }
     }
     close $report
@@ -407,9 +417,33 @@ while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
         }
         lappend nets $net
     }
-    puts "antenna round $antenna_round: [llength $nets] nets routed again without Metal5: $violating"
     set_global_routing_layer_adjustment Metal5 1.0
     global_route -start_incremental
+    puts "antenna round $antenna_round: [llength $nets] nets routed again without Metal5: $violating"
+    foreach entry $pins {
+        lassign $entry name pin_path
+        set net [$block findNet $name]
+        set slash [string last / $pin_path]
+        set inst [$block findInst [string map {\\ ""} [string range $pin_path 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "antenna report names $pin_path, which the database does not have"
+        }
+        set sink [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
+        lassign [driver_location $net] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set buffer [take_spare sg13g2_buf_2 [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        set repeated [odb::dbNet_create $block revision_repeat_$repeat_count]
+        incr repeat_count
+        [$buffer findITerm X] connect $repeated
+        $sink disconnect
+        $sink connect $repeated
+        lappend nets $repeated
+        lappend reroute $repeated
+        puts "antenna round $antenna_round: [$buffer getName] repeats $name to $pin_path"
+    }
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {

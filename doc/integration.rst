@@ -400,7 +400,8 @@ them.
 A spare is free only while its inputs are on tie cells (the clock and reset of a flop aside), its output is open, and
 its master and place are those of the spare database. The reach of the spare cells is measured over complete clusters
 of free spares. On the spare database every logic cell lies within 250 um of one (``make check-spare-reach``). REVISION
-uses 15 spares of the clusters southwest00, southwest01, southwest04 and southwest05, so on the shipped databases the
+uses 17 spares of the clusters southwest00, southwest01, southwest04 and southwest05 in release 1.4 (15 in release
+1.3), so on the shipped databases the
 reach and the free spares of each cluster are recorded rather than held to a limit (``make check-spare-reach-metal`` on
 the 100 MHz database, whose layout the 104 MHz one shares, and ``make check-spare-reach-110``). A later metal revision
 must plan from those figures, which are in the run record *Release 1.4: the 110 MHz grade*.

@@ -891,8 +891,8 @@ The clusters of each region are counted in the run record *Release 1.3: the spar
 A spare counts as free only while its inputs are on tie cells (the flop's clock and reset aside), its output is open,
 and its master and place are those of the spare database. ``scripts/spare_reach.py`` measures the reach over complete
 clusters of free spares only. On the spare database the 250 um reach is a limit (``make check-spare-reach``). A metal
-revision uses spares up, so on the metal database and the 110 MHz grade, whose REVISION takes 15 spares of the clusters
-southwest00, southwest01, southwest04 and southwest05, the reach and the free spares of each cluster are recorded
+revision uses spares up, so on the metal database and the 110 MHz grade, whose REVISION takes 15 to 17 spares of the
+clusters southwest00, southwest01, southwest04 and southwest05 (see below), the reach and the free spares of each cluster are recorded
 figures instead (``make check-spare-reach-metal``, ``make check-spare-reach-110``). They are given in the run record
 *Release 1.4: the 110 MHz grade*. ``make check-spare-reach-selftest`` shows the check failing with one cluster taken
 out, and with one gate of that cluster wired to logic, so that a used spare is never counted as free.
@@ -946,3 +946,11 @@ served: the request level is synchronized and not yet acknowledged, the access i
 NOR gates take the other 14 address bits, the write flag and the acknowledge level, and NAND and NOR gates join the
 partial terms. For each of the three bits one spare MUX2, selected by the term, passes the term in place of the old
 next state. The gates come from the clusters nearest the read register, and the change needs no flop.
+
+The round checks the antenna rule on the nets that it routed and mends a break in up to three more passes. Each pass
+routes the breaking net again with no Metal5 capacity, so that it joins its driver below Metal5, and cuts it with a
+spare buffer towards the gate whose input breaks the ratio. The select drives six mux pins around the read register,
+so a spare buffer beside the last decode gate drives it, because the kit's smallest NOR3 rose there in 2.53 ns on one
+layout, over the slew limit of 2.51 ns. Release 1.3's layout needed neither pass and had no select buffer, and its
+REVISION takes 15 spares. The rebuilt layout of release 1.4 takes 17: the two buffers and the same 15 gates (run record
+*Release 1.4: the 110 MHz grade, clean make signoff of six databases*).

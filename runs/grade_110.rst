@@ -4,7 +4,9 @@ Release 1.4: the 110 MHz grade
 Release 1.4 adds a third shipped database, signed off with core_clk at 9.091 ns (110 MHz), with the function of
 release 1.3. We first timed the 104 MHz database of release 1.3 at the new period as it stands, because that reading
 decides whether the grade needs a round at all. The 104 MHz database is the metal database unchanged (the same DEF and
-GDS), so the reading was made on ``build/lumihist_metal``.
+GDS), so the reading was made on ``build/lumihist_metal`` of the development build, whose DEF equals that of release
+1.3's clean run. The clean run of release 1.4 rebuilt the layout with other routes, and its own reading at 9.091 ns is
+in ``release_1_4.rst``.
 
 Reading at 9.091 ns
 -------------------

@@ -86,3 +86,14 @@ needed.
 
 Not checked: a metal change that needs a spare flop (none did), and the router's behaviour with a larger change kept
 off Metal5.
+
+Release 1.4 rebuild
+-------------------
+
+The clean run of release 1.4 rebuilt the base with its hold buffers named in another order, so the round worked on
+a spare database with the same base layers but other routes (``release_1_4.rst``). There the round as written above
+left one antenna violation (``ack_level``, Metal4 ratio 201.59 on ``spare_southwest05_nor2b/A``), and sign-off later
+found the select net rising in 2.527 ns against the slew limit of 2.507 ns. The round now drives the select with a
+spare buffer, and mends a breaking net in up to three passes, each routing it again with no Metal5 capacity and
+cutting it with a spare buffer towards the breaking gate. On the rebuilt layout one pass with
+``spare_southwest00_buf`` mended ``revision_term_2`` (Metal4 ratio 315 before), and REVISION takes 17 spares.

@@ -311,3 +311,25 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0 for all five
      - 0.504 (spare, metal, 104 MHz)
      - ``release_1_3.rst``
+   * - Release 1.4 reading: release 1.3's metal database timed at 9.091 ns, sign-off and flow timing, then the grade's
+       sign-off on it with ``--release``
+     - 25f448e to 1805fae, development build
+     - sign-off timing of the existing layout; SIGNOFF PASS lumihist_110 with ``--release``
+     - +0.173 at 9.091 (sign-off), -0.028 (kit Liberty 0.1.4)
+     - 0.000 (sign-off), -0.028 (kit)
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 0.504
+     - ``grade_110.rst``
+   * - Release 1.4: clean ``make signoff`` of six databases in five steps (metal round antenna and slew fixes, a
+       quoting fix, one run killed for want of memory)
+     - 2c39675 to 1805fae
+     - GDS of all six; SIGNOFF PASS for the base, 100 MHz and 110 MHz with ``--release``; own checks pass
+     - +0.585 at 10.0 (metal), +0.178 at 9.091 (110 MHz)
+     - 0.000
+     - +0.042, +0.042
+     - 0
+     - 0
+     - 0.504
+     - ``release_1_4.rst``

@@ -4,11 +4,55 @@ lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-p
 crossing slot of the orbit and each of four 16-pad groups it counts the orbits with no hit, and at the end of each
 luminosity section it converts the counts to mean interactions per crossing (mu = -ln(empty/orbits)), subtracts the
 afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about 32,000
-standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Release 1.3 ships two databases on one
-set of base layers: one at 100 MHz and one at 104 MHz, both built by ECO rounds on the routed base of release 1.1 and
-both carrying the spare cells and the REVISION register.
+standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Release 1.4 ships three databases, at 100,
+104 and 110 MHz, which are one layout signed off at three core clock periods. All three are built by ECO rounds on the
+routed base of release 1.1, carry the spare cells and the REVISION register, and keep the base layers of release 1.3.
 
-![Routed layout of release 1.3, spare clusters marked in orange](runs/layout.png)
+![Routed layout of releases 1.3 and 1.4, spare clusters marked in orange](runs/layout.png)
+
+## Release 1.4
+
+Release 1.4 is made from commit 1805fae. It adds the 110 MHz database (`build/lumihist_110`, `make grade`,
+`signoff/lumihist_110.toml`), signed off with core_clk at 9.091 ns, with the function of release 1.3 (REVISION reads
+0x00000103). Timed at 9.091 ns as it stood, the metal database passed sign-off's timing (+0.173 ns of setup on release
+1.3's layout, `runs/grade_110.rst`), so no round was needed: the grade is the metal database with its own constraints,
+views and sign-off, and it touches no cell and no wire. The clean `make signoff` of the six databases (one fresh clone, made in five steps after fixes to the metal round, `runs/release_1_4.rst`) gave **SIGNOFF PASS for the 110 MHz and 100 MHz databases with the release bars** and for the base, and every own check passed on each database. Its sign-off of the 104 MHz database was killed by the kernel for want of memory, with two other sign-off runs and CI beside it, and was run again alone (see below). Sign-off of the 110 MHz configuration on release 1.3's own layout also passed with the release bars (31 checks). All three abstracts have the pins, SIZE and OVERLAP outline of release 1.3's.
+
+| Shipped databases, release 1.4 | 100 MHz | 104 MHz | 110 MHz |
+|---|---|---|---|
+| Setup, func, slow / fast (ns) | +0.585 / +2.799 at 10.0 | (sign-off run again, running) at 9.615 | +0.178 / +2.392 at 9.091 |
+| Hold, func, slow / fast (ns) | +0.219 / +0.042 | (sign-off run again, running) | +0.219 / +0.042 |
+| TNS, setup and hold (ns) | 0 | 0 | 0 |
+| Cells by round: added, removed, resized, moved | functional 39, 21, 0, 0; spare 561, 0, 0, 0; metal 0, 0, 0, 0 | as at 100 MHz, then timing 0, 0, 0, 0 | as at 100 MHz, then grade 0, 0, 0, 0 |
+| Cells of every round from the base (at most 1,290) | 621 | 621 | 621 |
+| Nets routed again by the last round (sign-off's count) | metal 54 | 54, then 0 | 54, then 0 |
+| Spare cells: used, free, complete clusters | 17, 412 of 429, 29 of 33 | the same | the same |
+| Spare reach over complete clusters of free spares (recorded) | 666.8 um; 250 um on the spare database (245.1 um) | the same | the same |
+| Placed standard cells | 32,837 | 32,837 | 32,837 |
+| Power on the workload, of which leakage and clock (mW) | 32.90, 0.0134, 6.52 | (sign-off run again, running) | 34.09, 0.0134, 7.13 |
+| Static IR drop (worst rail) | 0.026% (0.31 mV) | (sign-off run again, running) | 0.028% (0.34 mV) |
+| Layers that differ from the spare database's GDS | Metal1 to Metal5, Via1 to Via4 | the same GDS | the same GDS |
+| Sign-off | SIGNOFF PASS, release bars | sign-off killed for want of memory; run again alone | SIGNOFF PASS, release bars |
+
+What is closed and what is open in release 1.4:
+
+- Closed: the 110 MHz grade passes sign-off at 9.091 ns with the release bars on release 1.3's layout and on this
+  release's rebuild, as a metal revision of the spare database (no cell changed, only Metal1 to Metal5 and Via1 to
+  Via4 differ), with the clock report, scan, four-state, cell-count, TopMetal2, layer and spare-reach checks passing on
+  it in `make signoff`. The reach is now measured over free spares only (`runs/grade_110.rst`).
+- Open: `make signoff` at this commit does not repeat release 1.3's routes. The route stage's hold repair named its
+  buffers in another order, so the rebuild is a new layout of the same netlist on the same base layers (the spare GDS
+  files of both clean runs differ only in Metal1 to Metal5 and Via1 to Via4). On it the metal round met two antenna
+  breaks and a slew break that release 1.3's layout did not show, which the round now mends with spare buffers (17
+  spares used, 15 in release 1.3). The clean run was therefore made in five steps in one clone (`runs/release_1_4.rst`).
+- Open: by the kit's newer standard-cell Liberty (revision 0.1.4), which the flow reads, the grade's first afterglow
+  cycle misses 9.091 ns by 0.013 ns at the slow corner. Sign-off reads the platform's revision 0.1.3.
+- Open at the time of this commit: the sign-off runs of the functional round's and the spare database (which run the kit's extra DRC rules) and the 104 MHz database's run again alone were still going.
+
+Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) are rebuilt by `make
+signoff` at their commits. At this commit `make gds` still rebuilds the frozen base of release 1.1, `make mask` the
+functional round of release 1.2, `make spare` the spare database, `make metal` the 100 MHz database, `make eco` the
+104 MHz database and `make grade` the 110 MHz one.
 
 ## Release 1.3
 
@@ -25,7 +69,7 @@ outline as release 1.2's (`runs/release_1_3.rst`).
 | Hold, func, slow / fast (ns) | +0.213 / +0.040 | +0.219 / +0.042 | +0.213 / +0.040 | +0.219 / +0.042 |
 | TNS, setup and hold (ns) | 0 | 0 | 0 | 0 |
 | Cells by round: added, removed, resized, moved | functional: 40, 21, 0, 0 | functional as in 1.2; spare: 561, 0, 0, 0; metal: 0, 0, 0, 0 | functional as at 100 MHz, then timing: 0, 0, 0, 0 | as at 100 MHz, then timing: 0, 0, 0, 0 |
-| Spare cells, of them used | none | 429 in 33 clusters and 132 tie cells; 15 used | none | the same 429; 15 used |
+| Spare cells, of them used | none | 429 in 33 clusters and 132 tie cells; 15 used, so 414 free and 29 complete clusters by release 1.4's rule (worst reach 666.8 um over those) | none | the same 429; 15 used, 414 free |
 | Nets routed again by round (sign-off's count) | functional 125 | functional 125; spare 314; metal 53 | 125, then 0 | as at 100 MHz, then 0 |
 | Placed standard cells | 32,276 | 32,837 | 32,276 | 32,837 |
 | Power on the workload, of which leakage and clock (mW) | 32.75, 0.0133, 6.50 | 32.90, 0.0134, 6.52 | 33.06, 0.0133, 6.74 | 33.21, 0.0134, 6.76 |
@@ -85,7 +129,8 @@ clean run gave SIGNOFF PASS for both databases, and `signoff run --release` pass
 ## Targets and results
 
 Sign-off is the `signoff` command. Every figure below comes from the clean `make signoff` of release 1.3 at commit
-b563e4e (`runs/release_1_3.rst`) unless the run column names another. The frozen base of release 1.1 and the
+b563e4e (`runs/release_1_3.rst`) unless the run column names another. The figures of release 1.4's three databases,
+the 110 MHz one included, are in its table above (`runs/release_1_4.rst`). The frozen base of release 1.1 and the
 functional round of release 1.2, which are built and signed off in the same run, keep the figures of
 `runs/release_1_1.rst` and `runs/release_1_2.rst`. The table of runs is `runs/index.rst`, which keeps the rows of the
 earlier releases.
@@ -178,10 +223,10 @@ only through `eco/mask.patch` and `eco/revision.patch`.
 | `formal/` | bounded proof of the bank updater against a counting model (SBY) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | the patches of releases 1.2 and 1.3, the functional round, the spare round and its sites, the metal-only round, the 104 MHz round, and their make fragment |
+| `eco/` | the patches of releases 1.2 and 1.3, the functional round, the spare round and its sites, the metal-only round, the 104 MHz round, the 110 MHz grade's timing reading, and their make fragment |
 | `tests/` | the operating-range tests, the check self-tests, and the committed test vectors in `tests/cases/` |
 | `scripts/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configurations of the five databases and the specification's limits |
+| `signoff/` | sign-off configurations of the six databases and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
@@ -195,7 +240,7 @@ run that ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks of the base, lock, design and bench of the shipped function (the copy with the patches of releases 1.2 and 1.3), the proof, the flow through global placement and the clock tree, the early sign-off on the placed database, the floorplan check, and the self-tests of the TopMetal2 spacing check, the spare reach check, the layer comparison and the scan check's spare rule on small generated inputs. It leaves the layouts of all five databases, their sign-off and the own checks on them to `make signoff` |
+| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks of the base, lock, design and bench of the shipped function (the copy with the patches of releases 1.2 and 1.3), the proof, the flow through global placement and the clock tree, the early sign-off on the placed database, the floorplan check, and the self-tests of the TopMetal2 spacing check, the spare reach check, the layer comparison and the scan check's spare rule on small generated inputs. It leaves the layouts of all six databases, their sign-off and the own checks on them to `make signoff` |
 | `make place` | synthesis, floorplan, power grid and placement, with timing at 10.0 and 9.615 ns |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make formal` | the bank updater proof |
@@ -205,10 +250,11 @@ run that ends in `SIGNOFF PASS` is signed off.
 | `make spare` | the spare round on the functional round's database, into `build/lumihist_spare/`, the base-layer set of release 1.3 |
 | `make metal` | the metal-only round: REVISION from spare cells on the spare database, into `build/lumihist_metal/` (100 MHz) |
 | `make eco` | the 104 MHz database from the metal database, into `build/lumihist_eco/` |
-| `make check-spare-reach`, `make check-layers-metal`, `make check-layers-eco` | every logic cell within 250 um of a complete spare cluster, and the layers of each shipped GDS against the spare database's |
-| `make views` | the hand-off views of the base and both shipped databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
+| `make grade` | the 110 MHz database: the metal database timed at 9.091 ns with both Liberty sets and its endpoints grouped by path, into `build/lumihist_110/` |
+| `make check-spare-reach`, `make check-spare-reach-metal`, `make check-spare-reach-110`, `make check-layers-metal`, `make check-layers-eco`, `make check-layers-110` | every logic cell within 250 um of a complete cluster of free spares on the spare database, the same reach and the free spares of each cluster as figures on the metal database and the grade, and the layers of each shipped GDS against the spare database's |
+| `make views` | the hand-off views of the base and the three shipped databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
-| `make signoff` | rebuilds the five databases to GDS, signs them off side by side (the two shipped ones with the release bars), and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the spare reach and the layer comparison, the rounds' cell totals, the operating-range tests and the views |
+| `make signoff` | rebuilds the six databases to GDS, signs them off side by side (the three shipped ones with the release bars), and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the spare reach and the layer comparison, the rounds' cell totals, the operating-range tests and the views |
 
 CI aims at 20 minutes. `.ci/run` passed its 12 steps on a clean clone with an empty HOME and THREADS=4 in 1,248 s at
 commit 1517bea, the last change to a file that CI reads (1,509 s earlier at 680c395, beside the clean run's sign-off).

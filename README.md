@@ -256,7 +256,9 @@ run that ends in `SIGNOFF PASS` is signed off.
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
 | `make signoff` | rebuilds the six databases to GDS, signs them off side by side (the three shipped ones with the release bars), and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the spare reach and the layer comparison, the rounds' cell totals, the operating-range tests and the views |
 
-CI aims at 20 minutes. `.ci/run` passed its 12 steps on a clean clone with an empty HOME and THREADS=4 in 1,248 s at
-commit 1517bea, the last change to a file that CI reads (1,509 s earlier at 680c395, beside the clean run's sign-off).
+CI aims at 20 minutes. `.ci/run` passed its 12 steps on a clean clone with an empty HOME and THREADS=4 at commit
+1805fae, the last change to a file that CI reads, in 2,365 s, while the clean run's six sign-off runs and a seventh
+went on beside it. At 25f448e it passed in 1,410 s beside the clean run's routing, and alone it took 1,248 s at
+1517bea.
 
 Build products go to `build/`, which may be a link to a cache folder.

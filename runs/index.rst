@@ -325,10 +325,11 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
    * - Release 1.4: clean ``make signoff`` of six databases in five steps (metal round antenna and slew fixes, a
        quoting fix, one run killed for want of memory)
      - 2c39675 to 1805fae
-     - GDS of all six; SIGNOFF PASS for the base, 100 MHz and 110 MHz with ``--release``; own checks pass
-     - +0.585 at 10.0 (metal), +0.178 at 9.091 (110 MHz)
+     - GDS of all six; SIGNOFF PASS for all six (the shipped three with ``--release``, the 104 MHz run again alone after
+       it was killed for want of memory); own checks pass
+     - +0.585 at 10.0 (metal), +0.412 at 9.615, +0.178 at 9.091 (110 MHz)
      - 0.000
-     - +0.042, +0.042
+     - +0.042, +0.042, +0.042
      - 0
      - 0
      - 0.504

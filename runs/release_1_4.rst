@@ -103,8 +103,14 @@ Sign-off and own checks
    SIGNOFF PASS lumihist: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS lumihist_metal_eco: 31 passed; not applicable: rebuilt, levels, faults      (--release)
    SIGNOFF PASS lumihist_110: 31 passed; not applicable: rebuilt, levels, faults            (--release)
-   lumihist_mask_eco, lumihist_spare_eco: still running at the time of this record
-   lumihist_eco: killed for want of memory, run again alone
+   SIGNOFF PASS lumihist_mask_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lumihist_spare_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lumihist_eco: 31 passed; not applicable: rebuilt, levels, faults            (--release, run again alone)
+
+each with ``PASS record 17 of 17 items``. ``make signoff`` took 102 minutes in step 5 and exited 2, because the
+killed run of the 104 MHz database counted as failed. Its run again alone (``signoff run signoff/lumihist_eco.toml
+--release`` on the same build) took 53 minutes. The functional round's and the spare database's runs, without
+``--release``, ran the kit's extra DRC rules and passed them (``PASS drc 3 of 3``, 5,250 s and 5,145 s).
 
 Every own check passed on the six databases (``own_checks.log``, no ``FAILED`` line, the self-tests each failing on
 their bad input as they must): the clock report (``report_clocks: all passed`` 36 times, the grade's six at 9.091 ns),
@@ -134,15 +140,15 @@ Three shipped databases
      - 110 MHz
    * - Setup, func, slow / fast (ns)
      - +0.585 / +2.799 at 10.0
-     - (sign-off run again, running) at 9.615
+     - +0.412 / +2.626 at 9.615
      - +0.178 / +2.392 at 9.091
    * - Hold, func, slow / fast (ns)
      - +0.219 / +0.042
-     - (sign-off run again, running)
+     - +0.219 / +0.042
      - +0.219 / +0.042
    * - TNS, setup and hold (ns)
      - 0
-     - (sign-off run again, running)
+     - 0
      - 0
    * - Cells and nets by round
      - functional 39 added, 21 removed; spare 561 added; metal 0 cells, 54 nets
@@ -154,11 +160,11 @@ Three shipped databases
      - the same
    * - Power on the workload, of which leakage and clock (mW)
      - 32.90, 0.0134, 6.52
-     - (sign-off run again, running)
+     - 33.21, 0.0134, 6.76
      - 34.09, 0.0134, 7.13
    * - Static IR drop (worst rail)
      - 0.026% (0.31 mV)
-     - (sign-off run again, running)
+     - 0.027% (0.33 mV)
      - 0.028% (0.34 mV)
    * - Layers that differ from the spare database's GDS
      - Metal1 to Metal5, Via1 to Via4
@@ -174,7 +180,8 @@ Not checked
 
 - The kit's extra DRC rules, which ``--release`` leaves out on a block of over 10,000 cells, were not run on this
   build's shipped GDS. The spare database's own run, without ``--release``, ran them on the base layers that the three
-  share. Its run in this build was still going at the time of this record.
+  share. A ``--only drc`` run of the 110 MHz configuration without ``--release`` on this build's shipped GDS (the three
+  shipped GDS files are the same bytes) was still going when this record was committed.
 - The rebuild does not repeat release 1.3's routes (see above), so make at this commit does not give release 1.3's
   metal layers back. Release 1.3's databases remain those of its own clean run.
 - By the kit's newer Liberty (revision 0.1.4) the grade's first afterglow cycle misses 9.091 ns by 0.013 ns at the slow

@@ -16,12 +16,12 @@ Release 1.4 is made from commit 1805fae. It adds the 110 MHz database (`build/lu
 `signoff/lumihist_110.toml`), signed off with core_clk at 9.091 ns, with the function of release 1.3 (REVISION reads
 0x00000103). Timed at 9.091 ns as it stood, the metal database passed sign-off's timing (+0.173 ns of setup on release
 1.3's layout, `runs/grade_110.rst`), so no round was needed: the grade is the metal database with its own constraints,
-views and sign-off, and it touches no cell and no wire. The clean `make signoff` of the six databases (one fresh clone, made in five steps after fixes to the metal round, `runs/release_1_4.rst`) gave **SIGNOFF PASS for the 110 MHz and 100 MHz databases with the release bars** and for the base, and every own check passed on each database. Its sign-off of the 104 MHz database was killed by the kernel for want of memory, with two other sign-off runs and CI beside it, and was run again alone (see below). Sign-off of the 110 MHz configuration on release 1.3's own layout also passed with the release bars (31 checks). All three abstracts have the pins, SIZE and OVERLAP outline of release 1.3's.
+views and sign-off, and it touches no cell and no wire. The clean `make signoff` of the six databases (one fresh clone, made in five steps after fixes to the metal round, `runs/release_1_4.rst`) gave **SIGNOFF PASS for all six databases**, the three shipped ones with the release bars, and every own check passed on each database. Its sign-off of the 104 MHz database was killed by the kernel for want of memory, with two other sign-off runs and CI beside it, and passed when run again alone on the same build. Sign-off of the 110 MHz configuration on release 1.3's own layout also passed with the release bars (31 checks). All three abstracts have the pins, SIZE and OVERLAP outline of release 1.3's.
 
 | Shipped databases, release 1.4 | 100 MHz | 104 MHz | 110 MHz |
 |---|---|---|---|
-| Setup, func, slow / fast (ns) | +0.585 / +2.799 at 10.0 | (sign-off run again, running) at 9.615 | +0.178 / +2.392 at 9.091 |
-| Hold, func, slow / fast (ns) | +0.219 / +0.042 | (sign-off run again, running) | +0.219 / +0.042 |
+| Setup, func, slow / fast (ns) | +0.585 / +2.799 at 10.0 | +0.412 / +2.626 at 9.615 | +0.178 / +2.392 at 9.091 |
+| Hold, func, slow / fast (ns) | +0.219 / +0.042 | +0.219 / +0.042 | +0.219 / +0.042 |
 | TNS, setup and hold (ns) | 0 | 0 | 0 |
 | Cells by round: added, removed, resized, moved | functional 39, 21, 0, 0; spare 561, 0, 0, 0; metal 0, 0, 0, 0 | as at 100 MHz, then timing 0, 0, 0, 0 | as at 100 MHz, then grade 0, 0, 0, 0 |
 | Cells of every round from the base (at most 1,290) | 621 | 621 | 621 |
@@ -29,10 +29,10 @@ views and sign-off, and it touches no cell and no wire. The clean `make signoff`
 | Spare cells: used, free, complete clusters | 17, 412 of 429, 29 of 33 | the same | the same |
 | Spare reach over complete clusters of free spares (recorded) | 666.8 um; 250 um on the spare database (245.1 um) | the same | the same |
 | Placed standard cells | 32,837 | 32,837 | 32,837 |
-| Power on the workload, of which leakage and clock (mW) | 32.90, 0.0134, 6.52 | (sign-off run again, running) | 34.09, 0.0134, 7.13 |
-| Static IR drop (worst rail) | 0.026% (0.31 mV) | (sign-off run again, running) | 0.028% (0.34 mV) |
+| Power on the workload, of which leakage and clock (mW) | 32.90, 0.0134, 6.52 | 33.21, 0.0134, 6.76 | 34.09, 0.0134, 7.13 |
+| Static IR drop (worst rail) | 0.026% (0.31 mV) | 0.027% (0.33 mV) | 0.028% (0.34 mV) |
 | Layers that differ from the spare database's GDS | Metal1 to Metal5, Via1 to Via4 | the same GDS | the same GDS |
-| Sign-off | SIGNOFF PASS, release bars | sign-off killed for want of memory; run again alone | SIGNOFF PASS, release bars |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars |
 
 What is closed and what is open in release 1.4:
 
@@ -47,7 +47,9 @@ What is closed and what is open in release 1.4:
   spares used, 15 in release 1.3). The clean run was therefore made in five steps in one clone (`runs/release_1_4.rst`).
 - Open: by the kit's newer standard-cell Liberty (revision 0.1.4), which the flow reads, the grade's first afterglow
   cycle misses 9.091 ns by 0.013 ns at the slow corner. Sign-off reads the platform's revision 0.1.3.
-- Open at the time of this commit: the sign-off runs of the functional round's and the spare database (which run the kit's extra DRC rules) and the 104 MHz database's run again alone were still going.
+- Open: with `--release` sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells. In the clean run
+  the functional round's and the spare database's runs passed them on the base layers that the shipped databases
+  share; a `--only drc` run of the 110 MHz configuration without `--release` on the shipped GDS (the three shipped GDS files are the same bytes) was still going when this was committed.
 
 Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) are rebuilt by `make
 signoff` at their commits. At this commit `make gds` still rebuilds the frozen base of release 1.1, `make mask` the

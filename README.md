@@ -3,7 +3,8 @@
 lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-pad quadrant, in IHP SG13G2. For every
 crossing slot of the orbit and each of four 16-pad groups it counts the orbits with no hit, and at the end of each
 luminosity section it converts the counts to mean interactions per crossing (mu = -ln(empty/orbits)), subtracts the
-afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about 32,000
+afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about
+32,000
 standard cells and eight 1024x64 single-port SRAMs on an L-shaped outline. Release 1.4 ships three databases, at 100,
 104 and 110 MHz, which are one layout signed off at three core clock periods. All three are built by ECO rounds on the
 routed base of release 1.1, carry the spare cells and the REVISION register, and keep the base layers of release 1.3.
@@ -16,7 +17,12 @@ Release 1.4 is made from commit 1805fae. It adds the 110 MHz database (`build/lu
 `signoff/lumihist_110.toml`), signed off with core_clk at 9.091 ns, with the function of release 1.3 (REVISION reads
 0x00000103). Timed at 9.091 ns as it stood, the metal database passed sign-off's timing (+0.173 ns of setup on release
 1.3's layout, `runs/grade_110.rst`), so no round was needed: the grade is the metal database with its own constraints,
-views and sign-off, and it touches no cell and no wire. The clean `make signoff` of the six databases (one fresh clone, made in five steps after fixes to the metal round, `runs/release_1_4.rst`) gave **SIGNOFF PASS for all six databases**, the three shipped ones with the release bars, and every own check passed on each database. Its sign-off of the 104 MHz database was killed by the kernel for want of memory, with two other sign-off runs and CI beside it, and passed when run again alone on the same build. Sign-off of the 110 MHz configuration on release 1.3's own layout also passed with the release bars (31 checks). All three abstracts have the pins, SIZE and OVERLAP outline of release 1.3's.
+views and sign-off, and it touches no cell and no wire. The clean `make signoff` of the six databases (one fresh clone,
+made in five steps after fixes to the metal round, `runs/release_1_4.rst`) gave **SIGNOFF PASS for all six databases**,
+the three shipped ones with the release bars, and every own check passed on each database. Its sign-off of the 104 MHz
+database was killed by the kernel for want of memory, with two other sign-off runs and CI beside it, and passed when run
+again alone on the same build. Sign-off of the 110 MHz configuration on release 1.3's own layout also passed with the
+release bars (31 checks). All three abstracts have the pins, SIZE and OVERLAP outline of release 1.3's.
 
 | Shipped databases, release 1.4 | 100 MHz | 104 MHz | 110 MHz |
 |---|---|---|---|
@@ -49,7 +55,8 @@ What is closed and what is open in release 1.4:
   cycle misses 9.091 ns by 0.013 ns at the slow corner. Sign-off reads the platform's revision 0.1.3.
 - Open: with `--release` sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells. In the clean run
   the functional round's and the spare database's runs passed them on the base layers that the shipped databases
-  share; a `--only drc` run of the 110 MHz configuration without `--release` on the shipped GDS (the three shipped GDS files are the same bytes) was still going when this was committed.
+  share; a `--only drc` run of the 110 MHz configuration without `--release` on the shipped GDS (the three shipped GDS
+  files are the same bytes) was still going when this was committed.
 
 Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) are rebuilt by `make
 signoff` at their commits. At this commit `make gds` still rebuilds the frozen base of release 1.1, `make mask` the
@@ -259,7 +266,7 @@ run that ends in `SIGNOFF PASS` is signed off.
 | `make signoff` | rebuilds the six databases to GDS, signs them off side by side (the three shipped ones with the release bars), and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the spare reach and the layer comparison, the rounds' cell totals, the operating-range tests and the views |
 
 CI aims at 20 minutes. `.ci/run` passed its 12 steps on a clean clone with an empty HOME and THREADS=4 at commit
-1805fae, the last change to a file that CI reads, in 2,365 s, while the clean run's six sign-off runs and a seventh
+1805fae, the last change to a script, source or configuration that CI runs, in 2,365 s, while the clean run's six sign-off runs and a seventh
 went on beside it. At 25f448e it passed in 1,410 s beside the clean run's routing, and alone it took 1,248 s at
 1517bea.
 

@@ -178,10 +178,11 @@ run) also passed with the release bars: ``SIGNOFF PASS lumihist_110: 31 passed``
 Not checked
 -----------
 
-- The kit's extra DRC rules, which ``--release`` leaves out on a block of over 10,000 cells, were not run on this
-  build's shipped GDS. The spare database's own run, without ``--release``, ran them on the base layers that the three
-  share. A ``--only drc`` run of the 110 MHz configuration without ``--release`` on this build's shipped GDS (the three
-  shipped GDS files are the same bytes) was still going when this record was committed.
+- The kit's extra DRC rules, which ``--release`` leaves out on a block of over 10,000 cells, were not run in the
+  shipped databases' own runs. The spare database's run, without ``--release``, ran them on the base layers that the
+  three share, and a ``--only drc`` run of the 110 MHz configuration without ``--release`` on this build's shipped GDS
+  (the three shipped GDS files are the same bytes) then ran the main and the extra rules and passed (``PASS drc 3 of 3
+  items passed, 2192 s``).
 - The rebuild does not repeat release 1.3's routes (see above), so make at this commit does not give release 1.3's
   metal layers back. Release 1.3's databases remain those of its own clean run.
 - By the kit's newer Liberty (revision 0.1.4) the grade's first afterglow cycle misses 9.091 ns by 0.013 ns at the slow

@@ -53,10 +53,10 @@ What is closed and what is open in release 1.4:
   spares used, 15 in release 1.3). The clean run was therefore made in five steps in one clone (`runs/release_1_4.rst`).
 - Open: by the kit's newer standard-cell Liberty (revision 0.1.4), which the flow reads, the grade's first afterglow
   cycle misses 9.091 ns by 0.013 ns at the slow corner. Sign-off reads the platform's revision 0.1.3.
-- Open: with `--release` sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells. In the clean run
+- Closed: with `--release` sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells. In the clean run
   the functional round's and the spare database's runs passed them on the base layers that the shipped databases
   share; a `--only drc` run of the 110 MHz configuration without `--release` on the shipped GDS (the three shipped GDS
-  files are the same bytes) was still going when this was committed.
+  files are the same bytes) ran the main and the extra rules and passed (3 of 3 items, 2,192 s).
 
 Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) are rebuilt by `make
 signoff` at their commits. At this commit `make gds` still rebuilds the frozen base of release 1.1, `make mask` the

@@ -240,6 +240,7 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 -include scripts/checks.mk
 include scripts/spare_checks.mk
 include eco/eco.mk
+include flow/compact/compact.mk
 include tests/tests.mk
 include scripts/power.mk
 

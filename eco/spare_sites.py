@@ -133,11 +133,23 @@ def improve(points, centres, reach, candidates):
     return centres
 
 
+def add_farthest(points, centres, count):
+    """Further clusters, each at the logic cell farthest from every cluster so far."""
+    while len(centres) < count:
+        distance = (np.abs(points[:, None, 0] - centres[None, :, 0]) +
+                    np.abs(points[:, None, 1] - centres[None, :, 1])).min(1)
+        centres = np.vstack([centres, np.round(points[int(distance.argmax())] / 10.0) * 10.0])
+    return centres
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, type=__import__("pathlib").Path)
     parser.add_argument("--reach", type=float, default=235.0)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--count", type=int, help="clusters planned; the cover is topped up to it")
+    parser.add_argument("--default-region", default="southwest",
+                        help="region of a cluster among none of the listed units")
     arguments = parser.parse_args()
 
     cells = read_components(arguments.def_file)
@@ -154,6 +166,11 @@ def main():
     centres = improve(points, centres, arguments.reach, candidates)
     if not covered_by(points, centres, arguments.reach).any(1).all():
         sys.exit("FAIL spare-sites the sites leave logic cells uncovered")
+    pruned_count = len(centres)
+    if arguments.count is not None:
+        if len(centres) > arguments.count:
+            sys.exit(f"FAIL spare-sites the cover needs {len(centres)} clusters, {arguments.count} planned")
+        centres = add_farthest(points, centres, arguments.count)
 
     # Regions and names, west to east within each region
     sites = []
@@ -162,7 +179,7 @@ def main():
         units = Counter(registers[i][0].split(".")[0] for i in np.argsort(distance)[:NEAREST_REGISTERS])
         votes = Counter()
         for unit, count in units.items():
-            votes[REGION_OF_UNIT.get(unit, "southwest")] += count
+            votes[REGION_OF_UNIT.get(unit, arguments.default_region)] += count
         sites.append((votes.most_common(1)[0][0], x, y))
     sites.sort(key=lambda site: (site[0], site[2] // 200, site[1]))
 
@@ -174,7 +191,8 @@ def main():
             out.write(f"    {{{region}{numbers[region]:02d} {x:.2f} {y:.2f}}}\n")
             numbers[region] += 1
         out.write("}\n")
-    print(f"spare-sites {len(logic)} logic cells, {greedy_count} sites by greedy cover, {len(sites)} after pruning")
+    print(f"spare-sites {len(logic)} logic cells, {greedy_count} sites by greedy cover, {pruned_count} after pruning"
+          + (f", {len(sites)} as planned" if arguments.count is not None else ""))
     for region, count in sorted(numbers.items()):
         print(f"  {region} {count}")
 

@@ -1,0 +1,24 @@
+# Settings of lumihist_compact, read after the L's flow/settings.tcl
+
+# Common
+# COMPACT_BUILD and TARGET_UTILIZATION move the folder and the target for
+# the floorplan check's own test
+set build_dir [expr {[info exists ::env(COMPACT_BUILD)] ? $::env(COMPACT_BUILD) : "build/lumihist_compact"}]
+set report_dir $build_dir/reports
+
+# Floorplan. A rectangle at 70% whose height is the macro stack's, with the
+# logic in a column along the west edge.
+set target_utilization [expr {[info exists ::env(TARGET_UTILIZATION)] ? $::env(TARGET_UTILIZATION) : 0.70}]
+set sandwich_gap [expr {2.0 * $macro_halo}]
+
+# Spare clusters planned at the floorplan, so that its utilization counts
+# them. Their sites are chosen after placement.
+set spare_clusters 32
+set spare_cluster_file eco/spare_cluster.txt
+set spare_reach 235.0
+set spare_max_fanout 8
+
+# Pins. The hits are centred on the counter channel, which the input stage
+# and the sequencer feed, and the result link spans the result channel.
+set west_pin_span 400.0
+set south_pin_inset 20.0

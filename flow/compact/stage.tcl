@@ -1,0 +1,50 @@
+# Runs one of the L's stage scripts on lumihist_compact. The compact
+# settings are read after the L's, so that the stage works in the compact
+# build folder with the compact's values. The L's scripts stay as they are
+# for the L, and the few changes that the compact needs are made here to
+# the text, each one checked to apply.
+set stage_script $::env(STAGE)
+set stream [open $stage_script]
+set script [read $stream]
+close $stream
+
+set settings "source flow/settings.tcl"
+set changes [dict create]
+dict lappend changes * $settings "$settings\nsource flow/compact/settings.tcl"
+
+# The scan stage frees the scan_out tie cells in the order of their nets'
+# handles, whose text holds a memory address. The database reuses the freed
+# slots for the next cells, so their order, and with it the order in which
+# the clock tree and the router take nets, followed the heap layout and
+# changed with the environment, the folder and the thread count. The nets
+# are freed in name order here.
+dict lappend changes scan.tcl "foreach net \[lsort -unique \$tie_nets\] \{" \
+    "foreach net \[lsort -unique -command {apply {{a b} {string compare \[\$a getName\] \[\$b getName\]}}} \$tie_nets\] \{"
+
+# The clock tree starts from the database with the spare clusters, which
+# go in after scan stitching so that their flops stay off the chains
+dict lappend changes cts.tcl {read_db $build_dir/scanned.odb} {read_db $build_dir/spares.odb}
+
+# The port budgets count from the mean clock arrival, so the routing and
+# hold stages read the parasitics, or their estimate, before the SDC
+dict lappend changes route.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\n" \
+    "source \$platform_dir/setRC.tcl\nestimate_parasitics -placement\nread_sdc \$sdc_func\n"
+dict lappend changes hold.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\nset_dont_use \$dont_use\nunset_case_analysis \[get_ports scan_en\]\n" \
+    "source \$platform_dir/setRC.tcl\nset_dont_use \$dont_use\n"
+dict lappend changes hold.tcl "\}\nreport_worst_slack -max -digits 3\n" \
+    "\}\nread_sdc \$sdc_func\nunset_case_analysis \[get_ports scan_en\]\nreport_worst_slack -max -digits 3\n"
+
+foreach key [list * [file tail $stage_script]] {
+    if {![dict exists $changes $key]} continue
+    foreach {from to} [dict get $changes $key] {
+        if {[llength [regexp -all -inline -indices ***=$from $script]] != 1} {
+            error "$stage_script does not hold exactly once the text that the compact changes:\n$from"
+        }
+        set script [string map [list $from $to] $script]
+    }
+}
+if {[info exists ::env(SHOW_SCRIPT)]} {
+    puts $script
+    return
+}
+eval $script

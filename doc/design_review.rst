@@ -10,8 +10,8 @@ which the requirements, the plan and the release 1.1 documents and RTL were read
 change. That review left one path unread, the slack of ``last_orbit_start`` into the enable of the transfer register's
 clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns of setup slack at the slow corner and
 0.543 ns of hold slack at the fast one (run record *Release 1.2: the functional ECO round*). Rows F17 to F20 come from
-the review of the release 1.3 change and rows F21 to F24 from the review of the release 1.4 change, and each review has
-a section of its own below.
+the review of the release 1.3 change, rows F21 to F24 from the review of the release 1.4 change and rows F25 to F29 from
+the review of the release 2.0 change, and each review has a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +340,62 @@ adds to ``make signoff``.
      - The grade keeps clock_tree against its start. A round that moves a clock pin or changes the tree lists those
        nets under except with the reason, and the clock report runs on the grade in ``make signoff`` every time.
      - Sign-off of lumihist_110 (frozen and clocks), and ``make check-clocks-110``.
+
+Review of the release 2.0 change
+--------------------------------
+
+The release 2.0 change adds ``lumihist_compact``, the function of release 1.3 laid out again on a plain rectangle at
+70% starting utilization and shipped at 10 ns and 9.615 ns from one layout. The rows below come from a reading of the
+derivative's plan against the frozen RTL, the L's flow and sign-off, and the derivative's own scripts and first reports,
+made before its layout was finished. The derivative's tree, routes and sign-off had not been run and were not part of
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F25
+     - The derivative needs its route and hold stages to read the parasitics before the SDC. Made in the shared
+       ``flow/route.tcl``, the change also runs on every rebuild of the L and can move its hold cells, and with them
+       the base layers that the L's three shipped databases share. The layer comparisons hold each shipped GDS to the
+       spare database of the same build, which moves with it, so no check fails.
+     - High
+     - Every change that the derivative needs is made in its own runner, and the L's route and hold scripts stay byte
+       for byte. ``make signoff`` compares the rebuilt spare GDS with a committed digest of the released base layers,
+       layer by layer.
+     - The digest check in ``make signoff`` (``make check-base-layers``), whose self-test must fail on a GDS with one
+       standard cell moved, and the comparison of two builds of the derivative DEF by DEF.
+   * - F26
+     - The plan takes two tail terms, while the frozen RTL has one. Two terms would give a core of 3.75 mm2 and a die of
+       about 3.83 mm2, over the goal, and about 41,000 placed cells, over the limit of 37,500. They would also make the
+       term-1 coefficient registers at 0x0011, 0x0015, 0x0019 and 0x001D live, where release 1.3 reads zero.
+     - Medium
+     - TAIL_TERMS keeps its frozen value of 1, and no parameter is passed to synthesis.
+     - The synthesis log, the cell count check and the die-area goal.
+   * - F27
+     - The 104 MHz derivative would ship constraints written at 10 ns, with 5.52 ns for ``res_ready`` in and 5.00 ns
+       for the ``res_*`` outputs, where sign-off at 9.615 ns holds the block to 5.31 and 4.81 ns.
+     - Medium
+     - A second folder, ``build/lumihist_compact_104``, with its own design file and its own views at 9.615 ns.
+     - The views comparison of the two compact folders, and the core_clk period in the SDC view.
+   * - F28
+     - CI checks neither the derivative's supplies nor its macro legality. Its early run leaves out placement, macros
+       and grid, and the derivative is the first flow that adds cells after synthesis (the spares and their tie cells),
+       so a spare with no supply connection would pass CI.
+     - Medium
+     - CI runs ``signoff run signoff/lumihist_compact.toml --only placement,macros,grid`` on the placed database.
+     - That CI step, which must be seen to fail once on a placed database with the supply pins of one spare left
+       unconnected.
+   * - F29
+     - With ``--release`` the drc check leaves out the kit's extra rules on a block of over 10,000 cells. The L had
+       runs without ``--release`` on its base layers, but the derivative has none, so its base layers would never meet
+       the extra rules.
+     - Medium
+     - ``make signoff`` also runs ``--only drc`` without ``--release`` on the derivative's GDS, in an output folder of
+       its own (about 90 minutes).
+     - That run, which must report ``PASS drc 3 of 3``.

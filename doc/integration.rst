@@ -21,6 +21,11 @@ Metal5 and Via1 to Via4 masks and serves all three databases (see Spare cells an
 three have the same metal layers as well, so they are one layout signed off at three periods. The 100 MHz database of
 release 1.2 (``lumihist_mask``) no longer ships.
 
+Release 2.0 adds a derivative, ``lumihist_compact``, for the chip variant that places the link serializer outside the
+block. It has the function of release 1.3 on a plain rectangle. It is a layout of its own, shipped as two databases at
+100 and 104 MHz (see The compact derivative). The L's three databases stay as they are, and where these notes speak of
+the three shipped databases they mean the L's.
+
 The database of release 1.1 is the start of the chain and no longer ships either. Make still rebuilds it from the
 frozen RTL (``make gds``), and every later database from the routed one before it: the functional round of release 1.2
 (``make mask``), the spare round (``make spare``), the metal-only round that adds REVISION (``make metal``, the 100 MHz
@@ -491,6 +496,123 @@ the functional round's database under ``build/lumihist_mask/``, ``make spare`` t
 lumihist_spare_eco, lumihist_metal_eco, lumihist_eco and lumihist_110), the three shipped ones also with the release
 bars (``--release``).
 
+The compact derivative
+----------------------
+
+``lumihist_compact`` is the same function as the L's databases of release 1.4, from the same RTL with both patches,
+laid out on a rectangle for the chip variant that keeps the link serializer outside the block. The ports, registers,
+clocks, resets and throughput are those of the L, and REVISION reads 0x00000103. Its design is described in *lumihist
+specification*, Compact derivative. Its layout is not finished yet, so its clock arcs, timing, power and IR drop are
+not yet known.
+
+Databases
+~~~~~~~~~
+
+One layout, closed in the flow at 9.615 ns, is shipped twice:
+
+================================  ======================================  ========  ========
+folder                            sign-off configuration                  core_clk  board
+================================  ======================================  ========  ========
+``build/lumihist_compact``        ``signoff/lumihist_compact.toml``       10 ns     100 MHz
+``build/lumihist_compact_104``    ``signoff/lumihist_compact_104.toml``   9.615 ns  104 MHz
+================================  ======================================  ========  ========
+
+The two have the same GDS, netlist and SPEF. The 104 MHz folder has its own design file and its own views, written at
+9.615 ns, so its SDC carries the budgets of that period. A board at 104 MHz must take the views of the 104 MHz folder.
+The same layout handed over with the 10 ns constraints would give the chip about 0.2 ns more of the ``res_ready`` and
+``res_*`` budgets than the block was signed off for (5.52 ns against 5.31 ns in, and 5.00 ns against 4.81 ns out).
+
+Each folder gets the views listed under Views, written from its own finished layout, with one difference. The die is
+the rectangle, so the LEF gives it as its SIZE and carries no OVERLAP polygon. The abstracts of the two folders must
+have identical pins and SIZE, and the views comparison holds them to each other.
+
+The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
+it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of both
+folders, and a later metal revision of the derivative, made on its own base layers, serves both.
+
+Rectangle and pins
+~~~~~~~~~~~~~~~~~~
+
+The die is a rectangle of 2076.48 x 1769.04 um (3,673,376 um2), and the abstract's SIZE is 2076.48 x 1769.04. The chip
+cannot swap the derivative for the L, or the L for it, without changing its floorplan, because the outline and the pin
+places differ. The LEF of either compact folder is the reference.
+
+=====  ============  ====  ==============  ===================================================================
+edge   length (um)   pins  layers          ports
+=====  ============  ====  ==============  ===================================================================
+west   1769.04       80    Metal3, Metal5  ``hit_*``, ``bx_clk``, ``bx_rst_n``
+south  2076.48       109   Metal2, Metal4  ``reg_*``, ``core_clk``, ``core_rst_n``, ``sc_clk``, ``sc_rst_n``,
+                                           ``scan_*``
+east   1769.04       67    Metal3, Metal5  ``res_*``
+=====  ============  ====  ==============  ===================================================================
+
+The names, directions and order of the ports along each edge are the L's. The west pins span 400 um level with the
+counter SRAMs' channel, the south pins lie under the logic column at the west end of that edge, and the east pins lie
+across the result SRAMs' channel. The north edge has no pins. The supply pins are TopMetal1 straps, and the block draws
+nothing on TopMetal2. The chip's TopMetal2 straps over the derivative must meet the rules under Supply, and the fill
+rules under Metal fill and density apply to it as well.
+
+Budgets at both periods
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of the L, counted in the same way (see Port budgets). At the derivative's two periods they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 22 12 12
+
+   * - ports
+     - clock
+     - dir
+     - budget
+     - at 10 ns
+     - at 9.615 ns
+   * - ``hit_map``, ``hit_bcn``, ``hit_orbit``, ``hit_valid``
+     - bx_clk
+     - in
+     - 10.0 ns
+     - 10.0 ns
+     - 10.0 ns
+   * - ``res_ready``
+     - core_clk
+     - in
+     - 55.2% of the period
+     - 5.52 ns
+     - 5.31 ns
+   * - ``res_data``, ``res_valid``, ``res_last``
+     - core_clk
+     - out
+     - 50% of the period
+     - 5.00 ns
+     - 4.81 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - sc_clk
+     - in
+     - 22 ns
+     - 22 ns
+     - 22 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - sc_clk
+     - out
+     - 22 ns
+     - 22 ns
+     - 22 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, and every port in shift
+     - own clock
+     - in, out
+     - 40% of the period
+     - 16 ns in shift
+     - 16 ns in shift
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The derivative has a tree of its own, built on its placement, so its clock arcs are not those of the L, and the chip
+must be balanced against the derivative's own views. The chains are stitched on its own placement too. In the first
+run chains 0 to 7 held 363 or 364 flops each, chain 8 held 338 and chain 9 held 89, so scan patterns must be generated
+from the derivative's own netlist. Its 32 spare flops are scan flops on no chain, with scan enable and D tied low, as on
+the L.
+
 Choosing a database
 -------------------
 
@@ -505,10 +627,16 @@ The base, the functional round's database and the spare database are not a choic
 mask timing of release 1.1, in which a section can be counted with two masks (*lumihist interface*, Mask load), and
 none of the three has REVISION.
 
+A chip of the variant that keeps the link serializer outside the block takes the derivative, the 100 MHz folder at
+100 MHz and the 104 MHz folder at 104 MHz. The derivative has no 110 MHz database.
+
 What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
+- The derivative's layout is not finished yet. Only its synthesis, floorplan, placement, scan stitching and spare
+  clusters have been run, so its clock arcs, timing after the tree, hold cells, power, IR drop, DRC, LVS and views are
+  not yet checked.
 - The 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
   0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
   misses 9.091 ns by 0.028 ns at the slow corner, on three endpoints, because its cells on that path read 0.235 ns (3%)

@@ -3,7 +3,8 @@ lumihist specification
 
 lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-pad quadrant. Each of the luminometer's
 four back-end chips carries one. It is a flat block in IHP SG13G2 with eight single-port SRAMs of 1024 x 64 bits
-(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um each).
+(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um each). Up to release 1.4 it is laid out on an L-shaped outline,
+and release 2.0 adds a second layout of the same function on a plain rectangle (see Compact derivative).
 
 The LHC orbit has 3564 crossing slots, numbered 0 to 3563 by the bunch crossing number (BCN). For every slot and for each
 of four groups of 16 pads, the block counts the orbits in which the group saw no hit. A luminosity section lasts 2^N
@@ -578,6 +579,9 @@ record). The placed design has about 30,000 standard cells.
 Floorplan
 ---------
 
+This section describes the L, on which every release up to 1.4 is laid out. The rectangle of release 2.0 is derived
+under Compact derivative.
+
 Outline
 ~~~~~~~
 
@@ -954,3 +958,223 @@ so a spare buffer beside the last decode gate drives it, because the kit's small
 layout, over the slew limit of 2.51 ns. Release 1.3's layout needed neither pass and had no select buffer, and its
 REVISION takes 15 spares. The rebuilt layout of release 1.4 takes 17: the two buffers and the same 15 gates (run record
 *Release 1.4: the 110 MHz grade, clean make signoff of six databases*).
+
+Compact derivative
+------------------
+
+The luminometer's other back-end chip variant places the link serializer outside the block, so it has no use for the
+L's notch. It takes the block as a plain rectangle and pays for it by area. Release 2.0 therefore adds
+``lumihist_compact``, a second layout of the function of release 1.3 on a rectangle at 70% starting utilization. The
+L's three shipped databases stay as they are, and the derivative shares no mask with them.
+
+The netlist is synthesized from the copy of the frozen RTL with ``eco/mask.patch`` and ``eco/revision.patch`` applied,
+by the frozen synthesis script (``eco/mask_synth.tcl`` runs ``flow/synth.tcl`` unchanged). TAIL_TERMS keeps its frozen
+value of 1 in ``rtl/lumihist.sv``, and no parameter is passed. REVISION is therefore ordinary logic of the register file
+here, not spare cells, and it reads 0x00000103 as in the L's databases.
+
+One layout is closed in the flow at 9.615 ns and shipped twice:
+
+================================  ======================================  ========  ========
+database                          sign-off configuration                  core_clk  board
+================================  ======================================  ========  ========
+``build/lumihist_compact``        ``signoff/lumihist_compact.toml``       10 ns     100 MHz
+``build/lumihist_compact_104``    ``signoff/lumihist_compact_104.toml``   9.615 ns  104 MHz
+================================  ======================================  ========  ========
+
+The 104 MHz folder has its own design file and its own views, both at 9.615 ns, so its bench runs and its constraints
+are made at the period at which it is signed off. Both configurations share the L's timing, port, power and throughput
+limits and add a die area of at most 3,700,000 um2 (``signoff/lumihist_compact.limits.toml``).
+
+Rectangle
+~~~~~~~~~
+
+The macro stack sets the height, and the area at 70% sets the width. The areas are those of the synthesized netlist,
+with the spare clusters counted at the floorplan although their sites are only chosen after placement:
+
+* standard cells: 395,737 um2
+* spare cells: 32 clusters with their tie cells, 6,619 um2
+* macros: 8 x 784.48 um x 336.46 um = 2,111,569 um2
+* core area needed: 2,513,925 um2 / 0.70 = 3,591,321 um2
+
+The core is as tall as the stack (1723.72 um) with a 10 um halo above and below it, rounded up to whole rows of
+3.78 um, which gives 1746.36 um (462 rows). Its width is the needed area over that height, rounded down to whole sites
+of 0.48 um, which gives 2056.32 um. The core is then 3,591,075 um2 and the utilization at floorplan is 70.0%. The die
+adds 10.08 um (21 sites) east and west and 11.34 um (3 rows) south and north, which is the L's 10 um margin in whole
+sites and rows.
+
+=========================  ===========================  ===========================================
+quantity                   compact                      L
+=========================  ===========================  ===========================================
+die                        2076.48 x 1769.04 um         2611.68 x 2177.28 um box less the notch
+die area                   3,673,376 um2                4.929 mm2, in a box of 5,686,359 um2
+core                       2056.32 x 1746.36 um         L-shaped
+core area                  3,591,075 um2                4.827 mm2
+utilization at floorplan   70.0%                        52%
+=========================  ===========================  ===========================================
+
+The die area goal is at most 3,700,000 um2. Placed with its spare clusters, the first run reaches 71.9%. The floorplan
+stops if the logic column would come out narrower than a fifth of the core, which would call for a lower utilization.
+
+Macro stack
+~~~~~~~~~~~
+
+The two sandwiches are the L's as they are (see Floorplan, Macros). Each is two macros wide and two high, with the pin
+edges facing a channel of 177.6 um (the L's 180 um rounded down to rows), the top row in R0, the bottom row in MX and a
+40 um spine between the two columns. The sandwiches are stacked against the core's east edge less a 10 um halo, counters
+on top and results below. The counters' bottom row and the results' top row face each other with their pinless edges,
+22.6 um apart, which is two halos rounded to rows. The stack is 1608.64 x 1723.72 um, and it leaves a logic column of
+427.28 um along the west edge, between the core's edge and the halo of the stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - sandwich
+     - place
+     - channel holds
+   * - counters, C_00 and C_01 on top, C_10 and C_11 below
+     - upper half of the stack, against the east edge
+     - the four bank updaters
+   * - results, R_00 and R_01 on top, R_10 and R_11 below
+     - lower half of the stack, against the east edge
+     - the two result writers and the stream reader, and the output stage at its east end
+
+Hits enter on the west edge beside the input stage, and the sequencer feeds the counter channel from its west end. The
+counts leave the counter channel at its west end into the column, where the log converters, the afterglow units and
+the register file sit. The corrected values enter the result channel from its west end, and the stream runs east
+along the result channel to the output stage at its east end, whose pins are on the east edge. Nothing passes between
+the two channels except through the column, so no north-south wire has to cross a macro.
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 35 16 34
+
+   * - edge
+     - pins
+     - ports
+     - layers
+     - place
+   * - west
+     - 80
+     - ``hit_*``, ``bx_clk``, ``bx_rst_n``
+     - Metal3, Metal5
+     - over 400 um, centred on the counter channel
+   * - south
+     - 109
+     - ``reg_*``, ``core_clk``, ``core_rst_n``, ``sc_clk``, ``sc_rst_n``, ``scan_*``
+     - Metal2, Metal4
+     - under the logic column, 20 um in from its ends
+   * - east
+     - 67
+     - ``res_*``
+     - Metal3, Metal5
+     - across the result channel, between the macro halos
+
+The two layers of an edge alternate from pin to pin. The names, directions and order of the ports along each edge are
+the L's. The ``res_*`` pins move from the L's notch floor to the east edge and take the horizontal layers there. The
+south pins stay under the column, because the result macros block Metal1 to Metal4 along the rest of that edge. The
+supply pins are on TopMetal1, and the block draws nothing on TopMetal2.
+
+Power grid, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The L's stage scripts for the grid, the clock tree and scan (``flow/pdn.tcl``, ``flow/cts.tcl`` and ``flow/scan.tcl``)
+run unchanged on the rectangle through the derivative's runner, ``flow/compact/stage.tcl``. It reads the compact
+settings after the L's and makes the few changes that the derivative needs to the text of a script as it reads it
+(see Repeatability and Timing below).
+
+The grid is therefore the one under Power grid, with the band straps on every macro. As on the L, no row is made under
+a macro or its halo, every halo is a placement blockage, and a row piece too short to hold a TopMetal1 strap of each
+net is left out. The static IR drop must stay within the block's 0.5% share with the chip's straps 400 um apart.
+
+The tree is built as under Clock tree. Its register regions come from k-means on the rectangle's placement (12
+regions), with the spare flops among the free flops, because the spares are in place before the tree is built. The
+tree and the routes are not finished yet, so the derivative is held to these targets and no figure of its own is
+given here:
+
+=============================================================  ==================
+quantity                                                       target
+=============================================================  ==================
+core_clk register spread at the slow corner (SRAM pins apart)  at most 0.50 ns
+clock-path slew at every tree pin, at every corner and mode    at most 0.6 ns
+hold cells in the final database                               at most 753
+static IR drop of the block's own grid                         at most 0.5%
+=============================================================  ==================
+
+Scan stitches ten chains as under Clock gating and scan. The eight core_clk chains are balanced by location, and in the
+first run they hold 364, 364, 364, 363, 364, 363, 364 and 363 flops (chains 0 to 7). Chain 8 holds 338 flops on
+bx_clk and chain 9 holds 89 on sc_clk. The 32 spare flops are on no chain, with scan enable tied low.
+
+Spares
+~~~~~~
+
+The L received its spares in a round on the routed database of release 1.2. The derivative is laid out with them from
+the start. ``flow/compact/spares.tcl`` adds them after scan stitching and before the clock tree, so that the spare flops
+stay off the chains and the tree gives each of them a leaf.
+
+``eco/spare_sites.py`` picks the sites on the placed logic with a 235 um reach, as on the L, and then tops them up to
+the 32 clusters planned at the floorplan, each further site at the logic cell farthest from every cluster so far. It
+fails if the cover needs more than 32. Every cluster has the L's 13 cells (see Spare cells, Cluster) and its tie cells,
+eight inputs a tie, so the 32 clusters hold 416 spare cells and 128 tie cells. The cells are placed around their site
+and legalized.
+
+Each spare flop is clocked from the core_clk port, or from bx_clk where the nearest register is on bx_clk (at the input
+stage), and the tree then builds its leaf. Its reset is a reset net of its domain with a load in hand, never the raw
+reset port.
+
+A site takes its region from the 40 registers nearest to it. In the first run the regions had these clusters:
+
+=========  ==============================================================================  ========
+region     logic near it                                                                   clusters
+=========  ==============================================================================  ========
+input      input stage and the write side of the input FIFO, by the west edge              4
+counter    bank updaters, along the counter channel                                        8
+result     result writers and stream reader, along the result channel                      1
+output     output stage, at the east end of the result channel                             3
+west       sequencer, log converters, afterglow units and register file, in the column     16
+=========  ==============================================================================  ========
+
+Every logic cell must lie within 250 um (Manhattan) of a complete cluster of free spares, as on the L's spare
+database.
+
+Timing
+~~~~~~
+
+The layout is closed in the flow at 9.615 ns with the kit's standard-cell Liberty (revision 0.1.4), while sign-off
+reads the platform's copy (revision 0.1.3). The SDC places the port budgets at the mean clock arrival at the port
+registers, as timed when it is read, so every stage that times the port budgets reads the parasitics, or their
+estimate, before the SDC. The runner makes that change to the L's route and hold stages. At the first placement,
+before the tree, the flow had +0.641 ns of setup at 9.615 ns (placement estimate, slow corner, kit's Liberty). The
+paths and their shares of the period are those under Timing budget at 104 MHz.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Two builds of the derivative from one commit must give equal DEF files after placement, after the clock tree and after
+routing.
+
+The L did not hold to this. Release 1.3's and 1.4's clean runs had equal placed databases but different scanned ones.
+The scan stage frees the ``scan_out`` tie cells in the order of ``lsort -unique`` over their nets' handles, and the
+text of a handle holds a memory address. The database reuses the freed slots for the next cells it makes (the input
+port buffers), so the object order followed the heap layout, and with it the order in which the clock tree and the
+router take nets. The heap layout changes with the environment, the folder path and the thread count. Five runs of the
+unchanged scan stage on release 1.4's placed database gave four different databases, each with the same DEF and a
+different object order. With the nets freed in name order, three runs with different environments, thread counts and
+folders gave one database.
+
+The derivative's runner therefore frees those nets in name order. It stops if a text that it changes is not found in
+the L's script exactly once, so a later edit of the L's script cannot silently drop the change. A script of the
+derivative that creates or frees database objects must also do so in an order fixed by names, never by handles.
+
+The L keeps ``flow/scan.tcl``, ``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte. A change there can move the
+hold cells and routes of a rebuilt L, and with the hold cells its base layers, which its three shipped databases share.
+The layer comparisons hold each shipped GDS to the spare database of the same build, so they would move with it and
+pass. ``make signoff`` therefore also compares the rebuilt spare GDS with a committed digest of the released base
+layers, layer by layer (``make check-base-layers``).
+
+On the derivative, two builds are compared DEF by DEF after each of the three stages. Note that on the L the detailed
+router's track assignment did not always repeat at eight threads (run record *Clean make signoff of the base
+database*), which the comparison after routing would show.

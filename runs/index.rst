@@ -334,3 +334,14 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.504
      - ``release_1_4.rst``
+   * - Releases 1.0 to 1.4: release notes, the targets table of release 1.3 and the open items, as they stood in the
+       README
+     - 4b02d78, 014294a, e029b87, b563e4e, 1805fae (README at f993b66)
+     - the release rows above, gathered
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``releases.rst``

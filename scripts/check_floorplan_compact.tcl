@@ -80,13 +80,13 @@ check outline {
 }
 
 check utilization {
-    set core_area [area_um2 $core]
+    set core_area [area_um2 [box_of [$floorplan_block getCoreArea]]]
     set spares [spare_area $block]
     if {$spares <= 0} {
         fail "the placed database has no spare cells"
     }
     set at_floorplan [expr {([tcl::mathop::+ {*}[cell_and_macro_area $floorplan_block]] + $spares) / $core_area}]
-    set at_placement [expr {[tcl::mathop::+ {*}[cell_and_macro_area $block]] / $core_area}]
+    set at_placement [expr {[tcl::mathop::+ {*}[cell_and_macro_area $block]] / [area_um2 $core]}]
     set message [format "%.1f%% at floorplan with %.0f um2 of spares, %.1f%% placed, on a core of %.3f mm2" \
         [expr {100 * $at_floorplan}] $spares [expr {100 * $at_placement}] [expr {$core_area / 1e6}]]
     if {$at_floorplan < $plan_utilization} {

@@ -90,6 +90,10 @@ foreach clock [get_clocks *] {
     if {$high <= 0.0} {
         fail "$name has no tree: every register sees the clock at 0 ns"
     }
+    if {$name eq "core_clk" && $corner eq "slow" && [info exists ::env(SPREAD_LIMIT)]
+        && $high - $low > $::env(SPREAD_LIMIT)} {
+        fail [format "core_clk registers spread by %.3f ns, over %.2f ns" [expr {$high - $low}] $::env(SPREAD_LIMIT)]
+    }
 
     # SRAM clock pins are tapped ahead of the flops, a window that binds
     # at the slow corner

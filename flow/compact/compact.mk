@@ -12,7 +12,8 @@ COMPACT_STAGE := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD) flow/compact/stag
 COMPACT_RUN := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-spares compact-route-trial compact-cts compact-route \
-    compact-hold compact-finish compact-gds compact-timing compact-ci-flow
+    compact-hold compact-finish compact-gds compact-timing compact-ci-flow check-floorplan-compact \
+    check-floorplan-compact-selftest
 
 compact-synth: $(COMPACT)/synth.v
 compact-floorplan: $(COMPACT)/floorplan.odb
@@ -122,3 +123,120 @@ $(COMPACT)/final.odb $(COMPACT)/final.def $(COMPACT)/final.v $(COMPACT)/final.sp
 
 $(COMPACT)/final.gds: $(STAMPS)/compact_gds.sha256
 	$(call compact_stage,gds,klayout -zz -rd def_file=$(COMPACT)/final.def -rd gds_file=$@ -r flow/gds.py)
+
+# Floorplan and scan targets on the placed database with its spares
+check-floorplan-compact: $(COMPACT)/spares.odb
+	$(OPENROAD) scripts/check_floorplan_compact.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan.txt | \
+	    grep -E '^(PASS|FAIL) |^check_floorplan'; exit $${PIPESTATUS[0]}
+
+# The check must fail on a floorplan made at 66% in place of 70%
+COMPACT_SELFTEST := $(COMPACT)/selftest
+
+check-floorplan-compact-selftest: $(COMPACT)/spares.odb
+	@mkdir -p $(COMPACT_SELFTEST)/reports
+	@ln -sf $(abspath $(COMPACT)/synth.v) $(COMPACT_SELFTEST)/synth.v
+	@env COMPACT_BUILD=$(COMPACT_SELFTEST) TARGET_UTILIZATION=0.66 $(OPENROAD) flow/compact/floorplan.tcl \
+	    > $(COMPACT_SELFTEST)/floorplan.log 2>&1 || { tail -5 $(COMPACT_SELFTEST)/floorplan.log; exit 1; }
+	@if env FLOORPLAN_DB=$(COMPACT_SELFTEST)/floorplan.odb $(OPENROAD) scripts/check_floorplan_compact.tcl \
+	    > $(COMPACT_SELFTEST)/check.log 2>&1; then echo "check_floorplan_compact passed a floorplan at 66%"; exit 1; fi
+	@grep -q '^FAIL utilization .*planned at least 70' $(COMPACT_SELFTEST)/check.log || \
+	    { echo "check_floorplan_compact failed, but not on the utilization"; cat $(COMPACT_SELFTEST)/check.log; exit 1; }
+	@echo "check_floorplan_compact on a floorplan at 66% failed as it must:"; \
+	    grep -E '^FAIL |^check_floorplan' $(COMPACT_SELFTEST)/check.log
+
+compact-ci-flow: compact-place check-floorplan-compact check-floorplan-compact-selftest
+
+# The 104 MHz database: the compact layout as it stands, with its own
+# design file, so that the bench and the power workload run at 9.615 ns, and
+# its own views written at that period
+.PHONY: compact-104 compact-timing compact-views compact-checks check-clocks-compact check-clocks-compact-104 \
+    check-scan-compact check-xprop-compact check-cells-compact check-tm2-compact check-hold-cells-compact \
+    check-spare-reach-compact
+
+compact-104: $(COMPACT_104)/final.gds $(COMPACT_104)/design.json
+
+$(COMPACT_104)/design.json: $(METAL)/design.json
+	@mkdir -p $(COMPACT_104)
+	jq --argjson period $(COMPACT_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
+
+$(COMPACT_104)/final.odb $(COMPACT_104)/final.def $(COMPACT_104)/final.v $(COMPACT_104)/final.spef \
+    $(COMPACT_104)/final.gds &: $(COMPACT)/final.gds $(COMPACT)/final.odb
+	@mkdir -p $(COMPACT_104)
+	for view in odb def v spef gds; do cp $(COMPACT)/final.$$view $(COMPACT_104)/final.$$view; done
+
+# Timing of the finished layout at 9.615 ns in both modes at both corners,
+# with the Liberty that sign-off reads and with the kit's, which the flow
+# closes to, and the endpoints grouped by path. Both sets must be met.
+INPUTS_compact_timing := COMPACT_TIMING_INPUTS
+COMPACT_TIMING_INPUTS := $(COMPACT)/final.odb $(COMPACT)/final.spef eco/grade_read.tcl eco/group_paths.py \
+    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON)
+$(STAMPS)/compact_timing.sha256: $(COMPACT_TIMING_INPUTS)
+
+$(COMPACT_REPORTS)/timing/paths.txt: $(STAMPS)/compact_timing.sha256
+	@mkdir -p $(COMPACT_REPORTS)/timing
+	@for liberty in signoff kit; do for mode in $(GRADE_MODES); do for corner in $(GRADE_CORNERS); do \
+	    log=$(COMPACT_REPORTS)/timing/$$liberty/$${mode}_$$corner.log; mkdir -p $(COMPACT_REPORTS)/timing/$$liberty; \
+	    files=; [ $$liberty = signoff ] && { [ $$corner = slow ] && files="$(GRADE_LIBERTY_signoff_slow)" || \
+	        files="$(GRADE_LIBERTY_signoff_fast)"; }; \
+	    env $${files:+LIBERTY="$$files"} DATABASE=$(COMPACT) OUT_DIR=$(COMPACT_REPORTS)/timing/$$liberty MODE=$$mode \
+	        CORNER=$$corner PERIOD=$(COMPACT_PERIOD) SLACK_BAR=0.3 $(OPENROAD) eco/grade_read.tcl > $$log 2>&1 || \
+	        { tail -5 $$log; exit 1; }; \
+	done; done; done
+	python3 eco/group_paths.py --period $(COMPACT_PERIOD) --decides signoff=$(COMPACT_REPORTS)/timing/signoff \
+	    --decides kit=$(COMPACT_REPORTS)/timing/kit > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+compact-timing: $(COMPACT_REPORTS)/timing/paths.txt
+
+# Hand-off views of both folders at their own periods, and the two
+# abstracts compared
+compact-views: $(COMPACT)/final.gds compact-104
+	@$(MAKE) --no-print-directory -f flow/views.mk view-files VIEW_DB=$(COMPACT) CORE_PERIOD=10.0
+	@$(MAKE) --no-print-directory -f flow/views.mk view-files VIEW_DB=$(COMPACT_104) CORE_PERIOD=$(COMPACT_PERIOD)
+	@mkdir -p $(COMPACT_104)/views/compare
+	@status=0; \
+	python3 scripts/compare_views.py lef $(COMPACT)/views/lumihist.lef $(COMPACT_104)/views/lumihist.lef \
+	    | tee $(COMPACT_104)/views/compare/lef.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for folder in $(COMPACT) $(COMPACT_104); do mkdir -p $$folder/views/compare; \
+	    env THREADS=2 python3 scripts/compare_views.py timing --db $$folder --views $$folder/views \
+	        | tee $$folder/views/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; done; \
+	grep -H 'create_clock.*core_clk' $(COMPACT)/views/lumihist_func.sdc $(COMPACT_104)/views/lumihist_func.sdc; \
+	exit $$status
+
+# Own checks of the derivative. The register spread of core_clk is held to
+# 0.50 ns at the slow corner, beside the slew of every tree pin.
+check-clocks-compact: $(COMPACT)/final.odb $(COMPACT)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_compact,$(COMPACT)/final.odb,$(COMPACT)/final.spef,SPREAD_LIMIT=0.50)
+
+check-clocks-compact-104: $(COMPACT_104)/final.odb $(COMPACT_104)/final.spef scripts/report_clocks.tcl
+	$(call clock_report,clocks_compact_104,$(COMPACT_104)/final.odb,$(COMPACT_104)/final.spef,\
+	    CORE_PERIOD=$(COMPACT_PERIOD) SPREAD_LIMIT=0.50)
+
+check-scan-compact: $(COMPACT)/final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(COMPACT)/final.v SCAN_CHAINS=$(COMPACT_REPORTS)/scan_chains.txt
+
+check-xprop-compact: $(COMPACT)/final.v $(METAL)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(COMPACT)/final.v XPROP_DESIGN=$(METAL)/design.json
+
+check-cells-compact: $(COMPACT)/final.odb
+	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(COMPACT)/final.odb
+
+check-tm2-compact: $(COMPACT)/final.gds
+	@python3 scripts/tm2_spacing.py --top lumihist $(COMPACT)/final.gds
+
+check-hold-cells-compact: $(COMPACT)/final.odb
+	@$(MAKE) --no-print-directory check-hold-cells HOLD_DB=$(COMPACT)/final.odb
+
+check-spare-reach-compact: $(COMPACT)/final.def
+	@$(SPARE_REACH) $(COMPACT)/final.def
+
+COMPACT_CHECKS := check-clocks-compact check-clocks-compact-104 check-scan-compact check-xprop-compact \
+    check-cells-compact check-tm2-compact check-hold-cells-compact check-spare-reach-compact compact-timing compact-views
+
+$(COMPACT)/layout.png: $(COMPACT)/final.def scripts/draw_layout.py
+	$(call compact_stage,picture,env DEF=$(COMPACT)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
+
+# Both outlines at one scale, the L's 100 MHz database beside the compact one
+$(COMPACT)/layout_pair.png: $(METAL)/final.def $(COMPACT)/final.def scripts/draw_layout_pair.py scripts/draw_layout.py
+	$(call compact_stage,picture_pair,env LEFT_DEF=$(METAL)/final.def RIGHT_DEF=$(COMPACT)/final.def \
+	    LEFT_LABEL="lumihist (L)" RIGHT_LABEL="lumihist_compact" PNG=$@ klayout -zz -r scripts/draw_layout_pair.py)

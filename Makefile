@@ -241,28 +241,30 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 include scripts/spare_checks.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include scripts/base_layers.mk
 include tests/tests.mk
 include scripts/power.mk
 
-# Sign-off of the six databases from the checkout to GDS, each with its
+# Sign-off of the eight databases from the checkout to GDS, each with its
 # own configuration, and the project's own checks on each: the frozen base
 # (release 1.1), the functional round of release 1.2, the spare round whose
-# base layers the three shipped databases share, the metal-only round at
-# 100 MHz, and the 104 MHz and 110 MHz databases on top of it. The sign-off runs and the checks go
-# side by side, since much of each run is spent in single-threaded decks.
+# base layers the L's three shipped databases share, the metal-only round at
+# 100 MHz, the 104 MHz and 110 MHz databases on top of it, and the compact
+# derivative of release 2.0 at 100 and 104 MHz. The sign-off runs and the
+# checks go side by side, since much of each run is spent in single-threaded
+# decks.
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
 MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask mask-cells mask-cells-selftest check-tm2-mask
 SPARE_CHECKS := check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare \
-    check-tm2-spare check-spare-reach check-spare-reach-selftest
+    check-tm2-spare check-spare-reach check-spare-reach-selftest check-base-layers check-base-layers-selftest
 METAL_CHECKS := check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal \
     check-layers-metal check-layers-selftest check-spare-reach-metal
 ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells eco-cells-selftest check-tm2-eco \
     check-layers-eco
 GRADE_CHECKS := check-clocks-110 check-scan-110 check-xprop-110 check-cells-110 eco-cells-110 check-tm2-110 \
     check-layers-110 check-spare-reach-110
-
 # The functional round takes one register out of a chain, so every later
 # database is shifted along the round's own chain report. Spare flops are on
 # no chain.
@@ -355,25 +357,45 @@ views: $(BUILD)/final.gds $(METAL)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
 	@$(MAKE) --no-print-directory -f flow/views.mk views views-metal views-eco views-110 compare-views
 
 own-checks:
-	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(VIEW_CHECKS); do \
+	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+	    $(COMPACT_CHECKS) $(VIEW_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
-# The three shipped databases are judged with the release bars too, so
-# that nothing may stand open for them
-SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco lumihist_110
-SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110
+# The five shipped databases are judged with the release bars too, so that
+# nothing may stand open for them. With the release bars the drc check
+# leaves out the kit's extra rules on a block of this size, so the compact
+# GDS, which has base layers of its own, gets a drc run without them. The
+# L's base layers get theirs in the runs of the base, mask and spare
+# configurations.
+SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco lumihist_110 \
+    lumihist_compact lumihist_compact_104
+SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104
+
+# Each run as name:configuration:options, the longest first. The runs go
+# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each, a number set from the
+# peak memory of each run's process tree, which scripts/tree_memory.py
+# records beside its log (runs/release_2_0.rst).
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_JOBS ?= 3
+SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist_compact_drc lumihist lumihist_metal_eco lumihist_eco \
+    lumihist_110 lumihist_compact lumihist_compact_104
+signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
+SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter lumihist_compact_drc,$(name)),\
+    lumihist_compact_drc:lumihist_compact:--only=drc,$(name):$(name):$(call signoff_options,$(name))))
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing mask $(MASK)/layout.png spare $(SPARE)/layout.png \
-    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade
-	@status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    release=; case " $(SIGNOFF_RELEASED) " in *" $$config "*) release=--release;; esac; \
-	    signoff run signoff/$$config.toml $$release -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade compact-gds compact-104 $(COMPACT)/layout.png
+	@status=0; \
+	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I{} bash -c \
+	    'IFS=: read -r name config options <<< "{}"; \
+	    out=; [ "$$name" = "$$config" ] || out="--out build/signoff/$$name"; \
+	    python3 scripts/tree_memory.py --out $(LOGS)/signoff_$$name.memory -- \
+	        signoff run signoff/$$config.toml $${options//=/ } $$out -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_$$name.log 2>&1' & \
+	runs=$$!; \
 	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 || status=1; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do tail -45 $(LOGS)/signoff_$$config.log; done; \
+	wait $$runs || status=1; \
+	for name in $(SIGNOFF_ORDER); do tail -45 $(LOGS)/signoff_$$name.log; cat $(LOGS)/signoff_$$name.memory; done; \
 	cat $(LOGS)/own_checks.log; \
 	exit $$status
 

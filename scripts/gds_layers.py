@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Layers that differ between two GDS files, compared cell by cell; only the metals and vias may.
-
-With --write-digest FILE or --digest FILE and one GDS: a digest of the GDS's base layers (every layer
-but Metal1-Metal5 and Via1-Via4, all their datatypes) is written to FILE, or compared with the one in
-FILE layer by layer"""
+"""Layers that differ between two GDS files, and digests of the base layers of one"""
 
 import argparse
 import hashlib

@@ -20,7 +20,7 @@ compact-floorplan: $(COMPACT)/floorplan.odb
 compact-place: $(COMPACT)/spares.odb $(COMPACT_REPORTS)/place_timing_9p615.txt
 compact-spares: $(COMPACT)/spares.odb
 compact-route-trial: $(COMPACT_REPORTS)/route_trial_timing.txt
-compact-cts: $(COMPACT)/cts.odb
+compact-cts: $(COMPACT)/cts.odb $(COMPACT)/balanced.odb
 compact-route: $(COMPACT)/routed.odb
 compact-hold: $(COMPACT)/hold.odb
 compact-finish: $(COMPACT)/final.odb
@@ -44,6 +44,7 @@ INPUTS_compact_scan := COMPACT_SCAN_INPUTS
 INPUTS_compact_spares := COMPACT_SPARES_INPUTS
 INPUTS_compact_route_trial := COMPACT_ROUTE_TRIAL_INPUTS
 INPUTS_compact_cts := COMPACT_CTS_INPUTS
+INPUTS_compact_balance := COMPACT_BALANCE_INPUTS
 INPUTS_compact_route := COMPACT_ROUTE_INPUTS
 INPUTS_compact_hold := COMPACT_HOLD_INPUTS
 INPUTS_compact_finish := COMPACT_FINISH_INPUTS
@@ -59,7 +60,8 @@ COMPACT_SPARES_INPUTS := $(COMPACT)/scanned.odb flow/compact/spares.tcl eco/spar
 COMPACT_PLACE_TIMING_INPUTS := $(COMPACT)/spares.odb flow/compact/timing.tcl $(SDC) $(COMPACT_SETTINGS)
 COMPACT_ROUTE_TRIAL_INPUTS := $(COMPACT)/spares.odb flow/compact/route_trial.tcl $(SDC) $(COMPACT_SETTINGS)
 COMPACT_CTS_INPUTS := $(COMPACT)/spares.odb flow/cts.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_ROUTE_INPUTS := $(COMPACT)/cts.odb flow/route.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
+COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(SDC) $(COMPACT_SETTINGS)
+COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
 COMPACT_HOLD_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
     $(SDC) $(COMPACT_SETTINGS)
 COMPACT_FINISH_INPUTS := $(COMPACT)/hold.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
@@ -74,6 +76,7 @@ $(STAMPS)/compact_scan.sha256: $(COMPACT_SCAN_INPUTS)
 $(STAMPS)/compact_spares.sha256: $(COMPACT_SPARES_INPUTS)
 $(STAMPS)/compact_route_trial.sha256: $(COMPACT_ROUTE_TRIAL_INPUTS)
 $(STAMPS)/compact_cts.sha256: $(COMPACT_CTS_INPUTS)
+$(STAMPS)/compact_balance.sha256: $(COMPACT_BALANCE_INPUTS)
 $(STAMPS)/compact_route.sha256: $(COMPACT_ROUTE_INPUTS)
 $(STAMPS)/compact_hold.sha256: $(COMPACT_HOLD_INPUTS)
 $(STAMPS)/compact_finish.sha256: $(COMPACT_FINISH_INPUTS)
@@ -111,6 +114,10 @@ $(COMPACT_REPORTS)/route_trial_timing.txt: $(STAMPS)/compact_route_trial.sha256
 
 $(COMPACT)/cts.odb: $(STAMPS)/compact_cts.sha256
 	$(call compact_stage,cts,env STAGE=flow/cts.tcl $(COMPACT_STAGE))
+
+# Clock leaves balanced inside the gated subtrees
+$(COMPACT)/balanced.odb: $(STAMPS)/compact_balance.sha256
+	$(call compact_stage,balance,$(COMPACT_RUN) flow/compact/balance.tcl)
 
 $(COMPACT)/routed.odb $(COMPACT)/routed.spef &: $(STAMPS)/compact_route.sha256
 	$(call compact_stage,route,env STAGE=flow/route.tcl $(COMPACT_STAGE))

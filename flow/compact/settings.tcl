@@ -22,3 +22,13 @@ set spare_max_fanout 8
 # and the sequencer feed, and the result link spans the result channel.
 set west_pin_span 400.0
 set south_pin_inset 20.0
+
+# Clock tree. The column routes long tree branches about a third slower
+# than the estimate (0.448 ns estimated and 0.604 ns extracted at a leaf
+# buffer of u_log_1), so branches are split from a lower slew than on the L.
+set clock_branch_slew 0.25
+# Leaf balancing after the tree: every register within this window below
+# the latest, at the slow corner on the estimate, which leaves the rest of
+# the 0.50 ns spread to extraction
+set clock_leaf_window 0.30
+set clock_leaf_rounds 4

@@ -25,6 +25,9 @@ dict lappend changes scan.tcl "foreach net \[lsort -unique \$tie_nets\] \{" \
 # go in after scan stitching so that their flops stay off the chains
 dict lappend changes cts.tcl {read_db $build_dir/scanned.odb} {read_db $build_dir/spares.odb}
 
+# Routing starts from the database whose clock leaves are balanced
+dict lappend changes route.tcl {read_db $build_dir/cts.odb} {read_db $build_dir/balanced.odb}
+
 # The port budgets count from the mean clock arrival, so the routing and
 # hold stages read the parasitics, or their estimate, before the SDC
 dict lappend changes route.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\n" \

@@ -12,7 +12,7 @@ COMPACT_STAGE := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD) flow/compact/stag
 COMPACT_RUN := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-spares compact-route-trial compact-cts compact-route \
-    compact-hold compact-finish compact-gds compact-timing compact-ci-flow check-floorplan-compact \
+    compact-hold compact-eco compact-finish compact-gds compact-timing compact-ci-flow check-floorplan-compact \
     check-floorplan-compact-selftest
 
 compact-synth: $(COMPACT)/synth.v
@@ -23,6 +23,7 @@ compact-route-trial: $(COMPACT_REPORTS)/route_trial_timing.txt
 compact-cts: $(COMPACT)/cts.odb $(COMPACT)/balanced.odb
 compact-route: $(COMPACT)/routed.odb
 compact-hold: $(COMPACT)/hold.odb
+compact-eco: $(COMPACT)/eco/final.odb
 compact-finish: $(COMPACT)/final.odb
 compact-gds: $(COMPACT)/final.gds
 
@@ -47,6 +48,7 @@ INPUTS_compact_cts := COMPACT_CTS_INPUTS
 INPUTS_compact_balance := COMPACT_BALANCE_INPUTS
 INPUTS_compact_route := COMPACT_ROUTE_INPUTS
 INPUTS_compact_hold := COMPACT_HOLD_INPUTS
+INPUTS_compact_eco := COMPACT_ECO_INPUTS
 INPUTS_compact_finish := COMPACT_FINISH_INPUTS
 INPUTS_compact_gds := COMPACT_GDS_INPUTS
 
@@ -64,7 +66,9 @@ COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(SDC) $(C
 COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
 COMPACT_HOLD_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
     $(SDC) $(COMPACT_SETTINGS)
-COMPACT_FINISH_INPUTS := $(COMPACT)/hold.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
+COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/eco.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
+    $(SDC) $(COMPACT_SETTINGS)
+COMPACT_FINISH_INPUTS := $(COMPACT)/eco/final.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
 COMPACT_GDS_INPUTS := $(COMPACT)/final.def flow/gds.py
 
 $(STAMPS)/compact_synth.sha256: $(COMPACT_SYNTH_INPUTS)
@@ -79,6 +83,7 @@ $(STAMPS)/compact_cts.sha256: $(COMPACT_CTS_INPUTS)
 $(STAMPS)/compact_balance.sha256: $(COMPACT_BALANCE_INPUTS)
 $(STAMPS)/compact_route.sha256: $(COMPACT_ROUTE_INPUTS)
 $(STAMPS)/compact_hold.sha256: $(COMPACT_HOLD_INPUTS)
+$(STAMPS)/compact_eco.sha256: $(COMPACT_ECO_INPUTS)
 $(STAMPS)/compact_finish.sha256: $(COMPACT_FINISH_INPUTS)
 $(STAMPS)/compact_gds.sha256: $(COMPACT_GDS_INPUTS)
 
@@ -124,6 +129,10 @@ $(COMPACT)/routed.odb $(COMPACT)/routed.spef &: $(STAMPS)/compact_route.sha256
 
 $(COMPACT)/hold.odb: $(STAMPS)/compact_hold.sha256
 	$(call compact_stage,hold,env STAGE=flow/hold.tcl $(COMPACT_STAGE))
+
+# Closing round on the routed database against sign-off's Liberty
+$(COMPACT)/eco/final.odb: $(STAMPS)/compact_eco.sha256
+	$(call compact_stage,eco,$(COMPACT_RUN) flow/compact/eco.tcl)
 
 $(COMPACT)/final.odb $(COMPACT)/final.def $(COMPACT)/final.v $(COMPACT)/final.spef &: $(STAMPS)/compact_finish.sha256
 	$(call compact_stage,finish,env STAGE=flow/finish.tcl $(COMPACT_STAGE))

@@ -32,3 +32,7 @@ set clock_branch_slew 0.25
 # the 0.50 ns spread to extraction
 set clock_leaf_window 0.30
 set clock_leaf_rounds 4
+
+# Closing round on the routed database: slew and capacitance repaired
+# against sign-off's Liberty with this margin in percent
+set eco_slew_margin 10

@@ -28,6 +28,9 @@ dict lappend changes cts.tcl {read_db $build_dir/scanned.odb} {read_db $build_di
 # Routing starts from the database whose clock leaves are balanced
 dict lappend changes route.tcl {read_db $build_dir/cts.odb} {read_db $build_dir/balanced.odb}
 
+# The final database is the closing round's
+dict lappend changes finish.tcl {read_db $build_dir/hold.odb} {read_db $build_dir/eco/final.odb}
+
 # The port budgets count from the mean clock arrival, so the routing and
 # hold stages read the parasitics, or their estimate, before the SDC
 dict lappend changes route.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\n" \

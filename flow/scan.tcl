@@ -215,7 +215,19 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         $bterm disconnect
     }
 }
-foreach net [lsort -unique $tie_nets] {
+
+# The tie cells and their nets are freed in a fixed order, because the
+# database hands their slots to the port buffers added below, and the clock
+# tree and the router take cells and nets in slot order. Sorting the handles
+# themselves gave the heap's order, which moved with the environment.
+set tie_nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tie_nets]
+if {[llength $scan_tie_order]} {
+    if {[lsort -integer $scan_tie_order] ne [lsearch -all $tie_nets *]} {
+        error "scan_tie_order names [llength $scan_tie_order] tie nets, the design has [llength $tie_nets]"
+    }
+    set tie_nets [lmap index $scan_tie_order {lindex $tie_nets $index}]
+}
+foreach net $tie_nets {
     if {[llength [$net getBTerms]] == 0} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]

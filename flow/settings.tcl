@@ -100,6 +100,11 @@ set place_cap_margin 45
 set scan_clocks {core_clk bx_clk sc_clk}
 set core_chains 8
 set synchronizer_first_stages {*stage1*}
+# Order in which the scan stage frees the ten scan_out tie nets, as
+# positions in name order. It is the order that release 1.4's clean run
+# took, found from that run's scanned database, so that a rebuild repeats
+# release 1.4's layout. An empty list frees them in name order.
+set scan_tie_order {8 2 4 6 0 1 9 3 5 7}
 
 # Clock tree, inside the kit's fanout limit of 8. The builder makes the
 # compact trees below the clock gates and the register regions.

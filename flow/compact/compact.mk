@@ -66,7 +66,7 @@ COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(SDC) $(C
 COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
 COMPACT_HOLD_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
     $(SDC) $(COMPACT_SETTINGS)
-COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/eco.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
+COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
     $(SDC) $(COMPACT_SETTINGS)
 COMPACT_FINISH_INPUTS := $(COMPACT)/eco/final.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
 COMPACT_GDS_INPUTS := $(COMPACT)/final.def flow/gds.py
@@ -132,6 +132,7 @@ $(COMPACT)/hold.odb: $(STAMPS)/compact_hold.sha256
 
 # Closing round on the routed database against sign-off's Liberty
 $(COMPACT)/eco/final.odb: $(STAMPS)/compact_eco.sha256
+	$(call compact_stage,eco_extract,$(COMPACT_RUN) flow/compact/extract.tcl)
 	$(call compact_stage,eco,$(COMPACT_RUN) flow/compact/eco.tcl)
 
 $(COMPACT)/final.odb $(COMPACT)/final.def $(COMPACT)/final.v $(COMPACT)/final.spef &: $(STAMPS)/compact_finish.sha256

@@ -11,8 +11,8 @@ set round compact
 set round_dir $build_dir/eco
 file mkdir $round_dir
 
-# Sign-off's Liberty at both corners, and the routed database's extracted
-# parasitics read ahead of the constraints
+# Sign-off's Liberty at both corners, and the routed database's parasitics
+# (flow/compact/extract.tcl) read ahead of the constraints
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
 set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib]
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]
@@ -21,9 +21,6 @@ set_thread_count $eco_threads
 read_db $build_dir/hold.odb
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $round_dir/input.spef
 foreach corner {slow fast} {
     write_corner_spef $round_dir/input.spef $round_dir/input_$corner.spef $corner
     read_spef -corner $corner $round_dir/input_$corner.spef

@@ -18,6 +18,9 @@ set spare_cluster_file eco/spare_cluster.txt
 set spare_reach 235.0
 set spare_max_fanout 8
 
+# Scan. The tie nets of scan_out are freed in name order.
+set scan_tie_order {}
+
 # Pins. The hits are centred on the counter channel, which the input stage
 # and the sequencer feed, and the result link spans the result channel.
 set west_pin_span 400.0

@@ -12,15 +12,6 @@ set settings "source flow/settings.tcl"
 set changes [dict create]
 dict lappend changes * $settings "$settings\nsource flow/compact/settings.tcl"
 
-# The scan stage frees the scan_out tie cells in the order of their nets'
-# handles, whose text holds a memory address. The database reuses the freed
-# slots for the next cells, so their order, and with it the order in which
-# the clock tree and the router take nets, followed the heap layout and
-# changed with the environment, the folder and the thread count. The nets
-# are freed in name order here.
-dict lappend changes scan.tcl "foreach net \[lsort -unique \$tie_nets\] \{" \
-    "foreach net \[lsort -unique -command {apply {{a b} {string compare \[\$a getName\] \[\$b getName\]}}} \$tie_nets\] \{"
-
 # The clock tree starts from the database with the spare clusters, which
 # go in after scan stitching so that their flops stay off the chains
 dict lappend changes cts.tcl {read_db $build_dir/scanned.odb} {read_db $build_dir/spares.odb}

@@ -145,7 +145,44 @@ for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
         $round [llength $padded] $low $high [expr {$high - $low}]]
     if {![llength $padded]} break
 }
-puts $report "$pads padding buffers"
+
+# The SRAM clocks land ahead of the register mean by the planned margin, as
+# the tree stage left them, one stage at a time in front of each pin
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins [$inst findITerm A_CLK]
+    }
+}
+proc register_mean {registers} {
+    set arrivals [lmap entry $registers {lindex $entry 1}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+set sram_pads 0
+for {set round 0} {$round < $sram_pad_rounds} {incr round} {
+    set mean [register_mean [registers]]
+    set inserted 0
+    foreach iterm $sram_pins {
+        set pin [pin_of $iterm]
+        set early [expr {$mean - [arrival_of $pin]}]
+        if {$early - $sram_clock_early > $sram_pad_stage / 2.0} {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $sram_pad_buffer -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_sram_pad_$sram_pads -net_name clock_sram_pad_net_$sram_pads
+            incr sram_pads
+            incr inserted
+        }
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+}
+set mean [register_mean [registers]]
+foreach iterm $sram_pins {
+    puts $report [format "%-22s %.3f ns ahead of the register mean" [[$iterm getInst] getName] \
+        [expr {$mean - [arrival_of [pin_of $iterm]]}]]
+}
+puts $report "$pads padding buffers on the register tree, $sram_pads in front of SRAM clock pins"
 close $report
 
 detailed_placement

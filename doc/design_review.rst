@@ -366,8 +366,9 @@ it.
        spare database of the same build, which moves with it, so no check fails.
      - High
      - Every change that the derivative needs is made in its own runner, and the L's route and hold scripts stay byte
-       for byte. ``make signoff`` compares the rebuilt spare GDS with a committed digest of the released base layers,
-       layer by layer.
+       for byte. The one shared change, a fixed order for the scan stage's freed tie nets, gives the L release 1.4's
+       order, so that its rebuilt scanned, tree and routed databases are release 1.4's. ``make signoff`` compares the
+       rebuilt spare GDS with a committed digest of the released base layers, layer by layer.
      - The digest check in ``make signoff`` (``make check-base-layers``), whose self-test must fail on a GDS with one
        standard cell moved, and the comparison of two builds of the derivative DEF by DEF.
    * - F26

@@ -1091,18 +1091,34 @@ a macro or its halo, every halo is a placement blockage, and a row piece too sho
 net is left out. The static IR drop must stay within the block's 0.5% share with the chip's straps 400 um apart.
 
 The tree is built as under Clock tree. Its register regions come from k-means on the rectangle's placement (12
-regions), with the spare flops among the free flops, because the spares are in place before the tree is built. The
-tree and the routes are not finished yet, so the derivative is held to these targets and no figure of its own is
-given here:
+regions), with the spare flops among the free flops, because the spares are in place before the tree is built. Two
+settings differ from the L's, and one stage is added after the tree.
+
+The log converters' pipelines run from the counter channel, where they read the counts, down the column to the
+afterglow units, so the flops below ``u_log_1``'s clock gate span about a millimetre. The builder put every level of
+that gate's tree on the gate's row and drove leaves 800 um away through one wire, whose slew the placement estimate put
+at 0.448 ns and extraction at 0.604 ns, over the 0.6 ns limit. The tree stage therefore splits a branch from 0.25 ns of
+slew, against the L's 0.45 ns.
+
+The same subtree spread its registers by 0.53 ns, while every other subtree stayed within 0.06 ns. The leaf balancing
+stage (``flow/compact/balance.tcl``) runs after the tree. It goes down the chain of tree cells above each register that
+lies more than 0.30 ns below the latest one, and puts buffers (one stage is about 0.12 ns at the slow corner) in front
+of the first cell whose registers are all early by at least a stage and whose latest register can take them. Delay is
+therefore shared high in the tree where it can be. It then puts buffers in front of the SRAM clock pins until each
+lies within half a stage of 0.70 ns ahead of the register mean, as the tree stage does. Routing starts from the
+balanced database.
 
 =============================================================  ==================
 quantity                                                       target
 =============================================================  ==================
 core_clk register spread at the slow corner (SRAM pins apart)  at most 0.50 ns
+SRAM clock pins ahead of the register mean (slow corner)       0.3 to 0.8 ns
 clock-path slew at every tree pin, at every corner and mode    at most 0.6 ns
 hold cells in the final database                               at most 753
 static IR drop of the block's own grid                         at most 0.5%
 =============================================================  ==================
+
+The figures of the finished layout are in the run record *Compact derivative: clock tree, routing and closure*.
 
 Scan stitches ten chains as under Clock gating and scan. The eight core_clk chains are balanced by location, and in the
 first run they hold 364, 364, 364, 363, 364, 363, 364 and 363 flops (chains 0 to 7). Chain 8 holds 338 flops on
@@ -1150,31 +1166,40 @@ estimate, before the SDC. The runner makes that change to the L's route and hold
 before the tree, the flow had +0.641 ns of setup at 9.615 ns (placement estimate, slow corner, kit's Liberty). The
 paths and their shares of the period are those under Timing budget at 104 MHz.
 
+The flow repairs slew and capacitance on estimated wires, so a last miss can show only on the extracted routes. A
+closing round on the routed database (``flow/compact/eco.tcl``) extracts the routes, reads sign-off's Liberty at both
+corners and repairs slew, capacitance, setup and hold there, with every other cell in place, before the finishing
+stage. It routes again only the nets it touched, with the closing steps of the L's ECO rounds (``eco/close.tcl``). On
+the first layout it buffered one clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. On the
+finished layout it found nothing to repair.
+
 Repeatability
 ~~~~~~~~~~~~~
 
 Two builds of the derivative from one commit must give equal DEF files after placement, after the clock tree and after
 routing.
 
-The L did not hold to this. Release 1.3's and 1.4's clean runs had equal placed databases but different scanned ones.
-The scan stage frees the ``scan_out`` tie cells in the order of ``lsort -unique`` over their nets' handles, and the
-text of a handle holds a memory address. The database reuses the freed slots for the next cells it makes (the input
-port buffers), so the object order followed the heap layout, and with it the order in which the clock tree and the
-router take nets. The heap layout changes with the environment, the folder path and the thread count. Five runs of the
-unchanged scan stage on release 1.4's placed database gave four different databases, each with the same DEF and a
-different object order. With the nets freed in name order, three runs with different environments, thread counts and
-folders gave one database.
+The L did not hold to this before release 2.0. Release 1.3's and 1.4's clean runs had equal placed databases but
+different scanned ones. The scan stage freed the ``scan_out`` tie cells in the order of ``lsort -unique`` over their
+nets' handles, and the text of a handle holds a memory address. The database reuses the freed slots for the next cells
+it makes (the input port buffers), so the object order followed the heap layout, and with it the order in which the
+clock tree and the router take nets. The heap layout changes with the environment, the folder path and the thread
+count. Five runs of that scan stage on release 1.4's placed database gave four different databases, each with the same
+DEF and a different object order. The route stage itself repeats: three runs from release 1.4's clock-tree database,
+alone, under load and in a clean environment, gave release 1.4's routed database byte for byte.
 
-The derivative's runner therefore frees those nets in name order. It stops if a text that it changes is not found in
-the L's script exactly once, so a later edit of the L's script cannot silently drop the change. A script of the
-derivative that creates or frees database objects must also do so in an order fixed by names, never by handles.
+The scan stage now frees those nets in an order given by ``scan_tie_order``. The L gives the order that release 1.4's
+clean run happened to take, read from that run's scanned database, so that a rebuild repeats release 1.4's layout, and
+the derivative frees them in name order. A script of the derivative that creates or frees database objects must also
+do so in an order fixed by names, never by handles.
 
-The L keeps ``flow/scan.tcl``, ``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte. A change there can move the
-hold cells and routes of a rebuilt L, and with the hold cells its base layers, which its three shipped databases share.
+The L keeps ``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte, and the change to the scan stage leaves its
+rebuilt scanned, clock-tree and routed databases equal to release 1.4's. A change to a shared stage can move the hold
+cells and routes of a rebuilt L, and with the hold cells its base layers, which its three shipped databases share.
 The layer comparisons hold each shipped GDS to the spare database of the same build, so they would move with it and
 pass. ``make signoff`` therefore also compares the rebuilt spare GDS with a committed digest of the released base
 layers, layer by layer (``make check-base-layers``).
 
-On the derivative, two builds are compared DEF by DEF after each of the three stages. Note that on the L the detailed
-router's track assignment did not always repeat at eight threads (run record *Clean make signoff of the base
-database*), which the comparison after routing would show.
+On the derivative, two builds from one commit in two folders and two environments are compared DEF by DEF after
+placement, after the tree and after routing (run record *Repeatability of the L's route stage, and the scan stage's
+object order*, and run record *Compact derivative: clock tree, routing and closure*).

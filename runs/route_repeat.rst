@@ -89,13 +89,17 @@ environment at four threads, in this shell at eight and in another folder at eig
 What follows
 ------------
 
-The compact derivative runs the L's stage scripts through ``flow/compact/stage.tcl``, which frees the tie nets in
-name order, so that its object order is the same in every build. Two builds of the derivative from one commit, in two
-folders and two environments, are compared as DEF after placement, clock tree and routing (run record *Compact
-derivative: clock tree, routing and closure*).
+The scan stage now frees the tie nets in an order given by ``scan_tie_order`` (``flow/settings.tcl``), as positions in
+name order. The slots in release 1.4's scanned database give the order that its clean run took: ``input11901`` to
+``input11910`` sit in the slots of the tie cells of ``scan_out[7]``, ``[5]``, ``[3]``, ``[9]``, ``[1]``, ``[0]``,
+``[6]``, ``[4]``, ``[2]`` and ``[8]``, and the database hands out the last freed slot first, so the cells were freed
+in the order 8, 2, 4, 6, 0, 1, 9, 3, 5, 7. With that order the scan stage gave release 1.4's scanned database byte for
+byte (``42458702a0d6ea07``) in this shell at eight threads and in a clean environment at four. The L keeps
+``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte.
 
-The L keeps ``flow/scan.tcl``, ``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte. A rebuild of the L therefore
-repeats release 1.4's layout only where the scan stage lands on the same heap layout as release 1.4's clean run did,
-which nothing guarantees. Freeing the nets by name in the L's own scan stage would make it repeat, but it would repeat
-a third order, neither release 1.3's nor 1.4's, and so move the L's routes again. What make signoff holds the L to is
-the base layers, by the committed digest of release 1.4's spare GDS, and not its routes.
+The compact derivative frees the nets in name order (``scan_tie_order`` empty in its settings). Two builds of it at
+commit fb5d8d8, one in the development folder from this shell and one in another folder from a clean environment
+(``env -i``, empty HOME), both at THREADS=8, gave the same bytes for every database from synthesis to the finished one,
+so their DEF files after placement, after the tree and after routing are equal. The two GDS files have the same size and
+differ in 1,230 of 37.8 million bytes, none of them geometry: ``scripts/gds_layers.py`` finds no layer and no instance
+that differs.

@@ -36,6 +36,13 @@ set clock_branch_slew 0.25
 set clock_leaf_window 0.30
 set clock_leaf_rounds 4
 
+# Routing. The column packs the registers closer than the L does, so
+# more short paths miss hold on the global routes, and the L's margin of
+# 0.12 ns there gave 950 hold cells against the limit of 753. The repair on
+# the global routes takes a smaller margin, and the hold stage checks again
+# on the extracted routes.
+set route_hold_margin 0.05
+
 # Closing round on the routed database: slew and capacitance repaired
 # against sign-off's Liberty with this margin in percent
 set eco_slew_margin 10

@@ -13,8 +13,13 @@ set changes [dict create]
 dict lappend changes * $settings "$settings\nsource flow/compact/settings.tcl"
 
 # The clock tree starts from the database with the spare clusters, which
-# go in after scan stitching so that their flops stay off the chains
+# go in after scan stitching so that their flops stay off the chains. The
+# tree stage removes every buffer that drives nothing, which a spare buffer
+# never does, so the spares are kept out of that sweep.
 dict lappend changes cts.tcl {read_db $build_dir/scanned.odb} {read_db $build_dir/spares.odb}
+dict lappend changes cts.tcl \
+    "if \{!\[string match sg13g2_buf_* \[\[\$inst getMaster\] getName\]\]\} continue" \
+    "if \{!\[string match sg13g2_buf_* \[\[\$inst getMaster\] getName\]\] || \[string match spare_* \[\$inst getName\]\]\} continue"
 
 # Routing starts from the database whose clock leaves are balanced
 dict lappend changes route.tcl {read_db $build_dir/cts.odb} {read_db $build_dir/balanced.odb}

@@ -1,9 +1,9 @@
 # Closing round of lumihist_compact on the routed database, at 9.615 ns.
-# The flow repairs slew against the kit's Liberty on estimated wires, and
-# sign-off reads the platform's, whose limit is lower on some pins (2.507 ns
-# at a clock gate's enable), so the last misses show only on the extracted
-# routes. The round repairs them there, with every other cell in place,
-# and routes again only the nets it touched.
+# The flow repairs slew, setup and hold on estimated wires, so the last
+# misses show only on the extracted routes (a clock gate's enable at
+# 2.548 ns of slew against 2.507 ns, setup 0.09 ns short after the hold
+# repair). The round repairs them there with the flow's Liberty, with every
+# other cell in place, and routes again only the nets it touched.
 source flow/settings.tcl
 source flow/compact/settings.tcl
 source eco/settings.tcl
@@ -11,11 +11,8 @@ set round compact
 set round_dir $build_dir/eco
 file mkdir $round_dir
 
-# Sign-off's Liberty at both corners, and the routed database's parasitics
-# (flow/compact/extract.tcl) read ahead of the constraints
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
-set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib]
-set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]
+# The routed database's parasitics (flow/compact/extract.tcl) at both
+# corners, read ahead of the constraints
 read_views {slow fast}
 set_thread_count $eco_threads
 read_db $build_dir/hold.odb

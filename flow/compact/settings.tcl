@@ -35,6 +35,11 @@ set clock_branch_slew 0.25
 # the 0.50 ns spread to extraction
 set clock_leaf_window 0.30
 set clock_leaf_rounds 4
+# The SRAM data inputs need up to 1.05 ns of hold at the slow corner, and
+# with the L's 0.70 ns the delay chains in front of them alone took about
+# 150 hold cells. The taps aim near the top of the 0.3 to 0.8 ns window,
+# which extraction moved 0.03 to 0.10 ns lower on the last layout.
+set sram_clock_early 0.76
 
 # Routing. The column packs the registers closer than the L does, so
 # more short paths miss hold on the global routes, and the L's margin of
@@ -44,5 +49,5 @@ set clock_leaf_rounds 4
 set route_hold_margin 0.05
 
 # Closing round on the routed database: slew and capacitance repaired
-# against sign-off's Liberty with this margin in percent
+# on the extracted routes with this margin in percent
 set eco_slew_margin 10

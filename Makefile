@@ -373,10 +373,11 @@ SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_
 SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104
 
 # Each run as name:configuration:options, the longest first. The runs go
-# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each, a number set from the
-# peak memory of each run's process tree, which scripts/tree_memory.py
-# records beside its log (runs/release_2_0.rst).
-SIGNOFF_PARALLEL ?= 5
+# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. A run's process tree
+# peaked at up to 7.1 GiB at three jobs (scripts/tree_memory.py records it
+# beside each log), so four runs and the own checks take about 34 GiB of
+# the machine's 47 and leave room for a CI run beside them.
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist_compact_drc lumihist lumihist_metal_eco lumihist_eco \
     lumihist_110 lumihist_compact lumihist_compact_104

@@ -369,29 +369,33 @@ it.
        for byte. The one shared change, a fixed order for the scan stage's freed tie nets, gives the L release 1.4's
        order, so that its rebuilt scanned, tree and routed databases are release 1.4's. ``make signoff`` compares the
        rebuilt spare GDS with a committed digest of the released base layers, layer by layer.
-     - The digest check in ``make signoff`` (``make check-base-layers``), whose self-test must fail on a GDS with one
-       standard cell moved, and the comparison of two builds of the derivative DEF by DEF.
+     - The digest check in ``make signoff`` (``make check-base-layers``): all 14 base layers of a clean rebuild's spare
+       GDS as in the digest, and its self-test failing on a GDS with one standard cell moved (Activ, GatPoly, Cont,
+       pSD, NWell). Two builds of the derivative in two folders gave the same databases from synthesis to the
+       finished one.
    * - F26
      - The plan takes two tail terms, while the frozen RTL has one. Two terms would give a core of 3.75 mm2 and a die of
        about 3.83 mm2, over the goal, and about 41,000 placed cells, over the limit of 37,500. They would also make the
        term-1 coefficient registers at 0x0011, 0x0015, 0x0019 and 0x001D live, where release 1.3 reads zero.
      - Medium
      - TAIL_TERMS keeps its frozen value of 1, and no parameter is passed to synthesis.
-     - The synthesis log, the cell count check and the die-area goal.
+     - The synthesis (24,448 cells, no parameter passed), the cell count check (32,760 placed cells) and the
+       die-area goal (3,673,376 um2).
    * - F27
      - The 104 MHz derivative would ship constraints written at 10 ns, with 5.52 ns for ``res_ready`` in and 5.00 ns
        for the ``res_*`` outputs, where sign-off at 9.615 ns holds the block to 5.31 and 4.81 ns.
      - Medium
      - A second folder, ``build/lumihist_compact_104``, with its own design file and its own views at 9.615 ns.
-     - The views comparison of the two compact folders, and the core_clk period in the SDC view.
+     - The views comparison of the two compact folders (identical pins, SIZE and OVERLAP outline), and the core_clk
+       period in their SDC views (10.0 ns and 9.615 ns).
    * - F28
      - CI checks neither the derivative's supplies nor its macro legality. Its early run leaves out placement, macros
        and grid, and the derivative is the first flow that adds cells after synthesis (the spares and their tie cells),
        so a spare with no supply connection would pass CI.
      - Medium
      - CI runs ``signoff run signoff/lumihist_compact.toml --only placement,macros,grid`` on the placed database.
-     - That CI step, which must be seen to fail once on a placed database with the supply pins of one spare left
-       unconnected.
+     - That CI step. On a copy of the placed database with ``spare_west00_nand2a`` cut from VDD and VSS it failed
+       (``FAIL grid``, two supply pins on no net of their kind), and it passes on the placed database.
    * - F29
      - With ``--release`` the drc check leaves out the kit's extra rules on a block of over 10,000 cells. The L had
        runs without ``--release`` on its base layers, but the derivative has none, so its base layers would never meet

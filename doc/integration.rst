@@ -522,9 +522,11 @@ The two have the same GDS, netlist and SPEF. The 104 MHz folder has its own desi
 The same layout handed over with the 10 ns constraints would give the chip about 0.2 ns more of the ``res_ready`` and
 ``res_*`` budgets than the block was signed off for (5.52 ns against 5.31 ns in, and 5.00 ns against 4.81 ns out).
 
-Each folder gets the views listed under Views, written from its own finished layout, with one difference. The die is
-the rectangle, so the LEF gives it as its SIZE and carries no OVERLAP polygon. The abstracts of the two folders must
-have identical pins and SIZE, and the views comparison holds them to each other.
+Each folder gets the views listed under Views, written from its own finished layout. The die is the rectangle, so the
+LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. In the development
+build at commit edd9cfd the abstracts of the two folders had identical pins (258 pins, 338 pin shapes), SIZE and
+OVERLAP outline (``make compact-views``), each folder's Liberty matched its own static timing at the three corners,
+and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns.
 
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
 it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of both

@@ -1167,11 +1167,11 @@ before the tree, the flow had +0.641 ns of setup at 9.615 ns (placement estimate
 paths and their shares of the period are those under Timing budget at 104 MHz.
 
 The flow repairs slew and capacitance on estimated wires, so a last miss can show only on the extracted routes. A
-closing round on the routed database (``flow/compact/eco.tcl``) extracts the routes, reads sign-off's Liberty at both
-corners and repairs slew, capacitance, setup and hold there, with every other cell in place, before the finishing
-stage. It routes again only the nets it touched, with the closing steps of the L's ECO rounds (``eco/close.tcl``). On
-the first layout it buffered one clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. On the
-finished layout it found nothing to repair.
+closing round on the routed database (``flow/compact/eco.tcl``) extracts the routes and repairs slew, capacitance, setup
+and hold there at both corners, with every other cell in place, before the finishing stage. It routes again only the
+nets it touched, with the closing steps of the L's ECO rounds (``eco/close.tcl``). On the first layout it buffered one
+clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. On the finished layout it added one buffer for
+two nets over the slew limit and two hold cells, and routed six nets again.
 
 Repeatability
 ~~~~~~~~~~~~~

@@ -345,3 +345,24 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - -
      - -
      - ``releases.rst``
+   * - L route stage three times from release 1.4's clock-tree database, and the scan stage's object order
+     - 1805fae scripts, 2b456ba fix
+     - routed L base (release 1.4's bytes in all three runs); scanned database with release 1.4's order
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``route_repeat.rst``
+   * - Compact derivative, first placement on the rectangle (70.0%, die 3,673,376 um2) and global route ahead of the
+       tree
+     - fb5d8d8
+     - global route
+     - +0.641 at 9.615 placed, -0.158 on the global routes
+     - 0.000, -0.228
+     - -
+     - 0
+     - -
+     - 0.402
+     - ``compact_placement.rst``

@@ -4,26 +4,21 @@ lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-p
 crossing slot of the orbit and each of four 16-pad groups it counts the orbits with no hit. At the end of each
 luminosity section it converts the counts to mean interactions per crossing (mu = -ln(empty/orbits)), subtracts the
 afterglow of preceding slots and streams the results over a 64-bit valid/ready link. It is one flat block of about
-32,000 standard cells and eight 1024x64 single-port SRAMs, laid out on two outlines.
+32,800 standard cells and eight 1024x64 single-port SRAMs, laid out on two outlines.
 
 | outline | die | databases |
 |---|---|---|
-| L (`lumihist`) | 2611.68 x 2177.28 um box (5,686,359 um2) less a north-east notch of 870.72 x 869.40 um (x above 1740.96 um, y above 1307.88 um), so 4.929 mm2 of die and 4.827 mm2 of core, 52% utilization at floorplan | release 1.4 at 100, 104 and 110 MHz, shipped |
-| compact rectangle (`lumihist_compact`) | at most 3,700,000 um2, core inset by about 10 um on every side, 70% utilization at floorplan | release 2.0 at 100 and 104 MHz, being built |
+| L (`lumihist`) | 2611.68 x 2177.28 um box less a north-east notch of 870.72 x 869.40 um for the link serializer: 4.929 mm2 of die, 4.827 mm2 of core, 52% at floorplan | 100, 104 and 110 MHz (release 1.4) |
+| compact rectangle (`lumihist_compact`) | 2076.48 x 1769.04 um: 3.673 mm2 of die, 3.591 mm2 of core, 70.0% at floorplan | 100 and 104 MHz (release 2.0) |
 
-The three databases of release 1.4 are one layout signed off at three core clock periods. All three are built by ECO
-rounds on the routed base of release 1.1, carry the spare cells and the REVISION register (it reads 0x00000103), and
-keep the base layers of release 1.3. The RTL is frozen at commit 41e5bdf, and releases 1.2 and 1.3 change it only
-through `eco/mask.patch` and `eco/revision.patch`.
+The L's three databases are one layout signed off at three core clock periods, built by ECO rounds on the routed base
+of release 1.1, with the spare cells and the REVISION register of release 1.3 (it reads 0x00000103). The compact
+derivative has the same function (the frozen RTL with `eco/mask.patch` and `eco/revision.patch`) laid out again on a
+rectangle for the chip variant whose serializer lies outside the block, with its spares designed in. Its one layout
+ships at 100 MHz (`build/lumihist_compact`, `signoff/lumihist_compact.toml`) and 104 MHz (`build/lumihist_compact_104`,
+`signoff/lumihist_compact_104.toml`, views written at 9.615 ns). It is 25.5% smaller than the L.
 
-Release 2.0 adds `lumihist_compact`, with the function of release 1.3 (the RTL with both patches). Its netlist, spare
-cells included, is about 2.52 mm2 of cells and macros, placed on a plain rectangle of about 3.60 mm2 of core. It shares
-the L's timing, port, power and throughput limits and adds the die limit (`signoff/lumihist_compact.limits.toml`),
-against the L's 4.93 mm2 of die and 5.69 mm2 bounding box. It will ship at 100 MHz (`build/lumihist_compact`,
-`signoff/lumihist_compact.toml`) and at 104 MHz (`build/lumihist_compact_104`, `signoff/lumihist_compact_104.toml`).
-Neither database has been built yet. The L's three shipped databases stay as they are.
-
-![The L of release 1.4 and the compact rectangle of release 2.0 at one scale, drawn by scripts/draw_layout_pair.py](runs/layout_pair.png)
+![The L's 100 MHz database and the compact one at one scale, spare clusters in orange (scripts/draw_layout_pair.py)](runs/layout_pair.png)
 
 ## Targets and results
 
@@ -57,39 +52,44 @@ and mutant figures of the L are those of the same run's sign-off reports.
 
 ## What is closed and what is open
 
-Closed in release 1.4:
+Closed in release 2.0:
 
-- The 110 MHz grade passes sign-off at 9.091 ns with the release bars as a metal revision of the spare database, on
-  release 1.3's layout and on the rebuild, with every own check passing on it.
-- The kit's extra DRC rules, which `--release` leaves out on a block of over 10,000 cells, passed on the shipped GDS
-  (3 of 3 items). The three shipped GDS files are the same bytes.
+- The compact derivative is laid out on a 70.0% rectangle of 3,673,376 um2 (goal at most 3,700,000 um2), with its
+  spares designed in at placement, and closed in the flow at 9.615 ns by both Liberty revisions with no cell over the
+  hold-cell limit (536 of 753), a register spread of 0.442 ns (limit 0.50 ns) and every clock-tree pin within 0.6 ns
+  (`runs/compact_placement.rst`, `runs/compact_closure.rst`). Its sign-off is in the table above.
+- The rebuild repeats: the scan stage no longer frees objects in the heap's order, so a clean clone rebuilt the L's
+  base, functional-round and spare databases equal byte for byte to release 1.4's, and two builds of the derivative
+  in two folders and two environments gave the same databases from synthesis to the finished one
+  (`runs/route_repeat.rst`). `make signoff` checks the rebuilt spare GDS against a committed digest of the released
+  base layers (`make check-base-layers`, PASS on that clean rebuild).
+- CI runs the derivative's flow through placement, its floorplan check and its early and placement sign-off in four
+  groups side by side, in 642 s.
 
-Open, in short (`runs/releases.rst`, Open items and limits of the checks, gives each in full):
+Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
-- The compact databases have not been built, so none of their targets is checked yet.
-- `make signoff` at this commit does not repeat release 1.3's routes, because the hold repair names its buffers in
-  another order. The rebuild is a new layout on the same base layers, and its metal round uses 17 spares (15 in 1.3).
-  The clean runs of releases 1.3 and 1.4 were made in steps in one fresh clone.
-- By the kit's Liberty 0.1.4, which the flow reads, the grade's first afterglow cycle misses 9.091 ns by 0.013 ns.
-  Sign-off reads the platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
-- Seventeen spare flops sit up to 519 um from their cluster's gates. The metal round keeps changed nets off Metal5,
-  and the 104 MHz round cannot yet mend a path with spare cells.
+- One clean `make signoff` of all eight configurations has not been run at the release commit. The L's databases are
+  release 1.4's bytes and keep release 1.4's sign-off, and the compact ones were signed off on a development build
+  whose databases a clean build repeats.
+- By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
+  platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
+- Seventeen spare flops of the L sit up to 519 um from their cluster's gates. The metal round keeps changed nets off
+  Metal5, and the 104 MHz round cannot yet mend a path with spare cells.
 - The four-state simulation runs on the RTL as Yosys elaborates it. Counts of 8192 and more are reached only through
   the SRAM model's backdoor, no N = 15 section is run to its last orbit, and mutants 11, 90, 96, 100 and 103 survive.
-  The functional round's patch is found by random simulation and proved by sign-off's equiv check.
 - The SRAMs are black boxes to DRC and LVS, the density rules fail on the block alone (*lumihist integration notes*,
   Metal fill and density), the IR drop is static on one workload, and TM2.bR is measured by our own script.
-- The clock tree stage estimates wires with an RC from one routed layout, and the detailed router does not always
-  repeat at eight threads.
+- The clock tree stage estimates wires with an RC from one routed L layout. On the rectangle its long branches read a
+  third slower once extracted, which the derivative's settings allow for.
 
 ## Rebuilding a release
 
-Release 1.4 is made from commit 1805fae, and `make signoff` at this commit builds its six databases. Releases 1.3
-(commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) are rebuilt by `make signoff` at
-their commits. At this commit `make gds` still rebuilds the frozen base of release 1.1 under `build/lumihist/`, which
-`signoff/lumihist.toml` signs off, and `make mask` the functional round of release 1.2 under `build/lumihist_mask/`,
-from which the spare round starts. `make spare` builds the spare database, `make metal` the 100 MHz database, `make eco`
-the 104 MHz database and `make grade` the 110 MHz one.
+`make signoff` at this commit builds the L's six databases, which are release 1.4's (commit 1805fae), and the two
+compact databases of release 2.0. Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0
+(commit 4b02d78) are rebuilt by `make signoff` at their commits. `make gds` rebuilds the frozen base of release 1.1
+under `build/lumihist/`, `make mask` the functional round of release 1.2, `make spare` the spare database, `make metal`
+the 100 MHz database, `make eco` the 104 MHz one and `make grade` the 110 MHz one. `make compact-gds compact-104` builds
+the derivative into `build/lumihist_compact/` and `build/lumihist_compact_104/`.
 
 ## Tools
 
@@ -100,26 +100,25 @@ with Z3, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: the model self-test, the log converter test, lock, design, bench, coverage and mutant checks of the base, lock, design and bench of the shipped function (the copy with the patches of releases 1.2 and 1.3), the proof, the flow through global placement and the clock tree, the early sign-off on the placed database, the floorplan check, and the self-tests of the TopMetal2 spacing check, the spare reach check, the layer comparison and the scan check's spare rule on small generated inputs. It leaves the layouts of all six databases, their sign-off and the own checks on them to `make signoff` |
-| `make place` | synthesis, floorplan, power grid and placement, with timing at 10.0 and 9.615 ns |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `.ci/run` | the test command, in four groups side by side: lock, design, bench, coverage and mutants of the base; lock, design and bench of the shipped function (the copy with both patches) and the proof; the L's flow through the clock tree with its early and placement sign-off and floorplan check; the derivative's flow through placement with its floorplan check and self-test, early and placement sign-off, then the model and log converter tests and the self-tests of the TopMetal2, spare reach, layer, scan and base-layer checks on small generated inputs |
+| `make place` | synthesis, floorplan, power grid and placement of the L, with timing at 10.0 and 9.615 ns |
+| `make check-floorplan`, `make check-floorplan-compact` | hold each placed design to its floorplan and scan targets |
 | `make formal` | the bank updater proof |
 | `make model-test` | the reference model's self-test |
-| `make gds` | the flow through clock trees, routing, hold repair on the extracted routes and finishing to `build/lumihist/final.gds` (release 1.1's base) |
-| `make mask` | release 1.2's functional round on the base: the patched copy, its synthesis, the patch and the round, into `build/lumihist_mask/` |
-| `make spare` | the spare round on the functional round's database, into `build/lumihist_spare/`, the base-layer set of release 1.3 |
-| `make metal` | the metal-only round: REVISION from spare cells on the spare database, into `build/lumihist_metal/` (100 MHz) |
-| `make eco` | the 104 MHz database from the metal database, into `build/lumihist_eco/` |
-| `make grade` | the 110 MHz database: the metal database timed at 9.091 ns with both Liberty sets and its endpoints grouped by path, into `build/lumihist_110/` |
-| `make check-spare-reach`, `make check-spare-reach-metal`, `make check-spare-reach-110`, `make check-layers-metal`, `make check-layers-eco`, `make check-layers-110` | every logic cell within 250 um of a complete cluster of free spares on the spare database, the same reach and the free spares of each cluster as figures on the metal database and the grade, and the layers of each shipped GDS against the spare database's |
-| `make views` | the hand-off views of the base and the three shipped databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
+| `make gds` | the L's flow through clock trees, routing, hold repair on the extracted routes and finishing to `build/lumihist/final.gds` (release 1.1's base) |
+| `make mask`, `make spare`, `make metal`, `make eco`, `make grade` | the L's rounds: release 1.2's functional round, the spare round (the base-layer set), the metal-only round (100 MHz), the 104 MHz database and the 110 MHz one |
+| `make compact-place`, `make compact-route-trial` | the derivative through placement with its spares, and a global route ahead of the tree to judge the arrangement |
+| `make compact-gds`, `make compact-104` | the derivative to GDS at 9.615 ns (tree, leaf balancing, routing, hold, closing round, finishing), and its 104 MHz folder |
+| `make compact-timing`, `make compact-views` | the derivative's flow timing at 9.615 ns by both Liberty revisions, and the views of both folders with their comparison |
+| `make check-base-layers` | the rebuilt spare GDS against the committed digest of the released base layers |
+| `make views` | the hand-off views of the L's base and three shipped databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
-| `make signoff` | rebuilds the six databases to GDS, signs them off side by side (the three shipped ones with the release bars), and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, the hold-cell count of the base, the TopMetal2 spacing (TM2.bR) on every GDS file, the spare reach and the layer comparison, the rounds' cell totals, the operating-range tests and the views |
+| `make signoff` | rebuilds the eight databases to GDS, signs them off four at a time with three jobs each (the five shipped ones with the release bars, and the compact GDS once more with the kit's extra DRC rules), records each run's peak memory, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, hold cells, TopMetal2 spacing, spare reach, layer comparisons and the base-layer digest, the rounds' cell totals, the operating-range tests and the views |
 
-CI aims at 20 minutes. `.ci/run` passed its 12 steps on a clean clone with an empty HOME and THREADS=4 at commit
-1805fae, the last change to a script, source or configuration that CI runs, in 2,365 s, while the clean run's six
-sign-off runs and a seventh went on beside it. At 25f448e it passed in 1,410 s beside the clean run's routing, and
-alone it took 1,248 s at 1517bea.
+CI aims at 20 minutes. `.ci/run` passed on a clean clone with an empty HOME at commit edd9cfd in 642 s after copying
+the sources, beside a build of the derivative. Its groups took 392 s (bench, coverage and mutants), 526 s (shipped
+function 316 s, proof 210 s), 642 s (the L's flow 584 s, early sign-off 31 s, placement sign-off 21 s, floorplan check
+6 s) and 283 s (the derivative's flow and checks 168 s, early sign-off 30 s, placement sign-off 19 s, the rest 66 s).
 
 Build products go to `build/`, which may be a link to a cache folder.
 
@@ -132,10 +131,10 @@ Build products go to `build/`, which may be a link to a cache folder.
 | `model/` | bit-exact reference model in Python, its self-test, and the generators of `rtl/log2_table.sv` and `tests/cases/` |
 | `formal/` | bounded proof of the bank updater against a counting model (SBY) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with the derivative's settings, floorplan, spares, balancing and closing round in `flow/compact/` |
 | `eco/` | the patches of releases 1.2 and 1.3, the functional round, the spare round and its sites, the metal-only round, the 104 MHz round, the 110 MHz grade's timing reading, and their make fragment |
 | `tests/` | the operating-range tests, the check self-tests, and the committed test vectors in `tests/cases/` |
 | `scripts/` | the project's own checks beside sign-off, and the layout pictures |
-| `signoff/` | sign-off configurations of the six databases, the specification's limits and the compact derivative's own |
+| `signoff/` | sign-off configurations of the eight databases, the specification's limits and the compact derivative's own, and the power feed points of both outlines |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | table of runs, run records, release notes, layout pictures and report excerpts |

@@ -403,4 +403,5 @@ it.
      - Medium
      - ``make signoff`` also runs ``--only drc`` without ``--release`` on the derivative's GDS, in an output folder of
        its own (about 90 minutes).
-     - That run, which must report ``PASS drc 3 of 3``.
+     - That run: ``PASS drc 3 of 3 items passed, 1636 s`` on the finished compact GDS (development build at commit
+       edd9cfd).

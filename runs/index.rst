@@ -366,3 +366,25 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - -
      - 0.402
      - ``compact_placement.rst``
+   * - Compact derivative, five layouts to closure: L tree settings, leaf balancing, SRAM taps, spare buffers and hold
+       margin, SRAM taps at 0.76 ns
+     - fb5d8d8 to edd9cfd
+     - finished compact database; own checks pass (536 hold cells, spread 0.442 ns)
+     - +0.261 at 9.615 by the kit's Liberty, +0.483 by sign-off's
+     - 0.000
+     - +0.048 (kit), +0.074 (sign-off)
+     - 0
+     - 0
+     - 0.503
+     - ``compact_closure.rst``
+   * - Release 2.0 so far: the L rebuilt byte for byte at 51b0b98 (base-layer digest PASS), sign-off of both compact
+       configurations at edd9cfd (29 passed, record rows written after)
+     - 51b0b98, edd9cfd
+     - sign-off of the compact databases; the clean run of eight not made
+     - +0.655 at 10.0, +0.483 at 9.615
+     - 0.000
+     - +0.074
+     - 0
+     - 0
+     - 0.503
+     - ``release_2_0.rst``

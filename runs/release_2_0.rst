@@ -23,3 +23,152 @@ GDS has the same size but other bytes, since a GDS carries dates, and its base l
 The run was stopped at the spare database, because its compact databases had fallen behind the derivative's flow
 (their hold cells were over the limit), so that clean run did not reach sign-off. Since the L's databases are release
 1.4's bytes, release 1.4's sign-off of them stands, and no sign-off of the L was run again.
+
+The compact derivative
+----------------------
+
+The derivative's five layouts are in the run records *Compact derivative: floorplan and placement on the rectangle*
+and *Compact derivative: clock tree, routing and closure*. The fifth, built by ``make compact-gds compact-104`` at commit
+edd9cfd (THREADS=8, empty HOME, empty build folder), was signed off in a checkout of that commit beside the machine's
+locked limits, with five runs side by side at three jobs each: a ``--record`` run of each configuration, which wrote
+the rows of ``runs/signoff.csv``, then the ``--release`` run of each, and the drc check alone without ``--release``,
+which includes the kit's extra rules on a block of this size (F29)::
+
+   PASS  drc          3 of 3 items passed, 1636 s
+
+Its own checks (``make check-clocks-compact check-clocks-compact-104 check-scan-compact check-xprop-compact
+check-cells-compact check-tm2-compact check-hold-cells-compact check-spare-reach-compact compact-timing compact-views``)
+all passed on that build. The two abstracts have identical pins, SIZE and OVERLAP outline, and the functional SDC
+views carry core_clk at 10.0 ns and 9.615 ns (F27).
+
+CI's placement step was seen to fail once (F28): on a copy of the placed database with the supply pins of
+``spare_west00_nand2a`` disconnected, ``signoff run signoff/lumihist_compact.toml --only placement,macros,grid`` gave::
+
+   FAIL  grid         6 of 7 items passed, 19 s
+        fail pins: 2 supply pins are on no net of their kind (global_connect ties cells that were added late):
+        spare_west00_nand2a/VDD, spare_west00_nand2a/VSS
+
+and on the placed database itself ``PASS grid 7 of 7``.
+
+Sign-off of the compact databases
+---------------------------------
+
+The two ``--release`` runs started beside the ``--record`` runs finished first, so they found no rows in
+``runs/signoff.csv``::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lumihist_compact: run once with --record, and commit it
+   SIGNOFF FAIL lumihist_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed in both, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lumihist_compact (10 ns)
+     - lumihist_compact_104 (9.615 ns)
+   * - setup, func, slow / fast; shift, slow (ns)
+     - +0.655 / +2.872; +2.374
+     - +0.483 / +2.699; +2.374
+   * - hold, slow / fast (ns)
+     - +0.202 / +0.074
+     - +0.202 / +0.074
+   * - power on the workload, leakage, clock (mW)
+     - 33.27, 0.0134, 6.94
+     - 33.61, 0.0134, 7.20
+   * - static IR drop
+     - 0.029% (0.35 mV)
+     - 0.031% (0.37 mV)
+   * - registers at ports, off the mean clock arrival
+     - 0.192 ns
+     - 0.192 ns
+   * - crossings lost, cycles per crossing
+     - 0, 2.0
+     - 0, 2.0 at 9.615 ns
+   * - lines, branches, mutants, control mutants
+     - 99.8%, 99.7%, 29 of 30, 16 of 20
+     - the same
+   * - placed cells, wire length, vias
+     - 32,760, 1,743,002 um, 214,641
+     - the same layout
+
+The peak memory of the process tree of each run and its wall time, five runs side by side at three jobs each
+(``scripts/tree_memory.py``):
+
+@MEMORY@
+
+Compact against the L
+---------------------
+
+The L's figures are those of its 104 MHz database of release 1.4, whose layout the rebuild repeats. Slack is at
+9.615 ns, read by ``eco/grade_read.tcl`` on both finished databases with the parasitics before the SDC, one session a
+mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - lumihist_compact_104
+     - L, 104 MHz (lumihist_eco)
+   * - die
+     - 2076.48 x 1769.04 um, 3,673,376 um2
+     - 2611.68 x 2177.28 um box less the notch, 4,929,355 um2 (box 5,686,359)
+   * - core
+     - 3,591,075 um2
+     - 4,826,685 um2
+   * - utilization at floorplan, placed
+     - 70.0%, 71.9%
+     - 52.0%, 53.3%
+   * - routed wire length, vias
+     - 1,743,002 um, 214,641
+     - 1,784,222 um, 214,403
+   * - global route overflow after the tree
+     - 0
+     - 0
+   * - setup, func, slow / fast, by the platform's Liberty 0.1.3 (sign-off)
+     - +0.483 / +2.699 ns
+     - +0.412 / +2.626 ns
+   * - setup by the kit's Liberty 0.1.4 (the flow)
+     - +0.261 / +2.637 ns
+     - +0.317 / +2.566 ns
+   * - hold, slow / fast, by 0.1.3; by 0.1.4
+     - +0.202 / +0.074; +0.160 / +0.048 ns
+     - +0.219 / +0.042; +0.171 / +0.013 ns
+   * - TNS, setup and hold, both Liberty revisions, both modes and corners
+     - 0
+     - 0
+   * - power on the workload, leakage, clock
+     - 33.61, 0.0134, 7.20 mW
+     - 33.21, 0.0134, 6.76 mW
+   * - static IR drop, worst rail
+     - 0.031% (0.37 mV)
+     - 0.027% (0.33 mV)
+   * - hold cells
+     - 536
+     - 676
+   * - core_clk register spread, insertion delay (slow corner)
+     - 0.442 ns, 2.286 ns
+     - 0.431 ns, 2.000 ns
+   * - route stage time (THREADS=8)
+     - 1,102 s
+     - 871 s
+   * - placed standard cells
+     - 32,760
+     - 32,837
+   * - spare cells
+     - 416 in 32 clusters with 128 tie cells, all free, worst reach 242.3 um
+     - 429 in 33 clusters, 412 free (17 used by REVISION), worst reach 666.8 um on free ones
+
+The derivative takes 25.5% less die for 0.4 mW more power (about 0.3 ns more clock insertion, and the padding and SRAM
+tap buffers of the balancing stage), and has 0.07 ns more setup slack by sign-off's Liberty, 0.06 ns less by the kit's.
+
+Open
+----
+
+- One clean ``make signoff`` of all eight configurations at one commit has not been run, so release 2.0 is not marked.
+  The clean run at 51b0b98 was stopped at the spare database when the derivative's hold cells turned out over the
+  limit, and the derivative was closed after it (run record *Compact derivative: clock tree, routing and closure*). A
+  full run takes about five hours on this machine, more than was left.
+- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd.
+- The compact derivative has no metal revision yet, and its spares are all free.

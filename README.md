@@ -23,32 +23,37 @@ ships at 100 MHz (`build/lumihist_compact`, `signoff/lumihist_compact.toml`) and
 ## Targets and results
 
 The L figures come from the clean `make signoff` of release 1.4 at commit 1805fae (`runs/release_1_4.rst`), which signed
-off the three shipped databases with the release bars. Sign-off is the `signoff` command, and only a run that ends in
-`SIGNOFF PASS` is signed off. The notes and tables of releases 1.0 to 1.4, with the earlier targets table of release
-1.3, are in `runs/releases.rst`, and every run is listed in `runs/index.rst`.
+off its three shipped databases with the release bars. A clean clone at commit 51b0b98 rebuilt those databases' base,
+functional and spare layouts byte for byte (`runs/release_2_0.rst`). The compact figures come from sign-off of the
+development build at commit edd9cfd, whose databases a second build repeats (`runs/compact_closure.rst`,
+`runs/release_2_0.rst`). Sign-off is the `signoff` command, and only a run that ends in `SIGNOFF PASS` is signed off.
+Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 are in `runs/releases.rst`.
 
 | Target (specification) | L, 100 MHz | L, 104 MHz | L, 110 MHz | compact, 100 MHz | compact, 104 MHz |
 |---|---|---|---|---|---|
-| core_clk setup at the slow corner (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.585 / +2.799, +1.480 ns at 10.0 ns | +0.412 / +2.626, +1.480 ns at 9.615 ns | +0.178 / +2.392, +1.480 ns at 9.091 ns | not yet built | not yet built |
-| Hold, 50 ps uncertainty, slow / fast corner | +0.219 / +0.042 ns | +0.219 / +0.042 ns | +0.219 / +0.042 ns | not yet built | not yet built |
-| bx_clk 24.95 ns and sc_clk 50 ns, shift at 40 ns | met in both modes at every corner | met | met | not yet built | not yet built |
-| Function of release 1.3 (one mask per section, REVISION) | the bench passes on the RTL and the netlist, and equiv and rtl prove the netlist against the patched copy | the same | the same | not yet built | not yet built |
-| Crossings lost at 40.079 MHz (at most 0), core cycles per crossing with the FIFO backlogged (at most 2.0) | 0, 2.000 | 0, 2.000 | 0, 2.000 | not yet built | not yet built |
-| ECO cells of every round from the base (at most 1,290, 4%) | 621 | 621 | 621 | not yet built | not yet built |
-| Spare round: at most 645 cells added (2%), none removed, resized or moved | 561, 0, 0, 0; every logic cell within 250 um of a complete cluster on the spare database (worst 245.1 um) | the same base layers | the same base layers | not yet built | not yet built |
-| Metal round: no cell changed, only Metal1 to Metal5 and Via1 to Via4 | 0 cells, 54 nets routed again, 9 layers differ, all metal and via | the same GDS | the same GDS | not yet built | not yet built |
-| About 30,000 placed standard cells | 32,837 | 32,837 | 32,837 | not yet built | not yet built |
-| Die area (L at most 5,686,400 um2, compact at most 3,700,000 um2) | 5,686,359 um2 box | the same | the same | not yet built | not yet built |
-| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.026% (0.31 mV) | 0.027% (0.33 mV) | 0.028% (0.34 mV) | not yet built | not yet built |
-| Registers at ports within 500 ps of the mean clock arrival | 0.201 ns | 0.201 ns | 0.201 ns | not yet built | not yet built |
-| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, all within | the same | the same | not yet built | not yet built |
-| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (2,192 s), LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | not yet built | not yet built |
-| Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 16 of 20 | the same RTL | the same RTL | not yet built | not yet built |
-| Power on the workload, of which the clock | 32.90 mW, 6.52 mW | 33.21 mW, 6.76 mW | 34.09 mW, 7.13 mW | not yet built | not yet built |
-| Full sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars | not yet built | not yet built |
+| core_clk setup (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.585 / +2.799, +1.480 ns at 10.0 ns | +0.412 / +2.626, +1.480 ns at 9.615 ns | +0.178 / +2.392, +1.480 ns at 9.091 ns | +0.655 / +2.872, +2.374 ns at 10.0 ns | +0.483 / +2.699, +2.374 ns at 9.615 ns |
+| The same by the kit's Liberty 0.1.4, which the flow reads | - | +0.317 / +2.566 ns | -0.013 ns on three afterglow endpoints | - | +0.261 / +2.637 ns |
+| Hold, 50 ps uncertainty, slow / fast corner | +0.219 / +0.042 ns | +0.219 / +0.042 ns | +0.219 / +0.042 ns | +0.202 / +0.074 ns | +0.202 / +0.074 ns |
+| bx_clk 24.95 ns and sc_clk 50 ns, shift at 40 ns | met in both modes at every corner | met | met | met | met |
+| Function of release 1.3 (one mask per section, REVISION) | the bench passes on the RTL and the netlist, and equiv and rtl prove the netlist against the patched copy | the same | the same | the same, on the compact netlist | the same |
+| Crossings lost at 40.079 MHz (at most 0), core cycles per crossing with the FIFO backlogged (at most 2.0) | 0, 2.000 | 0, 2.000 | 0, 2.000 | 0, 2.000 | 0, 2.000 at 9.615 ns |
+| Cells of every ECO round from the base (at most 1,290, 4%) | 621 | 621 | 621 | a base of its own; its closing round added 3 | the same layout |
+| Spare cells, every logic cell within 250 um of a complete cluster | 561 added by the spare round (at most 645), worst 245.1 um on the spare database | the same base layers | the same base layers | 416 spare and 128 tie cells designed in, 32 complete clusters, worst 242.3 um | the same layout |
+| Metal round: no cell changed, only Metal1 to Metal5 and Via1 to Via4 | 0 cells, 54 nets routed again, 9 layers differ, all metal and via | the same GDS | the same GDS | none made | none made |
+| About 30,000 placed standard cells | 32,837 | 32,837 | 32,837 | 32,760 | 32,760 |
+| Die area (L at most 5,686,400 um2, compact at most 3,700,000 um2) | 5,686,359 um2 box | the same | the same | 3,673,376 um2, 70.0% at floorplan | the same |
+| Hold cells (at most 753), core_clk register spread at the slow corner (at most 0.50 ns) | 676, 0.431 ns | the same | the same | 536, 0.442 ns | the same |
+| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.026% (0.31 mV) | 0.027% (0.33 mV) | 0.028% (0.34 mV) | 0.029% (0.35 mV) | 0.031% (0.37 mV) |
+| Registers at ports within 500 ps of the mean clock arrival | 0.201 ns | 0.201 ns | 0.201 ns | 0.192 ns | 0.192 ns |
+| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, all within | the same | the same | met, worst tree pin 0.593 ns | the same |
+| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (2,192 s), LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,636 s), LVS clean, no TopMetal2 shape | the same GDS |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 16 of 20 | the same RTL | the same RTL | 99.8%, 99.7%, 29 of 30 and 16 of 20 | the same |
+| Power on the workload, of which the clock | 32.90 mW, 6.52 mW | 33.21 mW, 6.76 mW | 34.09 mW, 7.13 mW | 33.27 mW, 6.94 mW | 33.61 mW, 7.20 mW |
+| Full sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars | @C100@ | @C104@ |
 
-The 52% utilization of the L is checked by `make check-floorplan` in CI. The shift-mode setup, port-register, coverage
-and mutant figures of the L are those of the same run's sign-off reports.
+The 52% and 70.0% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
+shift-mode setup, port-register, coverage and mutant figures are those of the same runs' sign-off reports, and the
+kit-Liberty rows come from `eco/grade_read.tcl` on the finished databases.
 
 ## What is closed and what is open
 

@@ -96,7 +96,25 @@ Every other check passed in both, with these figures:
 The peak memory of the process tree of each run and its wall time, five runs side by side at three jobs each
 (``scripts/tree_memory.py``):
 
-@MEMORY@
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - peak memory
+     - wall time
+   * - lumihist_compact, ``--release``
+     - 7.36 GiB
+     - 3,027 s
+   * - lumihist_compact_104, ``--release``
+     - 6.74 GiB
+     - 2,818 s
+   * - lumihist_compact, ``--only drc`` (extra rules)
+     - 6.16 GiB
+     - 1,638 s
+
+On the first layout, three runs side by side at three jobs gave 5.91, 7.11 and 6.23 GiB. With up to 7.4 GiB a run,
+``make signoff`` runs four at a time (``SIGNOFF_PARALLEL``), about 30 GiB with the own checks' largest step (the
+base-layer digest, 3.75 GiB), on a machine of 47 GiB.
 
 Compact against the L
 ---------------------

@@ -374,7 +374,7 @@ SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compac
 
 # Each run as name:configuration:options, the longest first. The runs go
 # SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. A run's process tree
-# peaked at up to 7.1 GiB at three jobs (scripts/tree_memory.py records it
+# peaked at up to 7.4 GiB at three jobs (scripts/tree_memory.py records it
 # beside each log), so four runs and the own checks take about 34 GiB of
 # the machine's 47 and leave room for a CI run beside them.
 SIGNOFF_PARALLEL ?= 4

@@ -62,7 +62,7 @@ Closed in release 2.0:
 - The compact derivative is laid out on a 70.0% rectangle of 3,673,376 um2 (goal at most 3,700,000 um2), with its
   spares designed in at placement, and closed in the flow at 9.615 ns by both Liberty revisions with no cell over the
   hold-cell limit (536 of 753), a register spread of 0.442 ns (limit 0.50 ns) and every clock-tree pin within 0.6 ns
-  (`runs/compact_placement.rst`, `runs/compact_closure.rst`). Its sign-off is in the table above.
+  (`runs/compact_placement.rst`, `runs/compact_closure.rst`). Its sign-off figures are in the table above.
 - The rebuild repeats: the scan stage no longer frees objects in the heap's order, so a clean clone rebuilt the L's
   base, functional-round and spare databases equal byte for byte to release 1.4's, and two builds of the derivative
   in two folders and two environments gave the same databases from synthesis to the finished one
@@ -73,9 +73,10 @@ Closed in release 2.0:
 
 Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
-- One clean `make signoff` of all eight configurations has not been run at the release commit. The L's databases are
-  release 1.4's bytes and keep release 1.4's sign-off, and the compact ones were signed off on a development build
-  whose databases a clean build repeats.
+- Release 2.0 is not marked: one clean `make signoff` of all eight configurations has not been run at one commit. The
+  L's databases are release 1.4's bytes and keep release 1.4's sign-off. The compact ones passed every sign-off check
+  but record on a development build, whose rows `runs/signoff.csv` now holds, and a `--release` run with the rows was
+  still going at the time of writing.
 - By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
   platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
 - Seventeen spare flops of the L sit up to 519 um from their cluster's gates. The metal round keeps changed nets off

@@ -636,9 +636,9 @@ What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
-- The derivative's layout is not finished yet. Only its synthesis, floorplan, placement, scan stitching and spare
-  clusters have been run, so its clock arcs, timing after the tree, hold cells, power, IR drop, DRC, LVS and views are
-  not yet checked.
+- The derivative's databases were signed off on a development build at commit edd9cfd, where every check but the
+  record passed, and not yet in one clean ``make signoff`` with the L's databases. Its views were written and compared
+  on that build.
 - The 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
   0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
   misses 9.091 ns by 0.028 ns at the slow corner, on three endpoints, because its cells on that path read 0.235 ns (3%)

@@ -29,6 +29,36 @@ lumihist_110,setup_slack_ns,0.173427
 lumihist_110,synth_cells,24450
 lumihist_110,timed_endpoints,17524
 lumihist_110,wire_length_um,1.80593e+06
+lumihist_compact,bench_crossings_lost,0
+lumihist_compact,bench_cycles_per_crossing,2
+lumihist_compact,cell_area_um2,503452
+lumihist_compact,core_area_um2,3.59107e+06
+lumihist_compact,die_area_um2,3.67338e+06
+lumihist_compact,excepted_endpoints,1996
+lumihist_compact,exceptions,14
+lumihist_compact,hold_slack_ns,0.073826
+lumihist_compact,max_delays_ns,8
+lumihist_compact,period_ns,10
+lumihist_compact,power_mw,33.2713
+lumihist_compact,setup_slack_ns,0.655183
+lumihist_compact,synth_cells,24450
+lumihist_compact,timed_endpoints,17525
+lumihist_compact,wire_length_um,1.743e+06
+lumihist_compact_104,bench_crossings_lost,0
+lumihist_compact_104,bench_cycles_per_crossing,2
+lumihist_compact_104,cell_area_um2,503452
+lumihist_compact_104,core_area_um2,3.59107e+06
+lumihist_compact_104,die_area_um2,3.67338e+06
+lumihist_compact_104,excepted_endpoints,1996
+lumihist_compact_104,exceptions,14
+lumihist_compact_104,hold_slack_ns,0.073826
+lumihist_compact_104,max_delays_ns,8
+lumihist_compact_104,period_ns,9.615
+lumihist_compact_104,power_mw,33.6066
+lumihist_compact_104,setup_slack_ns,0.482703
+lumihist_compact_104,synth_cells,24450
+lumihist_compact_104,timed_endpoints,17525
+lumihist_compact_104,wire_length_um,1.743e+06
 lumihist_eco,bench_crossings_lost,0
 lumihist_eco,bench_cycles_per_crossing,2
 lumihist_eco,cell_area_um2,496788

@@ -374,9 +374,9 @@ SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compac
 
 # Each run as name:configuration:options, the longest first. The runs go
 # SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. A run's process tree
-# peaked at up to 7.4 GiB at three jobs (scripts/tree_memory.py records it
-# beside each log), so four runs and the own checks take about 34 GiB of
-# the machine's 47 and leave room for a CI run beside them.
+# peaked at up to 8.9 GiB at three jobs (scripts/tree_memory.py records it
+# beside each log), so four runs and the own checks take at most about
+# 40 GiB of the machine's 47.
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist_compact_drc lumihist lumihist_metal_eco lumihist_eco \

@@ -111,9 +111,17 @@ The peak memory of the process tree of each run and its wall time, five runs sid
    * - lumihist_compact, ``--only drc`` (extra rules)
      - 6.16 GiB
      - 1,638 s
+   * - lumihist_compact, ``--record``
+     - 8.88 GiB
+     - 3,441 s
+   * - lumihist_compact_104, ``--record``
+     - 7.83 GiB
+     - 3,629 s
 
-On the first layout, three runs side by side at three jobs gave 5.91, 7.11 and 6.23 GiB. With up to 7.4 GiB a run,
-``make signoff`` runs four at a time (``SIGNOFF_PARALLEL``), about 30 GiB with the own checks' largest step (the
+The two ``--record`` runs each ended in ``SIGNOFF PASS`` with 29 checks passed (the record itself not applicable,
+since they wrote it), and their rows are committed. On the first layout, three runs side by side at three jobs gave
+5.91, 7.11 and 6.23 GiB. The highest peak, 8.88 GiB, came with seven runs on the machine. At up to 9 GiB a run,
+``make signoff`` runs four at a time (``SIGNOFF_PARALLEL``), about 40 GiB with the own checks' largest step (the
 base-layer digest, 3.75 GiB), on a machine of 47 GiB.
 
 Compact against the L
@@ -188,5 +196,7 @@ Open
   The clean run at 51b0b98 was stopped at the spare database when the derivative's hold cells turned out over the
   limit, and the derivative was closed after it (run record *Compact derivative: clock tree, routing and closure*). A
   full run takes about five hours on this machine, more than was left.
-- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd.
+- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd. A
+  ``--release`` run of each compact configuration with those rows in place was started after them and was still going
+  when this record was written.
 - The compact derivative has no metal revision yet, and its spares are all free.

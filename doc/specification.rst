@@ -1105,8 +1105,9 @@ stage (``flow/compact/balance.tcl``) runs after the tree. It goes down the chain
 lies more than 0.30 ns below the latest one, and puts buffers (one stage is about 0.12 ns at the slow corner) in front
 of the first cell whose registers are all early by at least a stage and whose latest register can take them. Delay is
 therefore shared high in the tree where it can be. It then puts buffers in front of the SRAM clock pins until each
-lies within half a stage of 0.70 ns ahead of the register mean, as the tree stage does. Routing starts from the
-balanced database.
+lies within half a stage of 0.76 ns ahead of the register mean, as the tree stage does with the same target. The SRAM
+data inputs need up to 1.05 ns of hold at the slow corner, and with the L's 0.70 ns the layout took 903 hold cells
+against the limit of 753, with 536 at 0.76 ns, so the derivative aims near the top of the 0.3 to 0.8 ns window. Routing starts from the balanced database.
 
 =============================================================  ==================
 quantity                                                       target

@@ -377,8 +377,8 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.503
      - ``compact_closure.rst``
-   * - Release 2.0 so far: the L rebuilt byte for byte at 51b0b98 (base-layer digest PASS), sign-off of both compact
-       configurations at edd9cfd (29 passed, record rows written after)
+   * - Release 2.0 so far: the L rebuilt byte for byte at 51b0b98 (base-layer digest PASS), SIGNOFF PASS of both compact
+       configurations with the release bars at edd9cfd (30 passed each)
      - 51b0b98, edd9cfd
      - sign-off of the compact databases; the clean run of eight not made
      - +0.655 at 10.0, +0.483 at 9.615

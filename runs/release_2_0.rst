@@ -53,7 +53,13 @@ and on the placed database itself ``PASS grid 7 of 7``.
 Sign-off of the compact databases
 ---------------------------------
 
-The two ``--release`` runs started beside the ``--record`` runs finished first, so they found no rows in
+With the rows in place, a second ``--release`` run of each configuration on the same build passed::
+
+   SIGNOFF PASS lumihist_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lumihist_compact_104: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+The first two ``--release`` runs, started beside the ``--record`` runs, finished first and found no rows in
 ``runs/signoff.csv``::
 
    ERROR record       0 of 1 items passed, 0 s
@@ -196,7 +202,5 @@ Open
   The clean run at 51b0b98 was stopped at the spare database when the derivative's hold cells turned out over the
   limit, and the derivative was closed after it (run record *Compact derivative: clock tree, routing and closure*). A
   full run takes about five hours on this machine, more than was left.
-- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd. A
-  ``--release`` run of each compact configuration with those rows in place was started after them and was still going
-  when this record was written.
+- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd.
 - The compact derivative has no metal revision yet, and its spares are all free.

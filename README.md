@@ -49,7 +49,7 @@ Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 ar
 | DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (2,192 s), LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,636 s), LVS clean, no TopMetal2 shape | the same GDS |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 16 of 20 | the same RTL | the same RTL | 99.8%, 99.7%, 29 of 30 and 16 of 20 | the same |
 | Power on the workload, of which the clock | 32.90 mW, 6.52 mW | 33.21 mW, 6.76 mW | 34.09 mW, 7.13 mW | 33.27 mW, 6.94 mW | 33.61 mW, 7.20 mW |
-| Full sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars | SIGNOFF PASS in the run that recorded its rows (29 passed); with the release bars, 29 passed and record failed, run before the rows existed (`runs/release_2_0.rst`) | the same |
+| Full sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (30 passed, development build at edd9cfd with the rows of a200e19) | SIGNOFF PASS, release bars (30 passed, the same build) |
 
 The 52% and 70.0% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
 shift-mode setup, port-register, coverage and mutant figures are those of the same runs' sign-off reports, and the
@@ -74,9 +74,8 @@ Closed in release 2.0:
 Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
 - Release 2.0 is not marked: one clean `make signoff` of all eight configurations has not been run at one commit. The
-  L's databases are release 1.4's bytes and keep release 1.4's sign-off. The compact ones passed every sign-off check
-  but record on a development build, whose rows `runs/signoff.csv` now holds, and a `--release` run with the rows was
-  still going at the time of writing.
+  L's databases are release 1.4's bytes and keep release 1.4's sign-off. The compact ones passed sign-off with the release bars on a
+  development build at commit edd9cfd (SIGNOFF PASS, 30 checks each), whose databases a second build repeats.
 - By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
   platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
 - Seventeen spare flops of the L sit up to 519 um from their cluster's gates. The metal round keeps changed nets off

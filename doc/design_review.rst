@@ -369,8 +369,8 @@ it.
        for byte. The one shared change, a fixed order for the scan stage's freed tie nets, gives the L release 1.4's
        order, so that its rebuilt scanned, tree and routed databases are release 1.4's. ``make signoff`` compares the
        rebuilt spare GDS with a committed digest of the released base layers, layer by layer.
-     - The digest check in ``make signoff`` (``make check-base-layers``): all 14 base layers of a clean rebuild's spare
-       GDS as in the digest, and its self-test failing on a GDS with one standard cell moved (Activ, GatPoly, Cont,
+     - The digest check in ``make signoff`` (``make check-base-layers``): all 14 base layers of the spare GDS as in the
+       digest in release 2.0's clean run at commit 67080c7, and its self-test failing on a GDS with one standard cell moved (Activ, GatPoly, Cont,
        pSD, NWell). Two builds of the derivative in two folders gave the same databases from synthesis to the
        finished one.
    * - F26
@@ -403,5 +403,5 @@ it.
      - Medium
      - ``make signoff`` also runs ``--only drc`` without ``--release`` on the derivative's GDS, in an output folder of
        its own (about 90 minutes).
-     - That run: ``PASS drc 3 of 3 items passed, 1636 s`` on the finished compact GDS (development build at commit
-       edd9cfd).
+     - That run: ``PASS drc 3 of 3 items passed, 1540 s`` on the finished compact GDS in release 2.0's clean run at
+       commit 67080c7 (1,636 s on the development build at commit edd9cfd).

@@ -523,8 +523,8 @@ The same layout handed over with the 10 ns constraints would give the chip about
 ``res_*`` budgets than the block was signed off for (5.52 ns against 5.31 ns in, and 5.00 ns against 4.81 ns out).
 
 Each folder gets the views listed under Views, written from its own finished layout. The die is the rectangle, so the
-LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. In the development
-build at commit edd9cfd the abstracts of the two folders had identical pins (258 pins, 338 pin shapes), SIZE and
+LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. In release 2.0's
+clean run (commit 67080c7) the abstracts of the two folders had identical pins (258 pins, 338 pin shapes), SIZE and
 OVERLAP outline (``make compact-views``), each folder's Liberty matched its own static timing at the three corners,
 and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns.
 
@@ -636,15 +636,14 @@ What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
-- The derivative's databases were signed off on a development build at commit edd9cfd, where every check but the
-  record passed, and not yet in one clean ``make signoff`` with the L's databases. Its views were written and compared
-  on that build.
+- The derivative's record rows were written by ``--record`` runs on the development build at commit edd9cfd, whose
+  databases release 2.0's clean run repeats byte for byte.
 - The 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
   0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
-  misses 9.091 ns by 0.028 ns at the slow corner, on three endpoints, because its cells on that path read 0.235 ns (3%)
-  slower. ``res_ready`` keeps +0.081 ns and the fast-corner hold +0.012 ns. Our own scaled SPEF and sign-off's
-  extraction give the same slack, so the whole difference is the Liberty revision (run record *Release 1.4: the
-  110 MHz grade*).
+  misses 9.091 ns by 0.013 ns at the slow corner, on three endpoints, because the newer revision's cells on that path
+  are slower. ``res_ready`` keeps +0.083 ns and the fast-corner hold +0.013 ns (``make grade`` in release 2.0's clean
+  run). On release 1.3's layout the miss was 0.028 ns, and there our own scaled SPEF and sign-off's extraction gave the
+  same slack, so the whole difference is the Liberty revision (run record *Release 1.4: the 110 MHz grade*).
 - Density was checked only for information, on the block alone, and fails as the fill section says.
 - The static IR drop is an estimate at the typical corner on one workload, without glitch power, fed at ideal points of
   an assumed chip grid. Dynamic drop was not analysed.

@@ -388,3 +388,14 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.503
      - ``release_2_0.rst``
+   * - Release 2.0, clean ``make signoff`` of eight configurations (SIGNOFF PASS for all, the five shipped ones with
+       the release bars; every own check passing; 3 h 6 min)
+     - 67080c7
+     - sign-off of all eight databases
+     - +0.585 at 10.0 (L), +0.412 at 9.615 (L), +0.178 at 9.091 (L), +0.655 at 10.0, +0.483 at 9.615 (compact)
+     - 0.000
+     - +0.040 (L base and functional round), +0.042 (L shipped), +0.074 (compact)
+     - 0
+     - 0
+     - 0.504 (L shipped), 0.503 (compact)
+     - ``release_2_0.rst``

@@ -1,31 +1,123 @@
 Release 2.0: the compact derivative beside the L
 =================================================
 
-Release 2.0 adds ``lumihist_compact``, release 1.3's function on a rectangle at 70%, shipped at 100 MHz
-(``build/lumihist_compact``) and 104 MHz (``build/lumihist_compact_104``) beside the L's three databases. This record
-gives the state at the end of the work on it: what was built and signed off, and on which build, and what is still
-open. The L and the derivative are compared in the table at the end.
+Release 2.0 is made from commit 67080c7. It adds ``lumihist_compact``, release 1.3's function on a rectangle at 70%,
+shipped at 100 MHz (``build/lumihist_compact``) and 104 MHz (``build/lumihist_compact_104``) beside the L's three
+databases. The clean ``make signoff`` at that commit built all eight databases and signed off all eight
+configurations, the five shipped ones with the release bars, and every own check passed, the base-layer digest
+included. The L and the derivative are compared in the table at the end.
 
-The L rebuilt
+The clean run
 -------------
 
-With the scan stage freeing its tie nets in release 1.4's order (run record *Repeatability of the L's route stage, and
-the scan stage's object order*), a clean clone at commit 51b0b98 (``make signoff`` from an empty HOME with THREADS=8)
-rebuilt the L's databases equal byte for byte to release 1.4's: the base's scanned, clock-tree, routed, hold and
-finished databases and its DEF, the functional round's database and DEF, and the spare database and its DEF. The spare
-GDS has the same size but other bytes, since a GDS carries dates, and its base layers passed the digest
-(``make check-base-layers``)::
+A fresh clone of commit 67080c7 with an empty build folder ran ``make signoff THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_PARALLEL=4`` under ``env -i`` with an empty HOME. A second make in the same clone, started a minute earlier,
+built the derivative (``make compact-gds compact-104 build/lumihist_compact/layout.png THREADS=8``), so that the two
+flows ran side by side and ``make signoff`` found the compact targets made. The whole run took 11,151 s (3 h 6 min):
+66 minutes to build the eight databases and their checks' inputs, then 120 minutes of sign-off, four runs at a time
+with the own checks beside them. It exited 0.
 
-   PASS base-layers all 14 base layers of /var/cache/lumihist/rel20_build/lumihist_spare/final.gds as in
-        tests/cases/base_layers_release_1_4.txt
-   FIGURE run_time 456.2 s
+.. list-table::
+   :header-rows: 1
 
-The run was stopped at the spare database, because its compact databases had fallen behind the derivative's flow
-(their hold cells were over the limit), so that clean run did not reach sign-off. Since the L's databases are release
-1.4's bytes, release 1.4's sign-off of them stands, and no sign-off of the L was run again.
+   * - configuration
+     - options
+     - verdict
+     - peak memory
+     - wall time
+   * - lumihist_spare_eco
+     - (none)
+     - SIGNOFF PASS, 31 passed
+     - 9.98 GiB
+     - 4,300 s
+   * - lumihist_mask_eco
+     - (none)
+     - SIGNOFF PASS, 31 passed
+     - 9.76 GiB
+     - 4,145 s
+   * - lumihist_compact, drc alone
+     - ``--only drc --out build/signoff/lumihist_compact_drc``
+     - PASS drc 3 of 3, 1,540 s (SIGNOFF PARTIAL, as for any ``--only`` run)
+     - 5.93 GiB
+     - 1,543 s
+   * - lumihist
+     - (none)
+     - SIGNOFF PASS, 30 passed
+     - 10.30 GiB
+     - 3,221 s
+   * - lumihist_metal_eco
+     - ``--release``
+     - SIGNOFF PASS, 31 passed
+     - 8.28 GiB
+     - 3,153 s
+   * - lumihist_eco
+     - ``--release``
+     - SIGNOFF PASS, 31 passed
+     - 8.61 GiB
+     - 2,864 s
+   * - lumihist_110
+     - ``--release``
+     - SIGNOFF PASS, 31 passed
+     - 8.16 GiB
+     - 2,710 s
+   * - lumihist_compact
+     - ``--release``
+     - SIGNOFF PASS, 30 passed
+     - 5.69 GiB
+     - 2,531 s
+   * - lumihist_compact_104
+     - ``--release``
+     - SIGNOFF PASS, 30 passed
+     - 6.44 GiB
+     - 2,482 s
 
-The compact derivative
-----------------------
+The verdict lines of the five shipped configurations::
+
+   SIGNOFF PASS lumihist_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lumihist_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lumihist_110: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lumihist_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lumihist_compact_104: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The highest peak was 10.30 GiB. The four highest peaks and the own checks' largest step (the base-layer digest,
+3.75 GiB) add to 42.1 GiB of the machine's 47, and no run was killed. The own checks (62 make targets, 229 PASS lines, no ``FAILED`` line; each self-test's FAIL lines are the
+ones it must give) finished after 78 minutes of sign-off. Among them::
+
+   PASS base-layers all 14 base layers of build/lumihist_spare/final.gds as in tests/cases/base_layers_release_1_4.txt
+   FIGURE run_time 386.8 s
+   PASS hold-cells 536 of at most 753 in final.odb
+   PASS spare-reach every one of 30457 logic cells within 250 um of a complete cluster
+
+The rebuilt databases were compared with earlier builds byte for byte. The final ODB and DEF of the L's base,
+functional round, spare, metal, 104 MHz and 110 MHz databases equal release 1.4's. The compact's synthesized netlist,
+spare, tree, balanced, routed, hold and final databases, final DEF and final netlist equal those of the development
+build at commit edd9cfd, on which the figures of the run records *Compact derivative: clock tree, routing and
+closure* were taken. The sign-off figures of the five shipped configurations that the README quotes (setup and hold
+per mode and corner, power and its clock part, IR drop, port-register skew, coverage and mutant scores) were read from
+the run's reports and are the same as those of release 1.4's run for the L and of the development build's runs for
+the derivative.
+
+One mutant result differs. In the lumihist_compact_104 run sign-off set mutant 90 aside by its rule and drew
+mutant 110 in its place, and 110 survived::
+
+   survivor 110 (control): .../rtl/bank_updater.sv:174: u_update_01.update_valid stuck at 1 as the condition of
+        'if (update_valid) begin', in the logic of u_update_01.wr_q
+
+The score stays 16 of 20 control mutants. With the mutant, the field-update register loads a word in every cycle, not
+only with an update. The bench does not tell the two apart, and whether they can differ at all (a forward that reads
+``wr_q`` one idle cycle after its write) was not decided. The testbench is locked, so no test was added, and the
+survivor is listed with the others.
+
+An earlier clean run
+--------------------
+
+A clean clone at commit 51b0b98 had rebuilt the L's databases equal to release 1.4's, once the scan stage freed its
+tie nets in release 1.4's order (run record *Repeatability of the L's route stage, and the scan stage's object
+order*), and its spare GDS passed the base-layer digest in 456 s. It was stopped at the spare database, because the
+derivative's hold cells were then over the limit, and the derivative was closed after it.
+
+The compact derivative on the development build
+-----------------------------------------------
 
 The derivative's five layouts are in the run records *Compact derivative: floorplan and placement on the rectangle*
 and *Compact derivative: clock tree, routing and closure*. The fifth, built by ``make compact-gds compact-104`` at commit
@@ -50,7 +142,7 @@ CI's placement step was seen to fail once (F28): on a copy of the placed databas
 
 and on the placed database itself ``PASS grid 7 of 7``.
 
-Sign-off of the compact databases
+Sign-off of the development build
 ---------------------------------
 
 With the rows in place, a second ``--release`` run of each configuration on the same build passed::
@@ -198,9 +290,12 @@ tap buffers of the balancing stage), and has 0.07 ns more setup slack by sign-of
 Open
 ----
 
-- One clean ``make signoff`` of all eight configurations at one commit has not been run, so release 2.0 is not marked.
-  The clean run at 51b0b98 was stopped at the spare database when the derivative's hold cells turned out over the
-  limit, and the derivative was closed after it (run record *Compact derivative: clock tree, routing and closure*). A
-  full run takes about five hours on this machine, more than was left.
-- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd.
+- The compact rows of ``runs/signoff.csv`` come from the ``--record`` runs on the development build at edd9cfd, whose
+  databases the clean run repeats byte for byte.
+- Mutant 110 (``wr_q`` of ``u_update_01`` loaded without an update) survived in the lumihist_compact_104 run, beside
+  the survivors 11, 96, 100 and 103 of every shipped run and 90 of the other four. No test was added, since the
+  testbench is locked.
 - The compact derivative has no metal revision yet, and its spares are all free.
+- The L's open items of release 1.4 stand (*Releases 1.0 to 1.4*, Open items and limits of the checks): the 110 MHz
+  grade misses 9.091 ns by 0.013 ns by the kit's Liberty 0.1.4, seventeen spare flops sit up to 519 um from their
+  gates, the SRAMs are black boxes to DRC and LVS, and the IR drop is static on one workload.

@@ -22,12 +22,12 @@ ships at 100 MHz (`build/lumihist_compact`, `signoff/lumihist_compact.toml`) and
 
 ## Targets and results
 
-The L figures come from the clean `make signoff` of release 1.4 at commit 1805fae (`runs/release_1_4.rst`), which signed
-off its three shipped databases with the release bars. A clean clone at commit 51b0b98 rebuilt those databases' base,
-functional and spare layouts byte for byte (`runs/release_2_0.rst`). The compact figures come from sign-off of the
-development build at commit edd9cfd, whose databases a second build repeats (`runs/compact_closure.rst`,
-`runs/release_2_0.rst`). Sign-off is the `signoff` command, and only a run that ends in `SIGNOFF PASS` is signed off.
-Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 are in `runs/releases.rst`.
+Every figure comes from release 2.0's clean `make signoff` at commit 67080c7 (`runs/release_2_0.rst`), which built
+all eight databases and signed off all eight configurations, the five shipped ones with the release bars, in 3 h 6 min.
+The L's databases in it are release 1.4's bytes, and the compact ones those of the development build at commit edd9cfd
+on which the derivative was closed (`runs/compact_closure.rst`). Sign-off is the `signoff` command, and only a run that
+ends in `SIGNOFF PASS` is signed off. Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 are
+in `runs/releases.rst`.
 
 | Target (specification) | L, 100 MHz | L, 104 MHz | L, 110 MHz | compact, 100 MHz | compact, 104 MHz |
 |---|---|---|---|---|---|
@@ -46,10 +46,10 @@ Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 ar
 | Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.026% (0.31 mV) | 0.027% (0.33 mV) | 0.028% (0.34 mV) | 0.029% (0.35 mV) | 0.031% (0.37 mV) |
 | Registers at ports within 500 ps of the mean clock arrival | 0.201 ns | 0.201 ns | 0.201 ns | 0.192 ns | 0.192 ns |
 | Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, all within | the same | the same | met, worst tree pin 0.593 ns | the same |
-| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (2,192 s), LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,636 s), LVS clean, no TopMetal2 shape | the same GDS |
+| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules; the extra rules passed on this layout in release 1.4's `--only drc` run (2,192 s) and on the shared base layers in the base, functional-round and spare runs; LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,540 s), LVS clean, no TopMetal2 shape | the same GDS |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 16 of 20 | the same RTL | the same RTL | 99.8%, 99.7%, 29 of 30 and 16 of 20 | the same |
 | Power on the workload, of which the clock | 32.90 mW, 6.52 mW | 33.21 mW, 6.76 mW | 34.09 mW, 7.13 mW | 33.27 mW, 6.94 mW | 33.61 mW, 7.20 mW |
-| Full sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (run again alone) | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (30 passed, development build at edd9cfd with the rows of a200e19) | SIGNOFF PASS, release bars (30 passed, the same build) |
+| Full sign-off | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (30 passed) | SIGNOFF PASS, release bars (30 passed) |
 
 The 52% and 70.0% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
 shift-mode setup, port-register, coverage and mutant figures are those of the same runs' sign-off reports, and the
@@ -57,31 +57,33 @@ kit-Liberty rows come from `eco/grade_read.tcl` on the finished databases.
 
 ## What is closed and what is open
 
-Closed in release 2.0:
+Closed in release 2.0 (commit 67080c7):
 
 - The compact derivative is laid out on a 70.0% rectangle of 3,673,376 um2 (goal at most 3,700,000 um2), with its
   spares designed in at placement, and closed in the flow at 9.615 ns by both Liberty revisions with no cell over the
   hold-cell limit (536 of 753), a register spread of 0.442 ns (limit 0.50 ns) and every clock-tree pin within 0.6 ns
   (`runs/compact_placement.rst`, `runs/compact_closure.rst`). Its sign-off figures are in the table above.
-- The rebuild repeats: the scan stage no longer frees objects in the heap's order, so a clean clone rebuilt the L's
-  base, functional-round and spare databases equal byte for byte to release 1.4's, and two builds of the derivative
-  in two folders and two environments gave the same databases from synthesis to the finished one
+- One clean `make signoff` at commit 67080c7 built the eight databases and signed off the eight configurations, all
+  passing, with every own check passing (`runs/release_2_0.rst`). No sign-off run was killed: the highest peak was
+  10.30 GiB with four runs side by side.
+- The rebuild repeats: the scan stage no longer frees objects in the heap's order, so the clean run rebuilt the L's
+  six databases equal byte for byte to release 1.4's and the compact ones to the development build's
   (`runs/route_repeat.rst`). `make signoff` checks the rebuilt spare GDS against a committed digest of the released
-  base layers (`make check-base-layers`, PASS on that clean rebuild).
+  base layers (`make check-base-layers`, PASS in that run).
 - CI runs the derivative's flow through placement, its floorplan check and its early and placement sign-off in four
   groups side by side, in 642 s.
 
 Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
-- Release 2.0 is not marked: one clean `make signoff` of all eight configurations has not been run at one commit. The
-  L's databases are release 1.4's bytes and keep release 1.4's sign-off. The compact ones passed sign-off with the release bars on a
-  development build at commit edd9cfd (SIGNOFF PASS, 30 checks each), whose databases a second build repeats.
+- Mutants 11, 96, 100 and 103 survive in every shipped run and 90 in four of them. In the compact 104 MHz run the
+  command set 90 aside by its rule and drew 110 in its place (`wr_q` of `u_update_01` loaded without an update), which
+  survived too. The testbench is locked, so these stand as listed misses.
 - By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
   platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
 - Seventeen spare flops of the L sit up to 519 um from their cluster's gates. The metal round keeps changed nets off
   Metal5, and the 104 MHz round cannot yet mend a path with spare cells.
 - The four-state simulation runs on the RTL as Yosys elaborates it. Counts of 8192 and more are reached only through
-  the SRAM model's backdoor, no N = 15 section is run to its last orbit, and mutants 11, 90, 96, 100 and 103 survive.
+  the SRAM model's backdoor, and no N = 15 section is run to its last orbit.
 - The SRAMs are black boxes to DRC and LVS, the density rules fail on the block alone (*lumihist integration notes*,
   Metal fill and density), the IR drop is static on one workload, and TM2.bR is measured by our own script.
 - The clock tree stage estimates wires with an RC from one routed L layout. On the rectangle its long branches read a
@@ -89,8 +91,8 @@ Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and l
 
 ## Rebuilding a release
 
-`make signoff` at this commit builds the L's six databases, which are release 1.4's (commit 1805fae), and the two
-compact databases of release 2.0. Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0
+`make signoff` at this commit builds release 2.0 (commit 67080c7): the L's six databases, which are release 1.4's
+(commit 1805fae), and the two compact databases. Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0
 (commit 4b02d78) are rebuilt by `make signoff` at their commits. `make gds` rebuilds the frozen base of release 1.1
 under `build/lumihist/`, `make mask` the functional round of release 1.2, `make spare` the spare database, `make metal`
 the 100 MHz database, `make eco` the 104 MHz one and `make grade` the 110 MHz one. `make compact-gds compact-104` builds

@@ -76,7 +76,7 @@ Closed in release 2.0 (commit 67080c7):
 Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
 - Mutants 11, 96, 100 and 103 survive in every shipped run and 90 in four of them. In the compact 104 MHz run the
-  command set 90 aside by its rule and drew 110 in its place (`wr_q` of `u_update_01` loaded without an update), which
+  sign-off set 90 aside by its rule and drew 110 in its place (`wr_q` of `u_update_01` loaded without an update), which
   survived too. The testbench is locked, so these stand as listed misses.
 - By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
   platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.

@@ -241,18 +241,19 @@ check-clocks-selftest: $(BUILD)/scanned.odb scripts/report_clocks.tcl
 include scripts/spare_checks.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include flow/compact/speed.mk
 include scripts/base_layers.mk
 include tests/tests.mk
 include scripts/power.mk
 
-# Sign-off of the eight databases from the checkout to GDS, each with its
+# Sign-off of the nine databases from the checkout to GDS, each with its
 # own configuration, and the project's own checks on each: the frozen base
 # (release 1.1), the functional round of release 1.2, the spare round whose
 # base layers the L's three shipped databases share, the metal-only round at
-# 100 MHz, the 104 MHz and 110 MHz databases on top of it, and the compact
-# derivative of release 2.0 at 100 and 104 MHz. The sign-off runs and the
-# checks go side by side, since much of each run is spent in single-threaded
-# decks.
+# 100 MHz, the 104 MHz and 110 MHz databases on top of it, the compact
+# derivative of release 2.0 at 100 and 104 MHz, and the compact's 110 MHz
+# grade of release 2.1. The sign-off runs and the checks go side by side,
+# since much of each run is spent in single-threaded decks.
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
@@ -358,35 +359,39 @@ views: $(BUILD)/final.gds $(METAL)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
 
 own-checks:
 	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
-	    $(COMPACT_CHECKS) $(VIEW_CHECKS); do \
+	    $(COMPACT_CHECKS) $(COMPACT_110_CHECKS) $(VIEW_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
-# The five shipped databases are judged with the release bars too, so that
+# The six shipped databases are judged with the release bars too, so that
 # nothing may stand open for them. With the release bars the drc check
 # leaves out the kit's extra rules on a block of this size, so the compact
-# GDS, which has base layers of its own, gets a drc run without them. The
-# L's base layers get theirs in the runs of the base, mask and spare
-# configurations.
+# GDS and the compact 110 MHz GDS, which have base layers of their own, get
+# a drc run without them. The L's base layers get theirs in the runs of the
+# base, mask and spare configurations.
 SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco lumihist_110 \
-    lumihist_compact lumihist_compact_104
-SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104
+    lumihist_compact lumihist_compact_104 lumihist_compact_110
+SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104 \
+    lumihist_compact_110
+SIGNOFF_DRC := lumihist_compact_drc lumihist_compact_110_drc
 
 # Each run as name:configuration:options, the longest first. The runs go
-# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. A run's process tree
-# peaked at up to 8.9 GiB at three jobs (scripts/tree_memory.py records it
-# beside each log), so four runs and the own checks take at most about
-# 40 GiB of the machine's 47.
+# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.0's clean
+# run a run's process tree peaked at up to 10.30 GiB at three jobs on the L
+# and 6.44 GiB on the compact (scripts/tree_memory.py records it beside each
+# log), so four runs and the own checks, whose largest step takes 3.75 GiB,
+# stay under 46 GiB of the machine's 47.
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
-SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist_compact_drc lumihist lumihist_metal_eco lumihist_eco \
-    lumihist_110 lumihist_compact lumihist_compact_104
+SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist lumihist_metal_eco lumihist_eco lumihist_110 \
+    lumihist_compact lumihist_compact_110 lumihist_compact_104 lumihist_compact_drc lumihist_compact_110_drc
 signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
-SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter lumihist_compact_drc,$(name)),\
-    lumihist_compact_drc:lumihist_compact:--only=drc,$(name):$(name):$(call signoff_options,$(name))))
+SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter $(SIGNOFF_DRC),$(name)),\
+    $(name):$(name:_drc=):--only=drc,$(name):$(name):$(call signoff_options,$(name))))
 
 signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing mask $(MASK)/layout.png spare $(SPARE)/layout.png \
-    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade compact-gds compact-104 $(COMPACT)/layout.png
+    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade compact-gds compact-104 $(COMPACT)/layout.png \
+    compact-110 $(COMPACT_110)/layout.png
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I{} bash -c \
 	    'IFS=: read -r name config options <<< "{}"; \

@@ -11,7 +11,8 @@ change. That review left one path unread, the slack of ``last_orbit_start`` into
 clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns of setup slack at the slow corner and
 0.543 ns of hold slack at the fast one (run record *Release 1.2: the functional ECO round*). Rows F17 to F20 come from
 the review of the release 1.3 change, rows F21 to F24 from the review of the release 1.4 change and rows F25 to F29 from
-the review of the release 2.0 change, and each review has a section of its own below.
+the review of the release 2.0 change and rows F30 to F32 from the review of the release 2.1 change, and each
+review has a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +406,54 @@ it.
        its own (about 90 minutes).
      - That run: ``PASS drc 3 of 3 items passed, 1540 s`` on the finished compact GDS in release 2.0's clean run at
        commit 67080c7 (1,636 s on the development build at commit edd9cfd).
+
+Review of the release 2.1 change
+--------------------------------
+
+The release 2.1 change adds the compact part's 110 MHz database, made by timing rounds on the finished compact layout.
+The rows below come from a reading of its plan against the compact's sign-off configurations, the make file's
+sign-off target and the L's ECO records. The rounds had not been run and were not part of it. The same reading
+recomputed the starting slack (+0.261 - 0.524 = -0.263 ns by the kit's Liberty on the first afterglow cycle), the
+``res_ready`` slack at 9.091 ns (+0.248 ns), the port budgets (5.018 ns in, 4.545 ns out), the cap (1,310 cells), the
+hold cells (536 of 753), the backlog run (bx_clk at 17 ns against two core cycles of 18.18 ns) and the memory of four
+sign-off runs side by side, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F30
+     - The plan kept ``macros`` and ``grid`` in [frozen]. The frozen check knows only its own keep kinds and fails on
+       any other name, while ``signoff validate`` accepts it, so CI passes and the 110 MHz run fails well into
+       ``make signoff``. The plan's only goal was the period, so rounds that touched 1,400 cells (4.3%) would pass,
+       and it left out ``logic``, the keep that fits a timing ECO.
+     - Medium
+     - ``keep = ["logic", "ports", "pins", "pin_order", "outline"]`` against the compact base, a goal of at most 1,310
+       on the sum of cells added, removed, resized and moved, and ``make compact-110-cells``, which counts the same
+       cells against the compact's DEF and fails on a moved or changed macro.
+     - The frozen check (5 of 5) and the goals (7 of 7, ``cells_touched`` 6) in the sign-off of round 1, and
+       ``make compact-110-cells`` (6 of at most 1,310), whose self-test fails on a copy of the DEF with one SRAM moved
+       by 10 um (``FAIL eco-cells macro u_cmem_00.u_macro changed``).
+   * - F31
+     - The resized, added and moved cells change the active, poly, contact, implant and well layers and the fill, so
+       the part has base layers of its own. With ``--release`` the drc check leaves out the kit's extra rules on a
+       block of this size, so those layers would never meet them, and the integration notes would still offer the
+       part a metal revision made on the compact base's layers.
+     - Medium
+     - ``make signoff`` also runs ``--only drc`` without ``--release`` on the 110 MHz GDS, in its own output folder,
+       and the specification and integration notes say that the part has base masks of its own.
+     - That run: ``PASS drc 3 of 3 items passed, 1051 s`` on round 1's GDS on the development build (run record
+       *Compact derivative at 110 MHz: reading and timing round 1*).
+   * - F32
+     - The late-change rule has each round proved equivalent and signed off, but the plan's configuration read one
+       folder, so with two rounds the first round's database would stand on the flow's timing alone.
+     - Low
+     - The configuration takes its folder from [vars] (``-D round=FOLDER``), each round's database is signed off
+       with it, and each verdict is kept in that round's record. Only the last round's database ships.
+     - SIGNOFF PASS of round 1's database with ``-D round=build/lumihist_compact_110/round1``, 30 passed, kept in the
+       round's record. One round was enough, so its database is the one that ships.

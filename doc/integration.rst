@@ -23,8 +23,9 @@ release 1.2 (``lumihist_mask``) no longer ships.
 
 Release 2.0 adds a derivative, ``lumihist_compact``, for the chip variant that places the link serializer outside the
 block. It has the function of release 1.3 on a plain rectangle. It is a layout of its own, shipped as two databases at
-100 and 104 MHz (see The compact derivative). The L's three databases stay as they are, and where these notes speak of
-the three shipped databases they mean the L's.
+100 and 104 MHz (see The compact derivative). Release 2.1 adds a third compact database at 110 MHz, made by a timing
+ECO of that layout, with base masks of its own. The L's three databases stay as they are, and where these notes speak
+of the three shipped databases they mean the L's.
 
 The database of release 1.1 is the start of the chain and no longer ships either. Make still rebuilds it from the
 frozen RTL (``make gds``), and every later database from the routed one before it: the functional round of release 1.2
@@ -502,22 +503,22 @@ The compact derivative
 ``lumihist_compact`` is the same function as the L's databases of release 1.4, from the same RTL with both patches,
 laid out on a rectangle for the chip variant that keeps the link serializer outside the block. The ports, registers,
 clocks, resets and throughput are those of the L, and REVISION reads 0x00000103. Its design is described in *lumihist
-specification*, Compact derivative. Its layout is not finished yet, so its clock arcs, timing, power and IR drop are
-not yet known.
+specification*, Compact derivative.
 
 Databases
 ~~~~~~~~~
 
-One layout, closed in the flow at 9.615 ns, is shipped twice:
+One layout, closed in the flow at 9.615 ns, is shipped twice, and a timing ECO of it is shipped at 110 MHz:
 
 ================================  ======================================  ========  ========
 folder                            sign-off configuration                  core_clk  board
 ================================  ======================================  ========  ========
 ``build/lumihist_compact``        ``signoff/lumihist_compact.toml``       10 ns     100 MHz
 ``build/lumihist_compact_104``    ``signoff/lumihist_compact_104.toml``   9.615 ns  104 MHz
+``build/lumihist_compact_110``    ``signoff/lumihist_compact_110.toml``   9.091 ns  110 MHz
 ================================  ======================================  ========  ========
 
-The two have the same GDS, netlist and SPEF. The 104 MHz folder has its own design file and its own views, written at
+The first two have the same GDS, netlist and SPEF. The 104 MHz folder has its own design file and its own views, written at
 9.615 ns, so its SDC carries the budgets of that period. A board at 104 MHz must take the views of the 104 MHz folder.
 The same layout handed over with the 10 ns constraints would give the chip about 0.2 ns more of the ``res_ready`` and
 ``res_*`` budgets than the block was signed off for (5.52 ns against 5.31 ns in, and 5.00 ns against 4.81 ns out).
@@ -528,9 +529,18 @@ clean run (commit 67080c7) the abstracts of the two folders had identical pins (
 OVERLAP outline (``make compact-views``), each folder's Liberty matched its own static timing at the three corners,
 and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns.
 
+The 110 MHz folder has the same netlist as the other two with three cells of a larger drive (``_24468_``,
+``_24556_`` and ``_32402_``), which also moved by up to 23 um, and those cells' ten nets routed again. Its clock tree,
+registers, macros, pins and spare cells are those of the other two, so its abstract has the same pins and SIZE. Its
+Liberty is its own, since one resized cell lies on the ``res_ready`` path (*lumihist specification*, The 110 MHz grade
+of the derivative).
+
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
-it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of both
-folders, and a later metal revision of the derivative, made on its own base layers, serves both.
+it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of all three
+folders. A later metal revision of the 100 and 104 MHz folders, made on their base layers, serves both of them. The
+110 MHz folder has base masks of its own, because the resized cells change the active, poly, contact, implant and well
+layers and the fill. A metal revision made on the other folders' base layers therefore does not serve it, and a
+revision of the 110 MHz part must be drawn on its own base layers.
 
 Rectangle and pins
 ~~~~~~~~~~~~~~~~~~
@@ -554,14 +564,14 @@ across the result SRAMs' channel. The north edge has no pins. The supply pins ar
 nothing on TopMetal2. The chip's TopMetal2 straps over the derivative must meet the rules under Supply, and the fill
 rules under Metal fill and density apply to it as well.
 
-Budgets at both periods
-~~~~~~~~~~~~~~~~~~~~~~~
+Budgets at the three periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are those of the L, counted in the same way (see Port budgets). At the derivative's two periods they are:
+The budgets are those of the L, counted in the same way (see Port budgets). At the derivative's three periods they are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 8 22 12 12
+   :widths: 30 11 7 20 10 11 11
 
    * - ports
      - clock
@@ -569,9 +579,11 @@ The budgets are those of the L, counted in the same way (see Port budgets). At t
      - budget
      - at 10 ns
      - at 9.615 ns
+     - at 9.091 ns
    * - ``hit_map``, ``hit_bcn``, ``hit_orbit``, ``hit_valid``
      - bx_clk
      - in
+     - 10.0 ns
      - 10.0 ns
      - 10.0 ns
      - 10.0 ns
@@ -581,15 +593,18 @@ The budgets are those of the L, counted in the same way (see Port budgets). At t
      - 55.2% of the period
      - 5.52 ns
      - 5.31 ns
+     - 5.02 ns
    * - ``res_data``, ``res_valid``, ``res_last``
      - core_clk
      - out
      - 50% of the period
      - 5.00 ns
      - 4.81 ns
+     - 4.55 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - sc_clk
      - in
+     - 22 ns
      - 22 ns
      - 22 ns
      - 22 ns
@@ -599,10 +614,12 @@ The budgets are those of the L, counted in the same way (see Port budgets). At t
      - 22 ns
      - 22 ns
      - 22 ns
+     - 22 ns
    * - ``scan_in``, ``scan_out``, ``scan_en``, and every port in shift
      - own clock
      - in, out
      - 40% of the period
+     - 16 ns in shift
      - 16 ns in shift
      - 16 ns in shift
 
@@ -629,8 +646,11 @@ The base, the functional round's database and the spare database are not a choic
 mask timing of release 1.1, in which a section can be counted with two masks (*lumihist interface*, Mask load), and
 none of the three has REVISION.
 
-A chip of the variant that keeps the link serializer outside the block takes the derivative, the 100 MHz folder at
-100 MHz and the 104 MHz folder at 104 MHz. The derivative has no 110 MHz database.
+A chip of the variant that keeps the link serializer outside the block takes the derivative: the 100 MHz folder at
+100 MHz, the 104 MHz folder at 104 MHz and the 110 MHz folder at 110 MHz. The abstracts of the three have identical
+pins and SIZE, so here too the choice can be made late by swapping the views, and the chip's timing must be run again
+with them. The 110 MHz folder is a different layout, though, with base masks of its own. A board family that mixes
+the 110 MHz part with the others needs two mask sets of the derivative, and a metal revision must be drawn for each.
 
 What was not checked
 --------------------

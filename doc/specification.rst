@@ -979,10 +979,12 @@ database                          sign-off configuration                  core_c
 ================================  ======================================  ========  ========
 ``build/lumihist_compact``        ``signoff/lumihist_compact.toml``       10 ns     100 MHz
 ``build/lumihist_compact_104``    ``signoff/lumihist_compact_104.toml``   9.615 ns  104 MHz
+``build/lumihist_compact_110``    ``signoff/lumihist_compact_110.toml``   9.091 ns  110 MHz
 ================================  ======================================  ========  ========
 
 The 104 MHz folder has its own design file and its own views, both at 9.615 ns, so its bench runs and its constraints
-are made at the period at which it is signed off. Both configurations share the L's timing, port, power and throughput
+are made at the period at which it is signed off. Release 2.1 adds the 110 MHz database, which is a timing ECO of the
+finished layout and not the same layout (see The 110 MHz grade of the derivative). Both configurations share the L's timing, port, power and throughput
 limits and add a die area of at most 3,700,000 um2 (``signoff/lumihist_compact.limits.toml``).
 
 Rectangle
@@ -1173,6 +1175,52 @@ and hold there at both corners, with every other cell in place, before the finis
 nets it touched, with the closing steps of the L's ECO rounds (``eco/close.tcl``). On the first layout it buffered one
 clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. On the finished layout it added one buffer for
 two nets over the slew limit and two hold cells, and routed six nets again.
+
+The 110 MHz grade of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Boards with the 110 MHz oscillator need a compact part too. It is made as the L's 104 MHz database was made under the
+late-change rules: timing rounds on the routed database, with the netlist's function, the macros, the pins, the outline
+and the grid frozen. Each round may resize, buffer, add or move standard cells and nothing else. It routes again only
+the nets whose pins changed or moved, and must come out DRC and antenna clean. The rounds start from the finished
+compact database (``build/lumihist_compact/final.odb``) and write ``build/lumihist_compact_110``. The compact's 100 and
+104 MHz databases stay as they are.
+
+``make compact-110`` first reads the finished database at 9.091 ns in both modes at both corners with both
+standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). Only
+one group of paths was short. The first afterglow cycle of ``u_afterglow_0`` read -0.263 ns by the kit's Liberty 0.1.4
+(TNS -0.486 ns) and -0.016 ns by the platform's 0.1.3, and every other path stayed positive, ``res_ready`` at
++0.159 ns and +0.248 ns. The worst path spent 7.83 ns in cells and 0.11 ns in wire. Two weak drivers carried most of
+it. An ``and2_1`` drove 0.129 pF of column wire in 0.70 ns with an output slew of 0.81 ns, and a ``nand2_1`` drove
+0.080 pF in 0.66 ns.
+
+Round 1 (``flow/compact/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold
+with the rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they
+are, so the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares
+stay free. Existing buffers are not removed. The round resized three cells, both weak drivers above and an ``a21oi_1``
+on the ``res_ready`` path that drove 0.080 pF, and legalization moved the same three. It added no hold cell and routed
+10 nets again. By the kit's Liberty the flow then reads +0.131 ns of setup at the slow corner (worst path in the log
+converter ``u_log_1``, untouched) and +0.048 ns of hold at the fast one, and by the platform's Liberty +0.323 ns and
++0.073 ns, with TNS 0 in both modes at both corners. One round was enough, so the 110 MHz database is round 1's.
+
+The recursion loop (``sum_row_q`` back into the first cycle) was not skewed or retimed, since a skewed capture register
+would only move slack round the loop. The part keeps the compact's limits at every corner and mode: register spread
+0.443 ns at the slow corner (at most 0.50 ns), worst tree pin 0.593 ns (at most 0.6 ns), SRAM clock pins 0.678 to
+0.791 ns ahead of the register mean at the slow corner (window 0.3 to 0.8 ns), 536 hold cells (at most 753) and every
+logic cell within 250 um of a complete cluster of free spares. Three cells resized and three moved are 6 of the
+1,310 cells (4% of the compact's 32,760) that the rounds may touch.
+
+``signoff/lumihist_compact_110.toml`` holds the part to the L's and the compact's limits with the compact's power
+feed, a design file of its own at 9.091 ns (so every bench run and the throughput figures are made at that period), a
+power workload at ``+period_ns=9.091``, and a goal of a core period of at most 9.091 ns. Its [frozen] table keeps
+logic, ports, pins, pin order and outline against the compact base, which leaves placement and the clock tree free for
+the rounds, and a goal holds the sum of cells added, removed, resized and moved to 1,310. A round's database is signed
+off with the same file, its folder given as ``-D round=FOLDER``. ``make compact-110-cells`` counts the same cells
+against the compact's DEF and fails on a moved or changed macro. The part's views are written at 9.091 ns.
+
+The resized and moved cells change the active, poly, contact, implant and well layers and the fill, so the 110 MHz part
+has base masks of its own. A metal revision made on the compact base's layers does not apply to it, and a revision of
+the part must be drawn on its own base layers. Its GDS is therefore checked with the kit's extra DRC rules as well.
 
 Repeatability
 ~~~~~~~~~~~~~

@@ -399,3 +399,25 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.504 (L shipped), 0.503 (compact)
      - ``release_2_0.rst``
+   * - Compact at 110 MHz, reading of the finished compact database at 9.091 ns (platform and kit Liberty)
+     - 2c260cc
+     - reading of the routed database
+     - -0.016 (platform), -0.263 (kit)
+     - -0.016 (platform), -0.486 (kit)
+     - +0.074 (platform), +0.048 (kit)
+     - -
+     - -
+     - 0.503
+     - ``compact_110.rst``
+   * - Compact at 110 MHz, timing round 1 (3 cells resized, 3 moved), SIGNOFF PASS with ``--record`` (30 passed) and
+       the extra DRC rules (3 of 3)
+     - 2c260cc
+     - sign-off of the round's database
+     - +0.323 (sign-off), +0.131 (kit)
+     - 0.000
+     - +0.073 (sign-off), +0.048 (kit)
+     - 0
+     - 0
+     - 0.503
+     - ``compact_110.rst``
+

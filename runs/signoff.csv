@@ -59,6 +59,22 @@ lumihist_compact_104,setup_slack_ns,0.482703
 lumihist_compact_104,synth_cells,24450
 lumihist_compact_104,timed_endpoints,17525
 lumihist_compact_104,wire_length_um,1.743e+06
+lumihist_compact_110,bench_crossings_lost,0
+lumihist_compact_110,bench_cycles_per_crossing,2
+lumihist_compact_110,cell_area_um2,503463
+lumihist_compact_110,cells_touched,6
+lumihist_compact_110,core_area_um2,3.59107e+06
+lumihist_compact_110,die_area_um2,3.67338e+06
+lumihist_compact_110,excepted_endpoints,1996
+lumihist_compact_110,exceptions,14
+lumihist_compact_110,hold_slack_ns,0.072879
+lumihist_compact_110,max_delays_ns,8
+lumihist_compact_110,period_ns,9.091
+lumihist_compact_110,power_mw,34.5087
+lumihist_compact_110,setup_slack_ns,0.323305
+lumihist_compact_110,synth_cells,24450
+lumihist_compact_110,timed_endpoints,17525
+lumihist_compact_110,wire_length_um,1.74302e+06
 lumihist_eco,bench_crossings_lost,0
 lumihist_eco,bench_cycles_per_crossing,2
 lumihist_eco,cell_area_um2,496788

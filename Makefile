@@ -376,11 +376,12 @@ SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compac
 SIGNOFF_DRC := lumihist_compact_drc lumihist_compact_110_drc
 
 # Each run as name:configuration:options, the longest first. The runs go
-# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.0's clean
-# run a run's process tree peaked at up to 10.30 GiB at three jobs on the L
-# and 6.44 GiB on the compact (scripts/tree_memory.py records it beside each
-# log), so four runs and the own checks, whose largest step takes 3.75 GiB,
-# stay under 46 GiB of the machine's 47.
+# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.1's clean
+# run a run's process tree peaked at up to 10.86 GiB at three jobs on the L
+# and 6.57 GiB on the compact (scripts/tree_memory.py records it beside each
+# log). The peaks of the four runs that start together add to 39.0 GiB, so
+# with the own checks' largest step (3.75 GiB) they stay under 43 GiB of the
+# machine's 47.
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist lumihist_metal_eco lumihist_eco lumihist_110 \

@@ -438,7 +438,8 @@ sign-off runs side by side, and found them sound.
        cells against the compact's DEF and fails on a moved or changed macro.
      - The frozen check (5 of 5) and the goals (7 of 7, ``cells_touched`` 6) in the sign-off of round 1, and
        ``make compact-110-cells`` (6 of at most 1,310), whose self-test fails on a copy of the DEF with one SRAM moved
-       by 10 um (``FAIL eco-cells macro u_cmem_00.u_macro changed``).
+       by 10 um (``FAIL eco-cells macro u_cmem_00.u_macro changed``). Both again in release 2.1's clean run at commit 7fc486a
+       (SIGNOFF PASS with the release bars, 31 passed).
    * - F31
      - The resized, added and moved cells change the active, poly, contact, implant and well layers and the fill, so
        the part has base layers of its own. With ``--release`` the drc check leaves out the kit's extra rules on a
@@ -447,8 +448,9 @@ sign-off runs side by side, and found them sound.
      - Medium
      - ``make signoff`` also runs ``--only drc`` without ``--release`` on the 110 MHz GDS, in its own output folder,
        and the specification and integration notes say that the part has base masks of its own.
-     - That run: ``PASS drc 3 of 3 items passed, 1051 s`` on round 1's GDS on the development build (run record
-       *Compact derivative at 110 MHz: reading and timing round 1*).
+     - That run: ``PASS drc 3 of 3 items passed, 1014 s`` on the 110 MHz GDS in release 2.1's clean run at commit
+       7fc486a (1,051 s on the development build), and the specification's and integration notes' sections on the
+       part's base masks.
    * - F32
      - The late-change rule has each round proved equivalent and signed off, but the plan's configuration read one
        folder, so with two rounds the first round's database would stand on the flow's timing alone.

@@ -527,7 +527,10 @@ Each folder gets the views listed under Views, written from its own finished lay
 LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. In release 2.0's
 clean run (commit 67080c7) the abstracts of the two folders had identical pins (258 pins, 338 pin shapes), SIZE and
 OVERLAP outline (``make compact-views``), each folder's Liberty matched its own static timing at the three corners,
-and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns.
+and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns. In
+release 2.1's clean run (commit 7fc486a) the abstract of the 110 MHz folder had identical pins, SIZE and OVERLAP
+outline to both others (``make compact-110-views``), its Liberty matched its static timing at the three corners, and
+its functional SDC carries a 9.091 ns core_clk.
 
 The 110 MHz folder has the same netlist as the other two with three cells of a larger drive (``_24468_``,
 ``_24556_`` and ``_32402_``), which also moved by up to 23 um, and those cells' ten nets routed again. Its clock tree,
@@ -657,8 +660,11 @@ What was not checked
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
 - The derivative's record rows were written by ``--record`` runs on the development build at commit edd9cfd, whose
-  databases release 2.0's clean run repeats byte for byte.
-- The 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
+  databases release 2.0's clean run repeats byte for byte. The 110 MHz folder's rows come from a ``--record`` run on
+  round 1's database on the development build, which release 2.1's clean run repeats in its ODB, DEF and netlist.
+- The 110 MHz folder's SRAM clock window (0.3 to 0.8 ns ahead of the register mean) is held at the slow corner, as on
+  the other compact folders. At the fast corner its taps sit 0.207 to 0.335 ns ahead.
+- The L's 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
   0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
   misses 9.091 ns by 0.013 ns at the slow corner, on three endpoints, because the newer revision's cells on that path
   are slower. ``res_ready`` keeps +0.083 ns and the fast-corner hold +0.013 ns (``make grade`` in release 2.0's clean

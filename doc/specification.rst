@@ -1221,6 +1221,8 @@ against the compact's DEF and fails on a moved or changed macro. The part's view
 The resized and moved cells change the active, poly, contact, implant and well layers and the fill, so the 110 MHz part
 has base masks of its own. A metal revision made on the compact base's layers does not apply to it, and a revision of
 the part must be drawn on its own base layers. Its GDS is therefore checked with the kit's extra DRC rules as well.
+The round is recorded in the run record *Compact derivative at 110 MHz: reading and timing round 1*, and the figures
+of the part's clean run in the run record *Release 2.1: the compact part at 110 MHz*.
 
 Repeatability
 ~~~~~~~~~~~~~

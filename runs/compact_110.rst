@@ -4,7 +4,7 @@ Compact derivative at 110 MHz: reading and timing round 1
 These runs made ``build/lumihist_compact_110`` from the compact's finished database (``build/lumihist_compact``,
 release 2.0's bytes) on the development build with the scripts of commit 2c260cc. One round closed 9.091 ns by both Liberty revisions
 with three resized cells. The figures of the shipped database are those of release 2.1's clean run (run record
-*Release 2.1*).
+*Release 2.1: the compact part at 110 MHz*).
 
 Reading at 9.091 ns
 -------------------

@@ -420,4 +420,15 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.503
      - ``compact_110.rst``
-
+   * - Release 2.1, clean ``make signoff`` of nine configurations (SIGNOFF PASS for all, the six shipped ones with the
+       release bars; both extra-rule DRC runs and every own check passing; 2 h 11 min)
+     - 7fc486a
+     - sign-off of all nine databases
+     - +0.585 at 10.0 (L), +0.412 at 9.615 (L), +0.178 at 9.091 (L), +0.655 at 10.0, +0.483 at 9.615, +0.323 at 9.091
+       (compact)
+     - 0.000
+     - +0.040 (L base and functional round), +0.042 (L shipped), +0.074 and +0.073 (compact)
+     - 0
+     - 0
+     - 0.504 (L shipped), 0.503 (compact)
+     - ``release_2_1.rst``

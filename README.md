@@ -9,7 +9,7 @@ afterglow of preceding slots and streams the results over a 64-bit valid/ready l
 | outline | die | databases |
 |---|---|---|
 | L (`lumihist`) | 2611.68 x 2177.28 um box less a north-east notch of 870.72 x 869.40 um for the link serializer: 4.929 mm2 of die, 4.827 mm2 of core, 52% at floorplan | 100, 104 and 110 MHz (release 1.4) |
-| compact rectangle (`lumihist_compact`) | 2076.48 x 1769.04 um: 3.673 mm2 of die, 3.591 mm2 of core, 70.0% at floorplan | 100 and 104 MHz (release 2.0), 110 MHz (release 2.1, in progress) |
+| compact rectangle (`lumihist_compact`) | 2076.48 x 1769.04 um: 3.673 mm2 of die, 3.591 mm2 of core, 70.0% at floorplan | 100 and 104 MHz (release 2.0), 110 MHz (release 2.1) |
 
 The L's three databases are one layout signed off at three core clock periods, built by ECO rounds on the routed base
 of release 1.1, with the spare cells and the REVISION register of release 1.3 (it reads 0x00000103). The compact
@@ -24,10 +24,11 @@ masks of its own. The compact part is 25.5% smaller than the L.
 
 ## Targets and results
 
-Every figure comes from release 2.0's clean `make signoff` at commit 67080c7 (`runs/release_2_0.rst`), which built
-all eight databases and signed off all eight configurations, the five shipped ones with the release bars, in 3 h 6 min.
-The L's databases in it are release 1.4's bytes, and the compact ones those of the development build at commit edd9cfd
-on which the derivative was closed (`runs/compact_closure.rst`). Sign-off is the `signoff` command, and only a run that
+Every figure comes from release 2.1's clean `make signoff` at commit 7fc486a (`runs/release_2_1.rst`), which built
+all nine databases and signed off all nine configurations, the six shipped ones with the release bars, in 2 h 11 min.
+The L's six databases and the compact's two in it are release 2.0's bytes (commit 67080c7, `runs/release_2_0.rst`),
+with the same sign-off figures, and the compact 110 MHz database is that of the development build on which its round
+was signed off (`runs/compact_110.rst`). Sign-off is the `signoff` command, and only a run that
 ends in `SIGNOFF PASS` is signed off. Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 1.4 are
 in `runs/releases.rst`.
 
@@ -48,25 +49,27 @@ in `runs/releases.rst`.
 | Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.026% (0.31 mV) | 0.027% (0.33 mV) | 0.028% (0.34 mV) | 0.029% (0.35 mV) | 0.031% (0.37 mV) | 0.032% (0.38 mV) |
 | Registers at ports within 500 ps of the mean clock arrival | 0.201 ns | 0.201 ns | 0.201 ns | 0.192 ns | 0.192 ns | 0.192 ns |
 | Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, all within | the same | the same | met, worst tree pin 0.593 ns | the same | met, worst tree pin 0.593 ns |
-| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules; the extra rules passed on this layout in release 1.4's `--only drc` run (2,192 s) and on the shared base layers in the base, functional-round and spare runs; LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,540 s), LVS clean, no TopMetal2 shape | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,051 s), LVS clean, no TopMetal2 shape |
+| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules; the extra rules passed on this layout in release 1.4's `--only drc` run (2,192 s) and on the shared base layers in the base, functional-round and spare runs; LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,019 s), LVS clean, no TopMetal2 shape | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run (1,014 s), LVS clean, no TopMetal2 shape |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 16 of 20 | the same RTL | the same RTL | 99.8%, 99.7%, 29 of 30 and 16 of 20 | the same | the same |
 | Power on the workload, of which the clock | 32.90 mW, 6.52 mW | 33.21 mW, 6.76 mW | 34.09 mW, 7.13 mW | 33.27 mW, 6.94 mW | 33.61 mW, 7.20 mW | 34.51 mW, 7.58 mW |
-| Full sign-off | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (30 passed) | SIGNOFF PASS, release bars (30 passed) | SIGNOFF PASS (30 passed), with `--record`, development build |
+| Full sign-off | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (31 passed) | SIGNOFF PASS, release bars (30 passed) | SIGNOFF PASS, release bars (30 passed) | SIGNOFF PASS, release bars (31 passed) |
 
 The 52% and 70.0% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
 shift-mode setup, port-register, coverage and mutant figures are those of the same runs' sign-off reports, and the
-kit-Liberty rows come from `eco/grade_read.tcl` on the finished databases. The compact 110 MHz column is not yet from a
-clean run: it comes from the development build with the scripts of commit 2c260cc, whose round and sign-off are
-recorded in `runs/compact_110.rst`.
+kit-Liberty rows come from `eco/grade_read.tcl` on the finished databases.
 
 ## What is closed and what is open
 
-In progress for release 2.1: the compact part's 110 MHz database is one timing round on the compact layout (three
-cells resized and three moved, no cell added). It is closed in the flow at 9.091 ns by both Liberty revisions
-(+0.131 ns by the kit's, +0.323 ns by the platform's, hold +0.048 ns and +0.073 ns) and signed off on the development
-build (SIGNOFF PASS, 30 passed, and the kit's extra DRC rules in a run of its own), with the compact's tree, hold
-cells and spares unchanged (`runs/compact_110.rst`). Its clean `make signoff` has not been run yet, so it is not
-released.
+Closed in release 2.1 (commit 7fc486a):
+
+- The compact part ships at 110 MHz. One timing round on the compact layout resized three cells (three moved, none
+  added), and the flow meets 9.091 ns in both modes at both corners by both Liberty revisions (setup +0.131 ns by the
+  kit's and +0.323 ns by the platform's, hold +0.048 ns and +0.073 ns, TNS 0), with the compact's tree, hold cells and
+  spares unchanged (`runs/compact_110.rst`). It has base masks of its own, and its GDS passed the kit's extra DRC
+  rules.
+- One clean `make signoff` at commit 7fc486a built the nine databases and signed off the nine configurations, the six
+  shipped ones with the release bars, with both extra-rule DRC runs and every own check passing
+  (`runs/release_2_1.rst`). No run was killed: the highest peak was 10.86 GiB with four runs side by side.
 
 Closed in release 2.0 (commit 67080c7):
 
@@ -74,9 +77,6 @@ Closed in release 2.0 (commit 67080c7):
   spares designed in at placement, and closed in the flow at 9.615 ns by both Liberty revisions with no cell over the
   hold-cell limit (536 of 753), a register spread of 0.442 ns (limit 0.50 ns) and every clock-tree pin within 0.6 ns
   (`runs/compact_placement.rst`, `runs/compact_closure.rst`). Its sign-off figures are in the table above.
-- One clean `make signoff` at commit 67080c7 built the eight databases and signed off the eight configurations, all
-  passing, with every own check passing (`runs/release_2_0.rst`). No sign-off run was killed: the highest peak was
-  10.30 GiB with four runs side by side.
 - The rebuild repeats: the scan stage no longer frees objects in the heap's order, so the clean run rebuilt the L's
   six databases equal byte for byte to release 1.4's and the compact ones to the development build's
   (`runs/route_repeat.rst`). `make signoff` checks the rebuilt spare GDS against a committed digest of the released
@@ -84,26 +84,29 @@ Closed in release 2.0 (commit 67080c7):
 - CI runs the derivative's flow through placement, its floorplan check and its early and placement sign-off in four
   groups side by side, in 642 s.
 
-Open, in short (`runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
+Open, in short (`runs/release_2_1.rst`, `runs/release_2_0.rst` and `runs/releases.rst`, Open items and limits of the checks, give each in full):
 
-- Mutants 11, 96, 100 and 103 survive in every shipped run and 90 in four of them. In the compact 104 MHz run the
-  sign-off set 90 aside by its rule and drew 110 in its place (`wr_q` of `u_update_01` loaded without an update), which
-  survived too. The testbench is locked, so these stand as listed misses.
-- By the kit's Liberty 0.1.4 the 110 MHz grade's first afterglow cycle misses 9.091 ns by 0.013 ns. Sign-off reads the
-  platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths.
+- Mutants 11, 96, 100, 103 and 110 survive in every shipped run of release 2.1, where sign-off set 90 aside by its rule
+  and drew 110 (`wr_q` of `u_update_01` loaded without an update). The testbench is locked, so these stand as listed
+  misses.
+- By the kit's Liberty 0.1.4 the first afterglow cycle of the L's 110 MHz grade misses 9.091 ns by 0.013 ns. Sign-off
+  reads the platform's 0.1.3, faster by 0.1 to 0.27 ns on the critical paths. The compact 110 MHz part meets both.
 - Seventeen spare flops of the L sit up to 519 um from their cluster's gates. The metal round keeps changed nets off
   Metal5, and the 104 MHz round cannot yet mend a path with spare cells.
 - The four-state simulation runs on the RTL as Yosys elaborates it. Counts of 8192 and more are reached only through
   the SRAM model's backdoor, and no N = 15 section is run to its last orbit.
 - The SRAMs are black boxes to DRC and LVS, the density rules fail on the block alone (*lumihist integration notes*,
   Metal fill and density), the IR drop is static on one workload, and TM2.bR is measured by our own script.
+- The compact 110 MHz part cannot take a metal revision made on the other compact folders' base layers, and no
+  revision of either mask set has been made.
 - The clock tree stage estimates wires with an RC from one routed L layout. On the rectangle its long branches read a
   third slower once extracted, which the derivative's settings allow for.
 
 ## Rebuilding a release
 
-`make signoff` at this commit builds release 2.0's eight databases (commit 67080c7): the L's six, which are release
-1.4's (commit 1805fae), and the two compact ones, and the compact 110 MHz database on top of them. Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0
+`make signoff` at this commit builds release 2.1 (commit 7fc486a): release 2.0's eight databases, the L's six, which
+are release 1.4's (commit 1805fae), and the compact's two, and the compact 110 MHz database. Release 2.0 (commit
+67080c7) is rebuilt by `make signoff` at its commit, with the same bytes. Releases 1.3 (commit b563e4e), 1.2 (commit e029b87), 1.1 (commit 014294a) and 1.0
 (commit 4b02d78) are rebuilt by `make signoff` at their commits. `make gds` rebuilds the frozen base of release 1.1
 under `build/lumihist/`, `make mask` the functional round of release 1.2, `make spare` the spare database, `make metal`
 the 100 MHz database, `make eco` the 104 MHz one and `make grade` the 110 MHz one. `make compact-gds compact-104` builds
@@ -135,10 +138,10 @@ with Z3, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` comman
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
 | `make signoff` | rebuilds the nine databases to GDS, signs them off four at a time with three jobs each (the six shipped ones with the release bars, and the two compact GDS with base layers of their own once more with the kit's extra DRC rules), records each run's peak memory, and runs the own checks on each: clock report, scan shift and four-state simulations, cell counts, hold cells, TopMetal2 spacing, spare reach, layer comparisons and the base-layer digest, the rounds' cell totals, the operating-range tests and the views |
 
-CI aims at 20 minutes. `.ci/run` passed on a clean clone with an empty HOME at commit edd9cfd in 642 s after copying
-the sources, beside a build of the derivative. Its groups took 392 s (bench, coverage and mutants), 526 s (shipped
-function 316 s, proof 210 s), 642 s (the L's flow 584 s, early sign-off 31 s, placement sign-off 21 s, floorplan check
-6 s) and 283 s (the derivative's flow and checks 168 s, early sign-off 30 s, placement sign-off 19 s, the rest 66 s).
+CI aims at 20 minutes. `.ci/run` passed on a clean clone with an empty HOME at commit 2a0f1c0 in 367 s after copying
+the sources. Its groups took 278 s (bench, coverage and mutants), 258 s (shipped function 175 s, proof 83 s), 367 s
+(the L's flow 335 s, early sign-off 17 s, placement sign-off 12 s, floorplan check 3 s) and 165 s (the derivative's
+flow and checks 102 s, early sign-off 15 s, placement sign-off 11 s, the rest 37 s).
 
 Build products go to `build/`, which may be a link to a cache folder.
 

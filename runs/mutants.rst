@@ -84,3 +84,10 @@ The saturation run now loads counter words of 8192 to 65535 through a backdoor o
 modules and 15 of 20 in control logic, and left 11, 90, 95, 99, 102 and 109 (98, 101 and 108 in the table above). The draw of release 1.2 mutates the patched copy (``lumihist_mask_eco``, commit
 e029b87) and gave 29 of 30 and 16 of 20. Its survivors 11, 90, 96, 100 and 103 are the survivors 11, 90, 95, 98 and 101 of the
 tables above, renumbered because the patch moved the draw, and keep the reasons given there.
+
+In release 2.0's compact 104 MHz run and in all six shipped runs of release 2.1's clean run (commit 7fc486a), sign-off
+set mutant 90 aside by its rule and drew 110, which survived. Mutant 110 makes ``update_valid`` of ``u_update_01``
+true as the condition of the ``wr_q`` load (``rtl/bank_updater.sv`` line 174, which neither patch changes). That is
+the mutation of survivor 108 of the base draw in the first table, so its reason stands for 110. It was not applied by
+hand to the patched copy. The score of these runs stays 29 of 30 and 16 of 20, with 11, 96, 100, 103 and 110
+surviving.

@@ -202,8 +202,10 @@ Open
 
 - By the kit's Liberty 0.1.4 the L's 110 MHz grade still misses 9.091 ns by 0.013 ns on its first afterglow cycle.
   Sign-off reads 0.1.3. The compact part at 110 MHz meets 9.091 ns by both.
-- Mutants 11, 96, 100, 103 and 110 survive in every shipped run (run record *Mutants run*). The testbench is locked,
-  so no test was added, and they stand as listed misses.
+- Mutants 11, 96, 100, 103 and 110 survive in every shipped run (run record *Mutants run*). Mutant 110 is the
+  mutation of the base draw's survivor 108 on the same line of the bank updater, so its reason stands, but it was not
+  applied by hand to the patched copy. The testbench is locked, so no test was added, and they stand as listed
+  misses.
 - The 110 MHz part has base masks of its own, so a metal revision of the compact must be drawn twice, once on the
   base layers of the 100 and 104 MHz database and once on the 110 MHz database's. Neither has been made.
 - ``nets_rerouted`` in sign-off reads 16 where the round counted 10 nets routed again, and the difference was not

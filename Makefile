@@ -24,32 +24,36 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys
 
-# Sources. The design's own list serves once the top is in, and until
-# then the block's modules with a local stand-in top under the build folder.
-ifneq ($(wildcard rtl/lumihist.sv),)
-RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.sv))
-else
-RTL_FILES := $(wildcard rtl/*.sv) $(wildcard $(BUILD)/placeholder/lumihist.sv)
-endif
+# Sources. The frozen RTL stays as it is, and the flow synthesizes a copy
+# with the patches of releases 1.2 and 1.3 and the function repairs, made by
+# eco/eco.mk. The repairs' tests come in a patch of their own, so that a
+# change to them alone leaves the netlist as it is.
+REPAIR := build/lumihist_repair
+REPAIR_SRC := $(REPAIR)/src
+REPAIR_PATCHES := eco/mask.patch eco/revision.patch eco/repair.patch
+RTL_FILES := $(addprefix $(REPAIR_SRC)/,$(shell jq -r '.files[]' design.json))
 export RTL_FILES
+XPROP_DESIGN := $(REPAIR)/design.json
 
 SETTINGS := flow/settings.tcl
 SDC := $(wildcard constraints/*.sdc)
+# The flow's stages read the functional constraints alone
+FLOW_SDC := constraints/lumihist_func.sdc constraints/lumihist_common.sdc
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/scan_flops.v flow/abc_delay.script $(SETTINGS)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)
 PDN_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl $(SDC) $(SETTINGS)
-TIMING_INPUTS := $(BUILD)/placed.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
-SCAN_INPUTS := $(BUILD)/placed.odb flow/scan.tcl $(SDC) $(SETTINGS)
-CTS_INPUTS := $(BUILD)/scanned.odb flow/cts.tcl $(SDC) $(SETTINGS)
+PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl $(FLOW_SDC) $(SETTINGS)
+TIMING_INPUTS := $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_SDC) $(SETTINGS)
+SCAN_INPUTS := $(BUILD)/placed.odb flow/scan.tcl $(FLOW_SDC) $(SETTINGS)
+CTS_INPUTS := $(BUILD)/scanned.odb flow/cts.tcl $(FLOW_SDC) $(SETTINGS)
 CLOCK_REPORT_INPUTS := $(BUILD)/cts.odb scripts/report_clocks.tcl $(SDC) $(SETTINGS)
-CTS_TIMING_INPUTS := $(BUILD)/cts.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
-ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl $(SDC) $(SETTINGS)
-HOLD_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/hold.tcl flow/corner_spef.tcl $(SDC) $(SETTINGS)
+CTS_TIMING_INPUTS := $(BUILD)/cts.odb flow/report_timing.tcl $(FLOW_SDC) $(SETTINGS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl $(FLOW_SDC) $(SETTINGS)
+HOLD_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/hold.tcl flow/corner_spef.tcl $(FLOW_SDC) $(SETTINGS)
 FINISH_INPUTS := $(BUILD)/hold.odb flow/finish.tcl $(SETTINGS)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.py
-FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(SDC) $(SETTINGS)
+FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(FLOW_SDC) $(SETTINGS)
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
 # Hand-off views of both databases (flow/views.mk)
@@ -244,24 +248,24 @@ include flow/compact/compact.mk
 include flow/compact/speed.mk
 include scripts/base_layers.mk
 include tests/tests.mk
+-include tests/reset_skew.mk
 include scripts/power.mk
 
-# Sign-off of the nine databases from the checkout to GDS, each with its
-# own configuration, and the project's own checks on each: the frozen base
-# (release 1.1), the functional round of release 1.2, the spare round whose
-# base layers the L's three shipped databases share, the metal-only round at
-# 100 MHz, the 104 MHz and 110 MHz databases on top of it, the compact
-# derivative of release 2.0 at 100 and 104 MHz, and the compact's 110 MHz
-# grade of release 2.1. The sign-off runs and the checks go side by side,
-# since much of each run is spent in single-threaded decks.
+# Sign-off of the seven databases from the checkout to GDS, each with its
+# own configuration, and the project's own checks on each: the L's base,
+# its spare round at 100 MHz, whose base layers the L's three shipped
+# databases share, the 104 MHz and 110 MHz databases on top of it, and the
+# compact derivative at 100, 104 and 110 MHz. The sign-off runs and the
+# checks go side by side, since much of each run is spent in single-threaded
+# decks. The functional and metal rounds of releases 1.2 and 1.3 ran on
+# release 1.1's base, and their targets below are kept outside this list.
+REPAIR_CHECKS := reset-skew reset-skew-selftest
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
-MASK_CHECKS := check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask mask-cells mask-cells-selftest check-tm2-mask
 SPARE_CHECKS := check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare \
-    check-tm2-spare check-spare-reach check-spare-reach-selftest check-base-layers check-base-layers-selftest
-METAL_CHECKS := check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal \
-    check-layers-metal check-layers-selftest check-spare-reach-metal
+    check-tm2-spare check-spare-reach check-spare-reach-selftest check-base-layers check-base-layers-selftest \
+    check-layers-selftest
 ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells eco-cells-selftest check-tm2-eco \
     check-layers-eco
 GRADE_CHECKS := check-clocks-110 check-scan-110 check-xprop-110 check-cells-110 eco-cells-110 check-tm2-110 \
@@ -291,8 +295,8 @@ check-scan-selftest-spare: $(SPARE)/final.v
 	@$(MAKE) --no-print-directory check-scan-spare-selftest \
 	    SCAN_DESIGN=$(SPARE)/final.v SCAN_CHAINS=$(SPARE)/round/scan_chains.txt
 
-check-xprop-spare: $(SPARE)/final.v $(MASK)/design.json
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(SPARE)/final.v XPROP_DESIGN=$(MASK)/design.json
+check-xprop-spare: $(SPARE)/final.v $(REPAIR)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(SPARE)/final.v XPROP_DESIGN=$(REPAIR)/design.json
 
 check-cells-spare: $(SPARE)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(SPARE)/final.odb
@@ -320,10 +324,10 @@ check-layers-metal: $(METAL)/final.gds $(SPARE)/final.gds
 	    LAYERS_REFERENCE=$(SPARE)/final.gds LAYERS_GDS=$(METAL)/final.gds
 
 check-scan-eco: $(ECO)/final.v
-	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v SCAN_CHAINS=$(METAL)/round/scan_chains.txt
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(ECO)/final.v SCAN_CHAINS=$(SPARE)/round/scan_chains.txt
 
-check-xprop-eco: $(ECO)/final.v $(METAL)/design.json
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v XPROP_DESIGN=$(METAL)/design.json
+check-xprop-eco: $(ECO)/final.v $(REPAIR)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO)/final.v XPROP_DESIGN=$(REPAIR)/design.json
 
 check-cells-eco: $(ECO)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO)/final.odb
@@ -336,10 +340,10 @@ check-clocks-110: $(GRADE)/final.odb $(GRADE)/final.spef scripts/report_clocks.t
 	$(call clock_report,clocks_110,$(GRADE)/final.odb,$(GRADE)/final.spef,CORE_PERIOD=$(GRADE_PERIOD))
 
 check-scan-110: $(GRADE)/final.v
-	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(GRADE)/final.v SCAN_CHAINS=$(METAL)/round/scan_chains.txt
+	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(GRADE)/final.v SCAN_CHAINS=$(SPARE)/round/scan_chains.txt
 
-check-xprop-110: $(GRADE)/final.v $(METAL)/design.json
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(GRADE)/final.v XPROP_DESIGN=$(METAL)/design.json
+check-xprop-110: $(GRADE)/final.v $(REPAIR)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(GRADE)/final.v XPROP_DESIGN=$(REPAIR)/design.json
 
 check-cells-110: $(GRADE)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(GRADE)/final.odb
@@ -354,26 +358,26 @@ check-layers-110: $(GRADE)/final.gds $(SPARE)/final.gds
 # Hand-off views of the base and of the three shipped databases, with the
 # comparison of the abstracts and of each Liberty file against its
 # database's timing
-views: $(BUILD)/final.gds $(METAL)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
-	@$(MAKE) --no-print-directory -f flow/views.mk views views-metal views-eco views-110 compare-views
+views: $(BUILD)/final.gds $(SPARE)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk views views-spare views-eco views-110 compare-views
 
 own-checks:
-	@status=0; for check in $(BASE_CHECKS) $(MASK_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+	@status=0; for check in $(REPAIR_CHECKS) $(BASE_CHECKS) $(SPARE_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
 	    $(COMPACT_CHECKS) $(COMPACT_110_CHECKS) $(VIEW_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
 # The six shipped databases are judged with the release bars too, so that
 # nothing may stand open for them. With the release bars the drc check
-# leaves out the kit's extra rules on a block of this size, so the compact
-# GDS and the compact 110 MHz GDS, which have base layers of their own, get
-# a drc run without them. The L's base layers get theirs in the runs of the
-# base, mask and spare configurations.
-SIGNOFF_CONFIGS := lumihist lumihist_mask_eco lumihist_spare_eco lumihist_metal_eco lumihist_eco lumihist_110 \
+# leaves out the kit's extra rules on a block of this size, so each GDS with
+# base layers of its own (the L's 100 MHz one, which the L's 104 and 110 MHz
+# databases share, and the compact's 100 and 110 MHz ones) gets a drc run
+# without them.
+SIGNOFF_CONFIGS := lumihist lumihist_spare_eco lumihist_eco lumihist_110 \
     lumihist_compact lumihist_compact_104 lumihist_compact_110
-SIGNOFF_RELEASED := lumihist_metal_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104 \
+SIGNOFF_RELEASED := lumihist_spare_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104 \
     lumihist_compact_110
-SIGNOFF_DRC := lumihist_compact_drc lumihist_compact_110_drc
+SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_compact_drc lumihist_compact_110_drc
 
 # Each run as name:configuration:options, the longest first. The runs go
 # SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.1's clean
@@ -384,15 +388,14 @@ SIGNOFF_DRC := lumihist_compact_drc lumihist_compact_110_drc
 # machine's 47.
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
-SIGNOFF_ORDER := lumihist_spare_eco lumihist_mask_eco lumihist lumihist_metal_eco lumihist_eco lumihist_110 \
-    lumihist_compact lumihist_compact_110 lumihist_compact_104 lumihist_compact_drc lumihist_compact_110_drc
+SIGNOFF_ORDER := lumihist_spare_eco lumihist lumihist_eco lumihist_110 lumihist_compact lumihist_compact_110 \
+    lumihist_compact_104 lumihist_spare_eco_drc lumihist_compact_drc lumihist_compact_110_drc
 signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
 SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter $(SIGNOFF_DRC),$(name)),\
     $(name):$(name:_drc=):--only=drc,$(name):$(name):$(call signoff_options,$(name))))
 
-signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing mask $(MASK)/layout.png spare $(SPARE)/layout.png \
-    metal $(METAL)/layout.png $(METAL)/synth.v eco $(ECO)/layout.png grade compact-gds compact-104 $(COMPACT)/layout.png \
-    compact-110 $(COMPACT_110)/layout.png
+signoff: $(BUILD)/final.gds $(BUILD)/layout.png final-timing spare $(SPARE)/layout.png eco $(ECO)/layout.png grade \
+    compact-gds compact-104 $(COMPACT)/layout.png compact-110 $(COMPACT_110)/layout.png
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I{} bash -c \
 	    'IFS=: read -r name config options <<< "{}"; \

@@ -1,10 +1,13 @@
-# ECO rounds on the routed base database: the functional round of release
-# 1.2 (the mask at section starts), then the timing rounds that take its
-# database to 104 MHz
+# The function's copy with every patch, and the rounds on the routed base
+# database: spare cells, then the 104 MHz and 110 MHz timing rounds. The
+# functional round of release 1.2 and the metal round of release 1.3 stay
+# below as they ran on release 1.1's base, outside make signoff.
 #   included by the Makefile after the base flow's variables
 
 ECO ?= build/lumihist_eco
-ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(SDC)
+ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(FLOW_SDC)
+# Reports that time the shift mode as well
+ECO_REPORT_SDC := constraints/lumihist_shift.sdc
 ECO_MODES := func shift
 ECO_CORNERS := slow fast
 
@@ -20,7 +23,23 @@ MASK_RENAMED := config_event=u_registers.commit_in_flight
 MASK_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: mask-src mask mask-timing mask-cells mask-cells-selftest mask-paths
+.PHONY: repair-src mask-src mask mask-timing mask-cells mask-cells-selftest mask-paths
+
+# Copy of the sources with the patches of releases 1.2 and 1.3 and the
+# function repairs with their tests, which the base and the compact build
+repair-src: $(REPAIR)/design.json
+
+INPUTS_repair_src := REPAIR_SRC_INPUTS
+REPAIR_SRC_INPUTS := $(MASK_COPIED) $(REPAIR_PATCHES)
+$(STAMPS)/repair_src.sha256: $(REPAIR_SRC_INPUTS)
+
+$(REPAIR_SRC)/design.json $(RTL_FILES) &: $(STAMPS)/repair_src.sha256
+	rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC)
+	cp --parents $(MASK_COPIED) $(REPAIR_SRC)/
+	for patch in $(REPAIR_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REPAIR_SRC) < $$patch || exit 1; done
+
+$(REPAIR)/design.json: $(REPAIR_SRC)/design.json
+	jq --arg prefix $(REPAIR_SRC)/ '$(MASK_DESIGN_PATHS)' $< > $@.new && mv $@.new $@
 
 mask-src: $(MASK)/design.json
 mask: $(MASK)/final.gds mask-timing mask-paths
@@ -77,7 +96,7 @@ $(MASK)/layout.png: $(MASK)/final.def scripts/draw_layout.py
 
 # Timing of the functional round at 10 ns, both corners and modes
 INPUTS_mask_timing := MASK_TIMING_INPUTS
-MASK_TIMING_INPUTS := $(MASK)/round/final.odb $(MASK)/round/final.spef eco/report.tcl $(ECO_COMMON)
+MASK_TIMING_INPUTS := $(MASK)/round/final.odb $(MASK)/round/final.spef eco/report.tcl $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/mask_timing.sha256: $(MASK_TIMING_INPUTS)
 
 $(MASK)/round/timing.txt: $(STAMPS)/mask_timing.sha256
@@ -103,11 +122,11 @@ mask-cells: $(BUILD)/final.def $(MASK)/final.def
 
 eco: $(ECO)/final.gds eco-timing
 
-# The 104 MHz database keeps the metal database's layout: its round may use
+# The 104 MHz database keeps the spare database's layout: its round may use
 # spare cells and wires only, and it checks first whether the period needs
 # either. It stops with the paths that are short of sign-off's bars.
 INPUTS_eco_round1 := ECO_INPUTS_1
-ECO_INPUTS_1 := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/round1.tcl $(ECO_COMMON)
+ECO_INPUTS_1 := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/round1.tcl $(ECO_COMMON)
 $(STAMPS)/eco_round1.sha256: $(ECO_INPUTS_1)
 
 $(ECO)/round1/check.txt: $(STAMPS)/eco_round1.sha256
@@ -115,14 +134,14 @@ $(ECO)/round1/check.txt: $(STAMPS)/eco_round1.sha256
 	$(call run_stage,eco_round1_fast,env CORNER=fast $(OPENROAD) eco/round1.tcl)
 	cat $(ECO)/round1/check_slow.txt $(ECO)/round1/check_fast.txt > $@
 
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds &: $(ECO)/round1/check.txt $(METAL)/final.gds
-	for view in odb def v spef gds; do cp $(METAL)/final.$$view $(ECO)/final.$$view; done
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds &: $(ECO)/round1/check.txt $(SPARE)/final.gds
+	for view in odb def v spef gds; do cp $(SPARE)/final.$$view $(ECO)/final.$$view; done
 
 $(ECO)/layout.png: $(ECO)/final.def scripts/draw_layout.py
 	$(call run_stage,eco_picture,env DEF=$(ECO)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
 
 INPUTS_eco_timing := ECO_TIMING_INPUTS
-ECO_TIMING_INPUTS := $(ECO)/final.odb $(ECO)/final.spef eco/report.tcl $(ECO_COMMON)
+ECO_TIMING_INPUTS := $(ECO)/final.odb $(ECO)/final.spef eco/report.tcl $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/eco_timing.sha256: $(ECO_TIMING_INPUTS)
 
 # Timing at 9.615 ns at both corners in both modes, one session each
@@ -138,11 +157,10 @@ $(ECO)/timing.txt: $(STAMPS)/eco_timing.sha256
 
 eco-timing: $(ECO)/timing.txt
 
-# Cells touched by all rounds together, the functional one included, against
-# 4% of the base's cells. Removed cells count too, and only the functional
-# round's dead gates may be removed.
+# Cells touched by all rounds together, spare cells included, against 4% of
+# the base's cells. Removed cells count too.
 eco-cells: $(BUILD)/final.def $(ECO)/final.def
-	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(ECO)/final.def --removable $(MASK)/round/cells.txt
+	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(ECO)/final.def
 
 # The count must fail on a copy of the base whose first 1,400 two-drive
 # buffers were given four-drive ones
@@ -183,8 +201,8 @@ mask-cells-selftest: $(BUILD)/final.def $(MASK)/final.def tests/drop_component.p
 	    grep '^FAIL' build/checks/mask_cells/dropped.log
 
 
-# Spare round of release 1.3: spare clusters in the base layers of the
-# functional round's database, function unchanged
+# Spare round: spare clusters in the base layers of the routed base
+# database, function unchanged
 SPARE_SITE_REACH := 235
 
 .PHONY: spare spare-timing
@@ -192,15 +210,15 @@ SPARE_SITE_REACH := 235
 spare: $(SPARE)/final.gds spare-timing
 
 INPUTS_spare_sites := SPARE_SITES_INPUTS
-SPARE_SITES_INPUTS := $(MASK)/final.def eco/spare_sites.py
+SPARE_SITES_INPUTS := $(BUILD)/final.def eco/spare_sites.py
 $(STAMPS)/spare_sites.sha256: $(SPARE_SITES_INPUTS)
 
 $(SPARE)/sites.tcl: $(STAMPS)/spare_sites.sha256
 	@mkdir -p $(SPARE)
-	$(call run_stage,spare_sites,python3 eco/spare_sites.py --def $(MASK)/final.def --reach $(SPARE_SITE_REACH) --tcl $@)
+	$(call run_stage,spare_sites,python3 eco/spare_sites.py --def $(BUILD)/final.def --reach $(SPARE_SITE_REACH) --tcl $@)
 
 INPUTS_spare_round := SPARE_ROUND_INPUTS
-SPARE_ROUND_INPUTS := $(MASK)/final.odb $(MASK)/final.spef $(MASK)/round/scan_chains.txt $(SPARE)/sites.tcl \
+SPARE_ROUND_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(REPORTS)/scan_chains.txt $(SPARE)/sites.tcl \
     eco/spare_round.tcl eco/spare_cluster.txt $(ECO_COMMON)
 $(STAMPS)/spare_round.sha256: $(SPARE_ROUND_INPUTS)
 
@@ -217,7 +235,7 @@ $(SPARE)/layout.png: $(SPARE)/final.def scripts/draw_layout.py
 	$(call run_stage,spare_picture,env DEF=$(SPARE)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
 
 INPUTS_spare_timing := SPARE_TIMING_INPUTS
-SPARE_TIMING_INPUTS := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/report.tcl $(ECO_COMMON)
+SPARE_TIMING_INPUTS := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/report.tcl $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/spare_timing.sha256: $(SPARE_TIMING_INPUTS)
 
 $(SPARE)/round/timing.txt: $(STAMPS)/spare_timing.sha256
@@ -282,7 +300,7 @@ $(METAL)/layout.png: $(METAL)/final.def scripts/draw_layout.py
 	$(call run_stage,metal_picture,env DEF=$(METAL)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
 
 INPUTS_metal_timing := METAL_TIMING_INPUTS
-METAL_TIMING_INPUTS := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/report.tcl $(ECO_COMMON)
+METAL_TIMING_INPUTS := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/report.tcl $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/metal_timing.sha256: $(METAL_TIMING_INPUTS)
 
 $(METAL)/round/timing.txt: $(STAMPS)/metal_timing.sha256
@@ -298,11 +316,11 @@ $(METAL)/round/timing.txt: $(STAMPS)/metal_timing.sha256
 metal-timing: $(METAL)/round/timing.txt
 
 
-# The 110 MHz grade of release 1.4. Its rounds may use spare cells and wires
-# only, so that it keeps the spare database's base layers. It first times
-# the metal database at the grade's period, in both modes at both corners,
+# The 110 MHz grade. Its rounds may use spare cells and wires only, so that
+# it keeps the spare database's base layers. It first times the spare
+# database at the grade's period, in both modes at both corners,
 # with the Liberty that sign-off reads and with the kit's newer one. Where
-# nothing is short by the first, the grade is the metal database as it
+# nothing is short by the first, the grade is the spare database as it
 # stands, and the second is kept as a record.
 GRADE ?= build/lumihist_110
 GRADE_MODES := func shift
@@ -322,13 +340,13 @@ GRADE_DESIGN_PERIOD := if .clocks[0].port != "core_clk" then error("core_clk is 
 
 # The grade's design file gives core_clk its period, so that every bench
 # run, the gate simulations and the throughput figures are made at 9.091 ns
-$(GRADE)/design.json: $(METAL)/design.json
+$(GRADE)/design.json: $(REPAIR)/design.json
 	@mkdir -p $(GRADE)
 	jq --argjson period $(GRADE_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
 
 INPUTS_grade_check := GRADE_CHECK_INPUTS
-GRADE_CHECK_INPUTS := $(METAL)/round/final.odb $(METAL)/round/final.spef eco/grade_read.tcl eco/group_paths.py \
-    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON)
+GRADE_CHECK_INPUTS := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/grade_read.tcl eco/group_paths.py \
+    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/grade_check.sha256: $(GRADE_CHECK_INPUTS)
 
 # One session a corner and mode, for each Liberty set
@@ -338,7 +356,7 @@ $(GRADE)/check/paths.txt: $(STAMPS)/grade_check.sha256
 	    log=$(GRADE)/check/$$liberty/$${mode}_$$corner.log; mkdir -p $(GRADE)/check/$$liberty; \
 	    files=; [ $$liberty = signoff ] && { [ $$corner = slow ] && files="$(GRADE_LIBERTY_signoff_slow)" || \
 	        files="$(GRADE_LIBERTY_signoff_fast)"; }; \
-	    env $${files:+LIBERTY="$$files"} DATABASE=$(METAL)/round OUT_DIR=$(GRADE)/check/$$liberty MODE=$$mode \
+	    env $${files:+LIBERTY="$$files"} DATABASE=$(SPARE)/round OUT_DIR=$(GRADE)/check/$$liberty MODE=$$mode \
 	        CORNER=$$corner PERIOD=$(GRADE_PERIOD) SLACK_BAR=0.3 $(OPENROAD) eco/grade_read.tcl > $$log 2>&1 || \
 	        { tail -5 $$log; exit 1; }; \
 	done; done; done; echo $$(( $$(date +%s) - start )) > $(LOGS)/grade_check.seconds
@@ -346,12 +364,12 @@ $(GRADE)/check/paths.txt: $(STAMPS)/grade_check.sha256
 	    --record kit=$(GRADE)/check/kit > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
-$(GRADE)/final.odb $(GRADE)/final.def $(GRADE)/final.v $(GRADE)/final.spef $(GRADE)/final.gds &: $(GRADE)/check/paths.txt $(METAL)/final.gds
-	for view in odb def v spef gds; do cp $(METAL)/final.$$view $(GRADE)/final.$$view; done
+$(GRADE)/final.odb $(GRADE)/final.def $(GRADE)/final.v $(GRADE)/final.spef $(GRADE)/final.gds &: $(GRADE)/check/paths.txt $(SPARE)/final.gds
+	for view in odb def v spef gds; do cp $(SPARE)/final.$$view $(GRADE)/final.$$view; done
 
 grade-timing: $(GRADE)/check/paths.txt
 
 # Every round from the base together, spare cells included, against 4% of
 # the base's cells
 eco-cells-110: $(BUILD)/final.def $(GRADE)/final.def
-	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(GRADE)/final.def --removable $(MASK)/round/cells.txt
+	python3 scripts/eco_cells.py --base $(BUILD)/final.def --eco $(GRADE)/final.def

@@ -1,25 +1,25 @@
-# Timing round of the 104 MHz database on the metal database, core_clk at 9.615 ns
+# Timing round of the 104 MHz database on the spare database, core_clk at 9.615 ns
 #
 # The round may use spare cells and change wires, and nothing in the base
-# layers. It first times the metal database at the ECO period, one corner a
+# layers. It first times the spare database at the ECO period, one corner a
 # session as sign-off does, and stops with the worst paths of a corner that
 # is short of sign-off's bars. Where nothing is short the database goes on
 # unchanged.
 source flow/settings.tcl
 source eco/settings.tcl
 set round_dir $eco_dir/round1
-set metal_dir build/lumihist_metal
+set start_dir build/lumihist_spare
 set corner $::env(CORNER)
 file mkdir $round_dir
 
 read_views $corner
 set_thread_count $eco_threads
-read_db $metal_dir/round/final.odb
+read_db $start_dir/round/final.odb
 set ::env(CORE_PERIOD) $eco_period
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-write_corner_spef $metal_dir/round/final.spef $round_dir/input_$corner.spef $corner
+write_corner_spef $start_dir/round/final.spef $round_dir/input_$corner.spef $corner
 read_spef $round_dir/input_$corner.spef
 file delete $round_dir/input_$corner.spef
 

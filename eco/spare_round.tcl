@@ -1,4 +1,4 @@
-# Spare round of release 1.3 on the routed database of the functional round, core_clk at 10 ns
+# Spare round on the routed base database, core_clk at 10 ns
 #
 # Spare clusters go into the base layers at the sites that eco/spare_sites.py
 # found where the logic is. Every existing cell stays where it is. Spare
@@ -10,7 +10,7 @@ source eco/settings.tcl
 set eco_period 10.0
 set round spare
 set spare_dir build/lumihist_spare
-set round_input $mask_dir
+set round_input $base_dir
 set round_dir $spare_dir/round
 source eco/open.tcl
 source $spare_dir/sites.tcl
@@ -325,4 +325,4 @@ foreach key [lsort [dict keys $counts]] {
     puts $stream "$key [dict get $counts $key]"
 }
 close $stream
-file copy -force $mask_dir/round/scan_chains.txt $round_dir/scan_chains.txt
+file copy -force $base_dir/reports/scan_chains.txt $round_dir/scan_chains.txt

@@ -1,5 +1,5 @@
 # Hand-off views of the finished databases, and their comparison
-#   make -f flow/views.mk views | views-metal | views-eco | views-110 | compare-views | compare-views-selftest
+#   make -f flow/views.mk views | views-spare | views-eco | views-110 | compare-views | compare-views-selftest
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 BASE_DB := build/lumihist
 ECO_DB := build/lumihist_eco
-METAL_DB := build/lumihist_metal
+SPARE_DB := build/lumihist_spare
 GRADE_DB := build/lumihist_110
 BASE_PERIOD := 10.0
 ECO_PERIOD := 9.615
@@ -17,14 +17,14 @@ GRADE_PERIOD := 9.091
 VIEWS_THREADS ?= 2
 VIEWS_MAKE := $(MAKE) --no-print-directory -f flow/views.mk
 
-.PHONY: views views-metal views-eco views-110 view-files compare-views compare-views-selftest VIEWS_FORCE
+.PHONY: views views-spare views-eco views-110 view-files compare-views compare-views-selftest VIEWS_FORCE
 
 views:
 	@$(VIEWS_MAKE) view-files VIEW_DB=$(BASE_DB) CORE_PERIOD=$(BASE_PERIOD)
 
-views-metal:
-	@test -f $(METAL_DB)/final.odb || { echo "views-metal: no $(METAL_DB)/final.odb yet"; exit 1; }
-	@$(VIEWS_MAKE) view-files VIEW_DB=$(METAL_DB) CORE_PERIOD=$(BASE_PERIOD)
+views-spare:
+	@test -f $(SPARE_DB)/final.odb || { echo "views-spare: no $(SPARE_DB)/final.odb yet"; exit 1; }
+	@$(VIEWS_MAKE) view-files VIEW_DB=$(SPARE_DB) CORE_PERIOD=$(BASE_PERIOD)
 
 views-eco:
 	@test -f $(ECO_DB)/final.odb || { echo "views-eco: no $(ECO_DB)/final.odb yet"; exit 1; }
@@ -118,24 +118,24 @@ $(VIEW_DIR)/lumihist_%.lib: $(VIEW_STAMPS)/liberty_%.sha256
 COMPARE := python3 scripts/compare_views.py
 BASE_VIEWS := $(BASE_DB)/views
 ECO_VIEWS := $(ECO_DB)/views
-METAL_VIEWS := $(METAL_DB)/views
+SPARE_VIEWS := $(SPARE_DB)/views
 GRADE_VIEWS := $(GRADE_DB)/views
 HAVE_ECO := $(wildcard $(ECO_DB)/final.odb)
-HAVE_METAL := $(wildcard $(METAL_DB)/final.odb)
+HAVE_SPARE := $(wildcard $(SPARE_DB)/final.odb)
 HAVE_GRADE := $(wildcard $(GRADE_DB)/final.odb)
 COMPARE_DIR := $(BASE_VIEWS)/compare
 
-compare-views: views $(if $(HAVE_METAL),views-metal) $(if $(HAVE_ECO),views-eco) $(if $(HAVE_GRADE),views-110)
+compare-views: views $(if $(HAVE_SPARE),views-spare) $(if $(HAVE_ECO),views-eco) $(if $(HAVE_GRADE),views-110)
 	@mkdir -p $(COMPARE_DIR)
 	@status=0; \
 	$(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(if $(HAVE_ECO),$(ECO_VIEWS),$(BASE_VIEWS))/lumihist.lef \
 	    | tee $(COMPARE_DIR)/lef.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	if [ -n "$(HAVE_METAL)" ]; then \
-	    $(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(METAL_VIEWS)/lumihist.lef \
+	if [ -n "$(HAVE_SPARE)" ]; then \
+	    $(COMPARE) lef $(BASE_VIEWS)/lumihist.lef $(SPARE_VIEWS)/lumihist.lef \
 	        | tee $(COMPARE_DIR)/lef_metal.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	    mkdir -p $(METAL_VIEWS)/compare; \
-	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(METAL_DB) --views $(METAL_VIEWS) \
-	        | tee $(METAL_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    mkdir -p $(SPARE_VIEWS)/compare; \
+	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(SPARE_DB) --views $(SPARE_VIEWS) \
+	        | tee $(SPARE_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	else echo "compare-views: no metal database yet, so its views were not compared"; fi; \
 	env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(BASE_DB) --views $(BASE_VIEWS) \
 	    | tee $(COMPARE_DIR)/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -146,7 +146,7 @@ compare-views: views $(if $(HAVE_METAL),views-metal) $(if $(HAVE_ECO),views-eco)
 	else echo "compare-views: no ECO database yet, so its views were not compared"; fi; \
 	if [ -n "$(HAVE_GRADE)" ]; then \
 	    mkdir -p $(GRADE_VIEWS)/compare; \
-	    $(COMPARE) lef $(METAL_VIEWS)/lumihist.lef $(GRADE_VIEWS)/lumihist.lef \
+	    $(COMPARE) lef $(SPARE_VIEWS)/lumihist.lef $(GRADE_VIEWS)/lumihist.lef \
 	        | tee $(GRADE_VIEWS)/compare/lef.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	    env THREADS=$(VIEWS_THREADS) $(COMPARE) timing --db $(GRADE_DB) --views $(GRADE_VIEWS) \
 	        | tee $(GRADE_VIEWS)/compare/timing.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \

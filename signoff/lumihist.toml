@@ -1,10 +1,11 @@
-# Sign-off of the lumihist base database (core_clk at 10 ns)
+# Sign-off of the lumihist base database (core_clk at 10 ns), laid out from
+# the copy with every patch
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
     "signoff/lumihist.common.toml",
 ]
-design = "design.json"
+design = "build/lumihist_repair/design.json"
 
 [vars]
 database = "build/lumihist/final.odb"

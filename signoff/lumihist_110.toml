@@ -1,22 +1,21 @@
-# Sign-off of the lumihist 110 MHz database of release 1.4 (core_clk at
-# 9.091 ns). Its layout is the metal database of release 1.3 as it stands,
-# which sign-off times at the grade's period with the bars met.
+# Sign-off of the lumihist 110 MHz database (core_clk at 9.091 ns). Its
+# layout is the spare database as it stands, which sign-off times at the
+# grade's period with the bars met.
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
     "signoff/lumihist.common.toml",
 ]
-# The grade's own design file is the metal copy's with core_clk at 9.091 ns
+# The grade's own design file is the patched copy's with core_clk at 9.091 ns
 design = "$grade/design.json"
 name = "lumihist_110"
 
 [vars]
 grade = "build/lumihist_110"
 
-# The copy with both patches, resynthesized, is the netlist that equiv
-# holds the layout to
+# The base's netlist is the one that equiv holds the layout to
 [files]
-synth = "build/lumihist_metal/synth.v"
+synth = "build/lumihist/synth.v"
 odb = "$grade/final.odb"
 gds = "$grade/final.gds"
 
@@ -34,9 +33,8 @@ sdc = ["constraints/lumihist_shift.sdc"]
 [power]
 workload = "test=workload,seed=1 +period_ns=9.091"
 
-# A metal revision of the spare database like both other shipped
-# databases, so that all three share one set of base layers. Equivalence
-# with the resynthesized copy carries the logic.
+# The spare database as it stands, so that all three shipped databases
+# share one set of base layers
 [frozen]
 start = "build/lumihist_spare/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

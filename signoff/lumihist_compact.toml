@@ -1,4 +1,4 @@
-# Sign-off of lumihist_compact at 100 MHz: release 1.3's function on a
+# Sign-off of lumihist_compact at 100 MHz: the patched function on a
 # rectangle, a base database of its own (core_clk at 10 ns)
 include = [
     "signoff/lumihist.limits.toml",
@@ -6,8 +6,8 @@ include = [
     "signoff/lumihist_compact.power.toml",
     "signoff/lumihist.common.toml",
 ]
-# The copy with both patches and its bench, at the base's 10 ns
-design = "build/lumihist_metal/design.json"
+# The copy with every patch and its bench, at the base's 10 ns
+design = "build/lumihist_repair/design.json"
 name = "lumihist_compact"
 
 [vars]

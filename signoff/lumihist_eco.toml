@@ -1,18 +1,18 @@
-# Sign-off of the lumihist 104 MHz database of release 1.3, made by the timing
-# round on the metal database (core_clk at 9.615 ns)
+# Sign-off of the lumihist 104 MHz database, made by the timing round on the
+# spare database (core_clk at 9.615 ns)
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
     "signoff/lumihist.common.toml",
 ]
-design = "build/lumihist_metal/design.json"
+design = "build/lumihist_repair/design.json"
 name = "lumihist_eco"
 
 [vars]
 database = "build/lumihist_eco/final.odb"
 
 [files]
-synth = "build/lumihist_metal/synth.v"
+synth = "build/lumihist/synth.v"
 odb = "$database"
 gds = "build/lumihist_eco/final.gds"
 

@@ -1,21 +1,20 @@
-# Sign-off of the lumihist spare database of release 1.3, made by the spare
-# round on the functional round's database, with core_clk at the base's 10 ns.
-# Both shipped databases are built on its base layers.
+# Sign-off of the lumihist 100 MHz database, made by the spare round on the
+# base database, with core_clk at the base's 10 ns. The 104 and 110 MHz
+# databases are built on its base layers.
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
     "signoff/lumihist.common.toml",
 ]
-design = "build/lumihist_mask/design.json"
+design = "build/lumihist_repair/design.json"
 name = "lumihist_spare_eco"
 
 [vars]
 database = "build/lumihist_spare/final.odb"
 
-# The spares change no function, so the layout is held to release 1.2's
-# resynthesized copy
+# The spares change no function, so the layout is held to the base's netlist
 [files]
-synth = "build/lumihist_mask/synth.v"
+synth = "build/lumihist/synth.v"
 odb = "$database"
 gds = "build/lumihist_spare/final.gds"
 
@@ -30,7 +29,7 @@ sdc = ["constraints/lumihist_shift.sdc"]
 # Not kept: netlist, which gains the spare cells and their tie cells, and
 # base_layers, since the fill is placed anew around them
 [frozen]
-start = "build/lumihist_mask/final.odb"
+start = "build/lumihist/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["spare_*"]
 reason = "the spare clusters: each spare flop is a new register, clocked from an ungated leaf of its region's tree so that a metal round can use it, and is a new sink of that tree"

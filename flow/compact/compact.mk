@@ -52,22 +52,22 @@ INPUTS_compact_eco := COMPACT_ECO_INPUTS
 INPUTS_compact_finish := COMPACT_FINISH_INPUTS
 INPUTS_compact_gds := COMPACT_GDS_INPUTS
 
-COMPACT_SYNTH_INPUTS := $(METAL_SYNTH_INPUTS)
+COMPACT_SYNTH_INPUTS := $(SYNTH_INPUTS) eco/mask_synth.tcl
 COMPACT_FLOORPLAN_INPUTS := $(COMPACT)/synth.v flow/compact/floorplan.tcl eco/spare_cluster.txt $(COMPACT_SETTINGS)
 COMPACT_PDN_INPUTS := $(COMPACT)/floorplan.odb flow/pdn.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
-COMPACT_PLACE_INPUTS := $(COMPACT)/pdn.odb flow/place.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_SCAN_INPUTS := $(COMPACT)/placed.odb flow/scan.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
+COMPACT_PLACE_INPUTS := $(COMPACT)/pdn.odb flow/place.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_SCAN_INPUTS := $(COMPACT)/placed.odb flow/scan.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_SPARES_INPUTS := $(COMPACT)/scanned.odb flow/compact/spares.tcl eco/spare_sites.py eco/spare_cluster.txt \
     $(COMPACT_SETTINGS)
-COMPACT_PLACE_TIMING_INPUTS := $(COMPACT)/spares.odb flow/compact/timing.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_ROUTE_TRIAL_INPUTS := $(COMPACT)/spares.odb flow/compact/route_trial.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_CTS_INPUTS := $(COMPACT)/spares.odb flow/cts.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(SDC) $(COMPACT_SETTINGS)
-COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(SDC) $(COMPACT_SETTINGS)
+COMPACT_PLACE_TIMING_INPUTS := $(COMPACT)/spares.odb flow/compact/timing.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_ROUTE_TRIAL_INPUTS := $(COMPACT)/spares.odb flow/compact/route_trial.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_CTS_INPUTS := $(COMPACT)/spares.odb flow/cts.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_HOLD_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
-    $(SDC) $(COMPACT_SETTINGS)
+    $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
-    $(SDC) $(COMPACT_SETTINGS)
+    $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_FINISH_INPUTS := $(COMPACT)/eco/final.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
 COMPACT_GDS_INPUTS := $(COMPACT)/final.def flow/gds.py
 
@@ -90,9 +90,8 @@ $(STAMPS)/compact_gds.sha256: $(COMPACT_GDS_INPUTS)
 # Synthesis of the copy with both patches, by the frozen script, as for
 # the metal round's proof. TAIL_TERMS keeps its frozen value, since no
 # parameter is passed.
-$(COMPACT)/synth.v: $(STAMPS)/compact_synth.sha256 $(METAL)/design.json
-	$(call compact_stage,synth,env MASK_BUILD=$(COMPACT) \
-	    RTL_FILES="$$(jq -r '.files[]' $(METAL)/design.json | tr '\n' ' ')" $(YOSYS) -c eco/mask_synth.tcl)
+$(COMPACT)/synth.v: $(STAMPS)/compact_synth.sha256
+	$(call compact_stage,synth,env MASK_BUILD=$(COMPACT) $(YOSYS) -c eco/mask_synth.tcl)
 
 $(COMPACT)/floorplan.odb: $(STAMPS)/compact_floorplan.sha256
 	$(call compact_stage,floorplan,$(COMPACT_RUN) flow/compact/floorplan.tcl)
@@ -172,7 +171,7 @@ compact-ci-flow: compact-place check-floorplan-compact check-floorplan-compact-s
 
 compact-104: $(COMPACT_104)/final.gds $(COMPACT_104)/design.json
 
-$(COMPACT_104)/design.json: $(METAL)/design.json
+$(COMPACT_104)/design.json: $(REPAIR)/design.json
 	@mkdir -p $(COMPACT_104)
 	jq --argjson period $(COMPACT_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
 
@@ -186,7 +185,7 @@ $(COMPACT_104)/final.odb $(COMPACT_104)/final.def $(COMPACT_104)/final.v $(COMPA
 # closes to, and the endpoints grouped by path. Both sets must be met.
 INPUTS_compact_timing := COMPACT_TIMING_INPUTS
 COMPACT_TIMING_INPUTS := $(COMPACT)/final.odb $(COMPACT)/final.spef eco/grade_read.tcl eco/group_paths.py \
-    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON)
+    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/compact_timing.sha256: $(COMPACT_TIMING_INPUTS)
 
 $(COMPACT_REPORTS)/timing/paths.txt: $(STAMPS)/compact_timing.sha256
@@ -232,8 +231,8 @@ check-clocks-compact-104: $(COMPACT_104)/final.odb $(COMPACT_104)/final.spef scr
 check-scan-compact: $(COMPACT)/final.v
 	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(COMPACT)/final.v SCAN_CHAINS=$(COMPACT_REPORTS)/scan_chains.txt
 
-check-xprop-compact: $(COMPACT)/final.v $(METAL)/design.json
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(COMPACT)/final.v XPROP_DESIGN=$(METAL)/design.json
+check-xprop-compact: $(COMPACT)/final.v $(REPAIR)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(COMPACT)/final.v XPROP_DESIGN=$(REPAIR)/design.json
 
 check-cells-compact: $(COMPACT)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(COMPACT)/final.odb
@@ -254,6 +253,6 @@ $(COMPACT)/layout.png: $(COMPACT)/final.def scripts/draw_layout.py
 	$(call compact_stage,picture,env DEF=$(COMPACT)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
 
 # Both outlines at one scale, the L's 100 MHz database beside the compact one
-$(COMPACT)/layout_pair.png: $(METAL)/final.def $(COMPACT)/final.def scripts/draw_layout_pair.py scripts/draw_layout.py
-	$(call compact_stage,picture_pair,env LEFT_DEF=$(METAL)/final.def RIGHT_DEF=$(COMPACT)/final.def \
+$(COMPACT)/layout_pair.png: $(SPARE)/final.def $(COMPACT)/final.def scripts/draw_layout_pair.py scripts/draw_layout.py
+	$(call compact_stage,picture_pair,env LEFT_DEF=$(SPARE)/final.def RIGHT_DEF=$(COMPACT)/final.def \
 	    LEFT_LABEL="lumihist (L)" RIGHT_LABEL="lumihist_compact" PNG=$@ klayout -zz -r scripts/draw_layout_pair.py)

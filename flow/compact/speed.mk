@@ -73,7 +73,7 @@ $(COMPACT_110)/round1/final.gds: $(COMPACT_110)/round1/final.def flow/gds.py
 # Each round must meet 9.091 ns by both Liberty revisions
 INPUTS_compact_110_round1_timing := COMPACT_110_ROUND1_TIMING_INPUTS
 COMPACT_110_ROUND1_TIMING_INPUTS := $(COMPACT_110)/round1/final.odb $(COMPACT_110)/round1/final.spef eco/grade_read.tcl \
-    eco/group_paths.py $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON)
+    eco/group_paths.py $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/compact_110_round1_timing.sha256: $(COMPACT_110_ROUND1_TIMING_INPUTS)
 
 $(COMPACT_110)/round1/timing/paths.txt: $(STAMPS)/compact_110_round1_timing.sha256
@@ -87,7 +87,7 @@ $(COMPACT_110)/final.odb $(COMPACT_110)/final.def $(COMPACT_110)/final.v $(COMPA
     $(COMPACT_110_LAST)/timing/paths.txt
 	for view in odb def v spef gds; do cp $(COMPACT_110_LAST)/final.$$view $(COMPACT_110)/final.$$view; done
 
-$(COMPACT_110)/design.json: $(METAL)/design.json
+$(COMPACT_110)/design.json: $(REPAIR)/design.json
 	@mkdir -p $(COMPACT_110)
 	jq --argjson period $(COMPACT_110_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
 
@@ -124,8 +124,8 @@ check-scan-compact-110: $(COMPACT_110)/final.v
 	@$(MAKE) --no-print-directory check-scan SCAN_DESIGN=$(COMPACT_110)/final.v \
 	    SCAN_CHAINS=$(COMPACT_REPORTS)/scan_chains.txt
 
-check-xprop-compact-110: $(COMPACT_110)/final.v $(METAL)/design.json
-	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(COMPACT_110)/final.v XPROP_DESIGN=$(METAL)/design.json
+check-xprop-compact-110: $(COMPACT_110)/final.v $(REPAIR)/design.json
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(COMPACT_110)/final.v XPROP_DESIGN=$(REPAIR)/design.json
 
 check-cells-compact-110: $(COMPACT_110)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(COMPACT_110)/final.odb

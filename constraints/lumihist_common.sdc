@@ -48,7 +48,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sc_clk]
 
 # The resets assert asynchronously and are released through a reset_sync
-# in each domain. Their pins carry no budget, only the 8.0 ns bound, and no
+# in each domain, and the core also samples bx_rst_n through a two-flop
+# synchronizer. Their pins carry no budget, only the 8.0 ns bound, and no
 # hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n bx_rst_n sc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n bx_rst_n sc_rst_n}]

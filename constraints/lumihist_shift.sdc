@@ -8,9 +8,8 @@ create_clock -name bx_clk -period $shift_period [get_ports bx_clk]
 create_clock -name sc_clk -period $shift_period [get_ports sc_clk]
 
 # In shift, scan_mode releases the resets and opens the clock gates, and
-# scan_en selects the scan data of every flop and holds the SRAMs idle
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# scan_en selects the scan data of every flop and holds the SRAMs idle. Both
+# are left free here, so that this mode times them.
 
 source constraints/lumihist_common.sdc
 
@@ -36,3 +35,11 @@ foreach {ports edge} [list $core_outputs $core_edge $bx_outputs $bx_edge $sc_out
     set_output_delay {*}$edge -max $budget $ports
     set_output_delay {*}$edge -min 0.0 $ports
 }
+
+# scan_en reaches the registers of all three clocks, and scan_mode is static
+# through a test. Both carry the 8.0 ns bound of the reset pins into the
+# block and no hold check, because the tester changes them only with the
+# clocks at rest. The bound is tighter than scan_en's 40% budget, which
+# would leave the block 24 ns of the 40 ns period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+set_false_path -hold -from [get_ports {scan_en scan_mode}]

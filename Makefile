@@ -30,7 +30,7 @@ YOSYS := yosys
 # change to them alone leaves the netlist as it is.
 REPAIR := build/lumihist_repair
 REPAIR_SRC := $(REPAIR)/src
-REPAIR_PATCHES := eco/mask.patch eco/revision.patch eco/repair.patch
+REPAIR_PATCHES := eco/mask.patch eco/revision.patch eco/repair.patch eco/repair_tests.patch
 RTL_FILES := $(addprefix $(REPAIR_SRC)/,$(shell jq -r '.files[]' design.json))
 export RTL_FILES
 XPROP_DESIGN := $(REPAIR)/design.json
@@ -248,7 +248,7 @@ include flow/compact/compact.mk
 include flow/compact/speed.mk
 include scripts/base_layers.mk
 include tests/tests.mk
--include tests/reset_skew.mk
+include tests/reset_skew.mk
 include scripts/power.mk
 
 # Sign-off of the seven databases from the checkout to GDS, each with its
@@ -259,7 +259,7 @@ include scripts/power.mk
 # checks go side by side, since much of each run is spent in single-threaded
 # decks. The functional and metal rounds of releases 1.2 and 1.3 ran on
 # release 1.1's base, and their targets below are kept outside this list.
-REPAIR_CHECKS := reset-skew reset-skew-selftest
+REPAIR_CHECKS := reset-skew reset-skew-selftest repair-tests-selftest
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views

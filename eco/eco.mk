@@ -41,6 +41,36 @@ $(REPAIR_SRC)/design.json $(RTL_FILES) &: $(STAMPS)/repair_src.sha256
 $(REPAIR)/design.json: $(REPAIR_SRC)/design.json
 	jq --arg prefix $(REPAIR_SRC)/ '$(MASK_DESIGN_PATHS)' $< > $@.new && mv $@.new $@
 
+# The repairs' tests on release 2.1's function, the copy with the two earlier
+# patches alone: each of the three runs that holds one must fail there with
+# its own message. Sign-off runs them on the repaired copy, where they pass.
+REPAIR_SELFTEST := build/tests/repair_selftest
+REPAIR_SELFTEST_MODELS := $(abspath tests/cell_models.sv) \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: repair-tests-selftest
+
+$(REPAIR_SELFTEST)/src/design.json: $(METAL)/src/design.json eco/repair_tests.patch
+	rm -rf $(REPAIR_SELFTEST)/src && mkdir -p $(REPAIR_SELFTEST) && cp -r $(METAL)/src $(REPAIR_SELFTEST)/src
+	patch -p1 -s --no-backup-if-mismatch -d $(REPAIR_SELFTEST)/src < eco/repair_tests.patch
+
+$(REPAIR_SELFTEST)/obj/bench: $(REPAIR_SELFTEST)/src/design.json $(REPAIR_SELFTEST_MODELS)
+	cd $(REPAIR_SELFTEST)/src && $(TEST_VERILATOR) --top-module lumihist_tb -Mdir ../obj -o bench \
+	    $(REPAIR_SELFTEST_MODELS) $$(jq -r '.files[]' design.json | tr '\n' ' ') tb/sram_1024x64_model.sv \
+	    $$(jq -r '.bench.files[]' design.json | tr '\n' ' ') > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
+
+repair-tests-selftest: $(REPAIR_SELFTEST)/obj/bench
+	@status=0; while IFS=: read -r test seed message; do \
+	    log=$(REPAIR_SELFTEST)/$$test.log; \
+	    ( cd $(REPAIR_SELFTEST)/src && timeout 120 ../obj/bench +test=$$test +seed=$$seed +period_ns=10 ) > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log; then echo "FAIL $$test passed on release 2.1's function"; status=1; \
+	    elif ! grep -q "^BENCH FAIL.*$$message" $$log; then \
+	        echo "FAIL $$test did not fail on '$$message'"; grep -m2 'BENCH' $$log; status=1; \
+	    else echo "failed as it must on release 2.1's function: $$(grep -m1 '^BENCH FAIL' $$log)"; fi; \
+	done <<< "$$(printf '%s\n' backpressure:9:'a stream starts before the section has ended' \
+	    sections:3:'without STREAM_OVERRUN' resets:11:'no stream header within 5 us')"; \
+	exit $$status
+
 mask-src: $(MASK)/design.json
 mask: $(MASK)/final.gds mask-timing mask-paths
 

@@ -30,13 +30,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline from the target utilization on the L, at a fixed aspect ratio.
+# Outline from the target utilization on the L, at a fixed aspect ratio, for
+# the cell area of the RTL freeze.
 # The core is the die inset by a whole number of sites and rows, and the
 # notch corner sits on that grid too, so rows end cleanly at the notch.
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set notch_share [expr {$notch_width_share * $notch_height_share}]
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set needed [expr {($outline_cell_area + $macro_area) / $target_utilization}]
 set a [expr {$aspect_ratio * (1.0 - $notch_share)}]
 set b [expr {-2.0 * ($margin_x + $aspect_ratio * $margin_y)}]
 set c [expr {4.0 * $margin_x * $margin_y - $needed}]

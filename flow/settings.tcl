@@ -48,6 +48,9 @@ set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Floorplan, on an L-shaped outline whose box loses its north-east corner
 set target_utilization 0.52
+# The outline was fixed on the netlist of the RTL freeze and stays for every
+# later netlist, so it is sized from that netlist's standard-cell area
+set outline_cell_area 396292.176
 set aspect_ratio 1.2
 set notch_width_share [expr {1.0 / 3.0}]
 set notch_height_share 0.4

@@ -73,15 +73,15 @@ set group_width [expr {$column_pitch + $macro_width}]
 set group_height [expr {$row_pitch + $macro_height}]
 
 # Outline. The core is as tall as the stack with a halo above and below it,
-# and as wide as the area at the target utilization needs. The die is the
-# core plus whole sites and rows all round.
+# and as wide as the area at the target utilization needs for the outline's
+# cell area. The die is the core plus whole sites and rows all round.
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set result_offset [rows_up $macro_halo]
 set counter_offset [rows_up [expr {$result_offset + $group_height + $sandwich_gap}]]
 set core_height [rows_up [expr {$counter_offset + $group_height + $macro_halo}]]
 set stack_height [expr {$counter_offset + $group_height - $result_offset}]
-set needed [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
+set needed [expr {($outline_cell_area + $spare_area + $macro_area) / $target_utilization}]
 set core_width [expr {floor($needed / $core_height / $site_width + 1e-6) * $site_width}]
 set core_x0 $margin_x
 set core_y0 $margin_y

@@ -9,6 +9,9 @@ set report_dir $build_dir/reports
 # Floorplan. A rectangle at 70% whose height is the macro stack's, with the
 # logic in a column along the west edge.
 set target_utilization [expr {[info exists ::env(TARGET_UTILIZATION)] ? $::env(TARGET_UTILIZATION) : 0.70}]
+# The rectangle of release 2.0 stays, so it is sized from that release's
+# netlist
+set outline_cell_area 395737
 set sandwich_gap [expr {2.0 * $macro_halo}]
 
 # Spare clusters planned at the floorplan, so that its utilization counts

@@ -336,16 +336,29 @@ count from the mean clock arrival at the block's port registers, and every minim
      - 22 ns
      - 22 ns
      - 22 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``, and every port in shift
+   * - ``scan_in``, ``scan_out``, and every port in shift
      - own clock
      - in, out
      - 40% of the period
      - 16 ns in shift
      - 16 ns in shift
      - 16 ns in shift
+   * - ``scan_en``, in shift
+     - every clock
+     - in
+     - 8 ns inside the block
+     - 8 ns
+     - 8 ns
+     - 8 ns
 
 Every port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load. The resets and ``scan_mode`` are
-asynchronous or static and have no budget. Inside the block their paths are bounded to 8 ns.
+asynchronous or static and have no budget. Inside the block their paths are bounded to 8 ns, with no hold check. The
+functional mode holds ``scan_en`` and ``scan_mode`` at 0. The shift mode leaves both free and bounds each to 8 ns from
+the pin, ``scan_en`` to the scan enable of every flop in all three clock domains and to the SRAM enables, and
+``scan_mode`` to the reset synchronizers' outputs and the clock gates' test enables. For ``scan_en`` that bound is
+tighter than its 40% budget, which would leave the block 24 ns of the 40 ns shift period, and it holds against every
+clock at once. Neither pin has a hold check, so the tester must change them only while the clocks are at rest, as usual
+for a shift enable. The hand-off SDC carries both modes.
 
 The hit inputs and the ``res_*`` outputs are registered right at the pins, so the block's share of those periods goes to
 the wire between pin and flop. ``res_ready`` goes only to flops next to its pin, because its budget leaves less than
@@ -364,7 +377,8 @@ that capture 0. A metal revision that puts a spare flop to use stitches it into 
 again.
 
 In test the chip holds ``scan_mode`` at 1, which releases every internal reset and opens every clock gate, and uses
-``scan_en`` to select shift (1) or capture (0). Only shift is a timed mode. Capture runs at the shift rate. While
+``scan_en`` to select shift (1) or capture (0). Only shift is a timed test mode, and with ``scan_en`` free it also
+times the capture paths at the shift rate, at which capture runs. While
 ``scan_en`` is 1 the SRAMs are not accessed. Their BIST ports are tied off inside the block, so the chip has no direct
 test access to the SRAMs. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
 
@@ -618,13 +632,20 @@ The budgets are those of the L, counted in the same way (see Port budgets). At t
      - 22 ns
      - 22 ns
      - 22 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``, and every port in shift
+   * - ``scan_in``, ``scan_out``, and every port in shift
      - own clock
      - in, out
      - 40% of the period
      - 16 ns in shift
      - 16 ns in shift
      - 16 ns in shift
+   * - ``scan_en``, in shift
+     - every clock
+     - in
+     - 8 ns inside the block
+     - 8 ns
+     - 8 ns
+     - 8 ns
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~

@@ -89,14 +89,16 @@ the core restarts.
 BCN_ERROR here means that the flag of the section being counted and STATUS.BCN_ERROR are set, and only while a section
 is counted. A restart abandons the section being counted, which is then neither converted nor streamed. The core clears
 all counts (a sweep of about 10 us) and starts a new section at the first slot 0 after the sweep at which no mask load
-is pending (see Mask load). SECTION still advances, so the streamed section numbers show a gap. A relock sets no STATUS
-bit of its own.
+is pending (see Mask load). A restart while the core sweeps does not lengthen the sweep, unless it comes in the sweep's
+last cycle, which starts a new one. SECTION still advances, so the streamed section numbers show a gap. The entry that
+restarts the core, a moved marker or the entry that carries a loss, sets no BCN_ERROR, and a relock sets no STATUS bit
+of its own.
 
 The FIFO between the input stage and the core holds eight entries, and the core takes one every two core cycles at most.
 At 40.079 MHz against a core clock of 100 MHz or more it never fills, and no valid slot after the lock is lost. If
 bx_clk runs faster than half the core clock, the FIFO fills and drops slots. The next slot that gets through carries the
-loss, and the core sets STATUS.FIFO_OVERFLOW and restarts as for a moved marker. While the FIFO stays full the core
-restarts on every loss, so no section completes, but CROSSINGS still advances by one every two core cycles.
+loss, and the core sets STATUS.FIFO_OVERFLOW and restarts as for a moved marker. While the FIFO stays full, losses keep
+restarting the core, so no section completes, but CROSSINGS still advances by one every two core cycles.
 
 Result stream
 -------------
@@ -166,8 +168,8 @@ ample.
 
 At N = 1 the window is a single orbit, 88.9 us or about 8,890 core cycles at 100 MHz, for 3565 words. ``res_ready`` must
 therefore be 1 in at least 40% of the cycles (3565 / 8,890 = 40.1%). The stream starts about 50 cycles into the
-orbit, so 41% is the practical minimum at 100 MHz. At 104 MHz the orbit has about 9,250 cycles, which needs 38.5%. N = 0 would leave no
-window at all and is refused.
+orbit, so 41% is the practical minimum at 100 MHz. At 104 MHz the orbit has about 9,250 cycles, which needs 38.5%, and
+at 110 MHz it has about 9,780 cycles, which needs 37%. N = 0 would leave no window at all and is refused.
 
 Stream overrun
 ~~~~~~~~~~~~~~
@@ -177,7 +179,8 @@ already in the output FIFO are sent unchanged, and then the word that the reader
 ``res_last`` = 1 as the final word. No further word of section k is sent, and STATUS.STREAM_OVERRUN is set. The sink
 therefore receives words 0 to m of the stream in order, for some m below 3564, with ``res_last`` on word m, and every
 word it receives is correct for its position. The stream counts as ended once the reader has read word 3564, even if
-that word is still waiting in the output FIFO.
+that word is still waiting in the output FIFO. A stream that has not started by then is dropped whole, and
+STREAM_OVERRUN is set.
 
 The stream of section k+1 follows after its own last orbit, with a header of its own.
 
@@ -193,10 +196,11 @@ An access is a four-phase handshake on sc_clk:
    ``reg_req`` is 1.
 2. The block raises ``reg_ack``. For a read, ``reg_rdata`` carries the data from that edge. For a write it is 0.
 3. The master drops ``reg_req``.
-4. The block drops ``reg_ack``.
+4. The block drops ``reg_ack`` on the first sc_clk edge at which ``reg_req`` is 0.
 
 The master may raise a new request only after ``reg_ack`` has fallen. ``reg_ack`` rises exactly once per request and
-falls only after ``reg_req`` has fallen. ``reg_rdata`` holds from the rise of ``reg_ack`` until the next acknowledge.
+falls only after ``reg_req`` has fallen. ``reg_rdata`` holds from the rise of ``reg_ack`` until the next acknowledge or an
+sc reset, which clears it to 0.
 
 Inside, the request crosses to core_clk and the acknowledge back through two-flop synchronizers. While the core is out of
 reset, ``reg_ack`` rises within ten sc_clk cycles of ``reg_req``, also for a request raised at once after the previous
@@ -233,7 +237,7 @@ bit    name            access  set when
 =====  ==============  ======  =======================================================================
 0      FIFO_OVERFLOW   W1C     a slot was dropped on a full input FIFO
 1      BCN_ERROR       W1C     a slot that was not counted was taken while a section was counted
-2      STREAM_OVERRUN  W1C     a stream was cut because it had not ended in time
+2      STREAM_OVERRUN  W1C     a stream was cut or dropped because it had not ended in time
 3      CONFIG_CHANGED  W1C     a section started that is the first counted with a newly committed mask
 4      MASK_PENDING    R       a mask load is queued, or issued and not yet applied by the input stage
 5      COUNTING        R       a section is being counted (not sweeping and not waiting for a section start)
@@ -373,6 +377,8 @@ Requests that meet
      - The stream is cut as Stream overrun says, and STATUS.STREAM_OVERRUN is set.
    * - a restart or a bx reset during a stream
      - The stream continues to its end. Only the section being counted is abandoned.
+   * - a bx reset or restart after the slot-3563 entry of a last orbit is taken and before the slot-0 entry after it
+     - The section is streamed or abandoned. Which one is free. After that slot-0 entry it is streamed.
    * - a core reset during a stream
      - The stream is lost. ``res_valid`` falls at once and no ``res_last`` is sent. The next stream starts with its own
        header.
@@ -401,13 +407,13 @@ The table says what the ports do while a reset is asserted and how the first acc
        sweeps for about 10 us and starts section 0 at the first slot 0 after the sweep at which no mask load is
        pending. The first stream follows that section.
    * - ``bx_rst_n``
-     - Hits are dropped. The register port and a stream in progress carry on.
+     - Hits are dropped. The register port and a stream in progress carry on. STATUS reads COUNTING 0 and MASK_PENDING 1.
      - The input stage is unlocked until the mask load of the committed mask reaches it, and it locks at the first
        marker after that. A marker within 10 bx_clk cycles of the release may come before the load and be ignored, and
        the stage then locks one orbit later. A later marker locks it in any case. The core starts a new section at the
        first slot 0 after its sweep at which no mask load is pending.
    * - ``sc_rst_n``
-     - ``reg_ack`` is 0 and no request is taken. The core runs on.
+     - ``reg_ack`` and ``reg_rdata`` are 0 and no request is taken. The core runs on.
      - A ``reg_req`` that is already 1 in the first sc_clk cycle after the release is served.
 
 Scan mode holds every internal reset released, so the reset pins have no effect while ``scan_mode`` = 1.

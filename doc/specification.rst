@@ -3,8 +3,8 @@ lumihist specification
 
 lumihist is the bunch-by-bunch zero-counting luminosity histogrammer of one 64-pad quadrant. Each of the luminometer's
 four back-end chips carries one. It is a flat block in IHP SG13G2 with eight single-port SRAMs of 1024 x 64 bits
-(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um each). Up to release 1.4 it is laid out on an L-shaped outline,
-and release 2.0 adds a second layout of the same function on a plain rectangle (see Compact derivative).
+(RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um each). It is laid out on an L-shaped outline, and for the chip
+variant whose link serializer lies outside the block on a plain rectangle (see Compact derivative).
 
 The LHC orbit has 3564 crossing slots, numbered 0 to 3563 by the bunch crossing number (BCN). For every slot and for each
 of four groups of 16 pads, the block counts the orbits in which the group saw no hit. A luminosity section lasts 2^N
@@ -97,8 +97,8 @@ that the flow inserts three times: at the tree stage with 0.05 ns of margin, on 
 the extracted routes with 0.03 ns. The global routes misjudge the clock wires by different amounts on different
 branches, so only the last repair sees the skew that sign-off sees.
 
-From release 1.3 every spare flop hangs on an ungated leaf net of its region's tree that has a load in hand, so the
-tree's buffers stay as they were (see Spare cells).
+Every spare flop hangs on an ungated leaf net of its region's tree that has a load in hand, so the tree's buffers stay
+as they were (see Spare cells).
 
 bx_clk and sc_clk each get one tree from the builder. Their flops sit near their pins, and their spreads are small
 (0.17 and 0.25 ns at the slow corner).
@@ -108,9 +108,19 @@ Resets
 
 ``core_rst_n``, ``bx_rst_n`` and ``sc_rst_n`` are active low. Each goes through a ``reset_sync`` of two flops in its own
 domain, so a reset asserts asynchronously and releases on the second edge of its clock. The input stage, the input FIFO
-and the mask-load handshake between the bx and core domains share the link reset. It is the AND of the two raw resets
-``core_rst_n`` and ``bx_rst_n``, synchronized once in the bx domain and once in the core domain, so it is asserted when
-either pin reset is. It asserts on both sides at once and releases two cycles later in each.
+and the mask-load handshake between the bx and core domains share the link reset, which is asserted while either pin
+reset is. On the bx side it is the AND of the two raw resets through a ``reset_sync``, so it asserts at once. The core
+takes ``bx_rst_n`` through a two-flop synchronizer and clears its side of the link (the sequencer's state, the FIFO's read
+pointer and the mask-load request) at a clock edge, two or three core cycles after the pin falls, and releases it two
+cycles after the pin rises. A core reset clears that side at once with the rest of the core.
+
+We keep every register that outlives a link reset from sampling logic that the reset clears asynchronously. The FIFO
+storage has no reset, because the pointers qualify it. The core's copy of the FIFO write pointer passes a third flop, so
+a pointer cleared by the bx side reaches the read side no earlier than the core's own synchronizer shows the reset, and
+nothing is popped from then on. On the sc side only the ``reg_ack`` flop samples the core's reset state, which asserts
+at once. The request level is cleared on the edge after ``reg_ack`` rises, and the read data is taken on every edge on
+which the acknowledge waits and shown only with ``reg_ack``, so all three follow one decision. The core's read register
+has no reset, so an answer stays whole until the sc side has taken it.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +193,7 @@ Input FIFO
 ~~~~~~~~~~
 
 The FIFO holds eight entries in flops of the bx domain. Its 4-bit pointers are Gray-coded and cross through two-flop
-synchronizers in each direction. The core reads the head entry combinationally, qualified by the synchronized write
+synchronizers in each direction, with a third flop on the core side (see Resets). The core reads the head entry combinationally, qualified by the synchronized write
 pointer. A write into a full FIFO drops the entry and sets ``lost`` in the next entry written. At the full crossing rate
 the FIFO holds only the few entries covered by the pointer synchronizers.
 
@@ -191,15 +201,20 @@ Sequencer
 ~~~~~~~~~
 
 A phase flop toggles every core cycle, and the sequencer pops an entry only on phase 0, so at most one entry every two
-cycles. Every popped entry increments the CROSSINGS counter (modulo 2^32), whatever the sequencer is doing.
+cycles. Every popped entry increments the CROSSINGS counter (modulo 2^32), whatever the sequencer is doing. While the
+core's side of the link is in reset nothing is popped.
 
-After a core reset, after the link reset ends, and on a popped entry with ``lost`` = 1 or ``relock`` = 1, the sequencer
-restarts. It sweeps zero into all 1024 words of the four counter SRAMs, one word a cycle in all four at once (1024 cycles,
+After a core reset, after the link reset ends, and on a popped entry with ``lost`` = 1 or ``relock`` = 1 while it counts
+or waits, the sequencer restarts. It first drains for four cycles, so that the crossings already handed to the bank
+updaters (up to five cycles from pop to write) reach their counter words and, in a last orbit, their converters. It
+then sweeps zero into all 1024 words of the four counter SRAMs, one word a cycle in all four at once (1024 cycles,
 10.2 us at 100 MHz), dropping the entries it pops meanwhile (about 410 of them at the full rate). It then waits for a
-slot-0 entry popped while MASK_PENDING is 0, which starts a new section. A slot-0 entry popped while a load is queued
+slot-0 entry popped while MASK_PENDING is 0, which starts a new section. A lost or relocked entry popped during a drain
+or a sweep changes nothing, except in the sweep's last cycle, where it starts a new sweep. A slot-0 entry popped while a load is queued
 or pending is held back. It is neither counted nor flagged, and the sequencer waits for the next one, an orbit later.
 A restart in the middle of a section abandons that section. It is neither converted nor streamed, and its section
-number is skipped in the stream.
+number is skipped in the stream. A restart in the first cycles of a section leaves the section before it whole, because
+the drain lets its last crossings finish, so that section is streamed.
 
 The input stage writes the slot-0 entry at which it applies a load on the same bx_clk edge at which it moves its
 applied toggle, and the FIFO's write pointer and the toggle each cross through a two-flop synchronizer. With both
@@ -235,7 +250,7 @@ acknowledge level follows the request level one cycle later. The registers are l
 Registers.
 
 REVISION (0x0006) holds no state. In the RTL it is one more case of the read multiplexer, with the constant
-0x00000103, and in the layouts from release 1.3 on it is built from spare cells (see Metal-only revisions).
+0x00000103 (see Metal-only revisions).
 
 Mask load
 ~~~~~~~~~
@@ -343,7 +358,7 @@ e        N   mu               mu / 4096       -ln(e / 2^N) * 4096
 0        12  0xFFFF           saturated
 =======  ==  ===============  ==============  =====================================
 
-The error bound is 1 LSB (1/4096) against the exact value rounded to Q4.12, and 0.65 LSB against the unrounded value.
+The error bound is 1 LSB (1/4096) against the exact value rounded to Q4.12, and 0.654 LSB against the unrounded value.
 The reference model's self-test measures it over every count from 1 to 2^N for each N from 1 to 15: the bound is 0 for
 N of 7 and less, and 1 LSB from N = 8 on.
 
@@ -401,8 +416,11 @@ FIFO has room, counting the reads in flight against it. A_DOUT is captured in a 
 
 The reader always keeps back the newest word it has read until its successor is read, so it knows which word is the last
 it sends. At the start of each last orbit it checks whether the previous stream has ended. If it has not, the held word
-goes out marked as the last and the stream stops (*lumihist interface*, Result stream). A section whose last orbit was
-cut by a restart is not streamed.
+goes out marked as the last and the stream stops (*lumihist interface*, Result stream). A finished section whose stream
+has not started by then, because the reader still waits for room for the last word of the stream before, is dropped
+whole, and STREAM_OVERRUN is set for it as well. The reader sees the start of a last orbit one cycle after the pop, when
+the snapshot already holds the new section, so no stream starts in that cycle. A section whose last orbit was cut by a
+restart is not streamed.
 
 The output FIFO holds four words, enough for one read a cycle with the credit count. ``res_data``, ``res_valid`` and
 ``res_last`` come straight from its flops, and ``res_ready`` feeds only local logic, because it arrives late in the cycle.
@@ -456,8 +474,9 @@ register request level                     sc to core    two-flop synchronizer
 register address, write flag, write data   sc to core    qualified by the request, held by the handshake
 register acknowledge level                 core to sc    two-flop synchronizer
 register read data, 32 bits                core to sc    qualified by the acknowledge, held
-core reset seen by the sc side             core to sc    ``reset_sync``, used as data
-pin resets and the link reset              each domain   ``reset_sync``
+core reset seen by the sc side             core to sc    ``reset_sync``, sampled by ``reg_ack`` alone
+``bx_rst_n`` on the core side              pin to core   two-flop synchronizer, clears at a clock edge
+pin resets and the link reset (bx side)    each domain   ``reset_sync``
 =========================================  ============  =============================================
 
 Every crossing and every asynchronous input is bounded by a maximum delay of 8.0 ns, with the clock latency ignored and
@@ -579,8 +598,7 @@ record). The placed design has about 30,000 standard cells.
 Floorplan
 ---------
 
-This section describes the L, on which every release up to 1.4 is laid out. The rectangle of release 2.0 is derived
-under Compact derivative.
+This section describes the L. The rectangle is derived under Compact derivative.
 
 Outline
 ~~~~~~~
@@ -602,7 +620,8 @@ with 90 um at the west edge for the input stage. This first sketch puts the notc
 an estimate until the first placement, and the outline is fixed then.
 
 The outline is fixed on the netlist of the RTL freeze, which is commit 41e5bdf. Its standard cells take 0.396 mm2 at
-synthesis, so the L core is (2.112 + 0.396) mm2 / 0.52 = 4.827 mm2. The flow keeps the aspect ratio of 1.2 and a 10 um
+synthesis (396,292 um2, which ``outline_cell_area`` in the flow's settings keeps for every later netlist), so the L core
+is (2.112 + 0.396) mm2 / 0.52 = 4.827 mm2. The flow keeps the aspect ratio of 1.2 and a 10 um
 margin between die and core, which gives a die of 2611.68 x 2177.28 um with a notch of 870.72 x 869.40 um (x above
 1740.96 um, y above 1307.88 um), 4.929 mm2 of L-shaped die and a box of 5.686 mm2. The upper leg is 869.40 um tall
 and holds the 853 um of the counter sandwich. From the freeze on, an RTL change needs a reason from a report, a review
@@ -690,16 +709,22 @@ leaves room for the 104 MHz and 110 MHz databases, activity above the workload a
 leaves out.
 The share is held as a goal of every sign-off configuration (``ir_drop_pct`` at most 0.5).
 
-ECO rounds
-----------
+Databases and rounds
+--------------------
 
 The RTL freezes at 100 MHz, and the base database is built and repaired at the 10 ns clock with a small setup margin for
 the flow's correlation with sign-off. Its logic depth is already judged at 9.615 ns from the first placement, so that
 104 MHz needs no change of logic.
 
-Every change after release 1.1 goes in by ECO rounds on routed databases. A round starts from the routed database before
-it and has its own sign-off configuration, and make rebuilds the whole chain from the frozen base. Release 1.4 has six
-databases, of which the last three ship.
+The frozen RTL stays as it is. Every change of function is a patch in ``eco/``, which make applies to a copy of the
+sources, and the copy is synthesized with the frozen script. The copy carries ``eco/mask.patch`` (one mask per section),
+``eco/revision.patch`` (REVISION), ``eco/repair.patch`` (stream reader, drain before a sweep and the reset-domain
+crossings) and ``eco/repair_tests.patch`` (the testbench's tests of those repairs). Both outlines are laid out from this
+copy. Each floorplan sizes its outline from the standard-cell area of the netlist on which the outline was first fixed
+(the L's RTL freeze and the compact part of release 2.0), so the outlines, pins and macro places stay as released.
+
+On the L, later changes go in by rounds on routed databases. A round starts from the routed database before it and has
+its own sign-off configuration, and make rebuilds the whole chain from the base.
 
 .. list-table::
    :header-rows: 1
@@ -711,117 +736,86 @@ databases, of which the last three ship.
      - core_clk
      - ships
    * - ``build/lumihist``
-     - the frozen RTL of release 1.1 and the flow
+     - the patched copy and the flow
      - ``signoff/lumihist.toml``
      - 10 ns
      - no, start of the chain
-   * - ``build/lumihist_mask``
-     - functional round of release 1.2
-     - ``signoff/lumihist_mask_eco.toml``
-     - 10 ns
-     - no
    * - ``build/lumihist_spare``
      - spare round, spare cells added and the function unchanged
      - ``signoff/lumihist_spare_eco.toml``
      - 10 ns
-     - no, the base-layer set
-   * - ``build/lumihist_metal``
-     - metal-only round, REVISION built from spare cells
-     - ``signoff/lumihist_metal_eco.toml``
-     - 10 ns
      - yes, 100 MHz
    * - ``build/lumihist_eco``
-     - timing round at 104 MHz on the metal database, with spare cells and wires only
+     - timing round at 104 MHz on the spare database, with spare cells and wires only
      - ``signoff/lumihist_eco.toml``
      - 9.615 ns
      - yes, 104 MHz
    * - ``build/lumihist_110``
-     - 110 MHz grade on the metal database (``make grade``), with spare cells and wires only
+     - 110 MHz grade on the spare database (``make grade``), with spare cells and wires only
      - ``signoff/lumihist_110.toml``
      - 9.091 ns
      - yes, 110 MHz
 
-The three shipped databases share one base-layer set, that of the spare database, and in release 1.4 their metal
-layers are the same too. A later metal revision therefore serves all three. The base layers are all layers other than
-Metal1 to Metal5 and Via1 to Via4: the wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with
-their vias, which carry the grid.
+The three shipped databases share one base-layer set, that of the spare database. A later metal revision therefore
+serves all three. The base layers are all layers other than Metal1 to Metal5 and Via1 to Via4: the wells, active, poly,
+implants and contacts, and TopMetal1 and TopMetal2 with their vias, which carry the grid.
 
 ``make eco-cells`` counts the cells that all rounds from the base have added, removed, resized or moved, spare cells
-included, and holds the total to 4% of the base's 32,257 instances (1,290). The functional round's 61 cells and the
-spare round's cap of 645 together stay well below it. The cap covers every round from the frozen base, whichever
-database it leads to. Release 1.3 used 622 cells of it, so the rounds of the 110 MHz grade may touch at most 668 more,
-and they touched none. ``make eco-cells-110`` holds the grade's own total to 1,290.
+included, and holds the total to 4% of the base's instances. ``make eco-cells-110`` holds the grade's own total to the
+same cap.
 
-Functional round of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing round to 104 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional round copies the cones of the mask-load change from a resynthesis of the patched RTL into the routed base
-database (the register names match), removes the gates left driving nothing and routes again, keeping the placement of
-the base's cells, the tree, the pins, the outline and the grid. Its own sign-off configuration holds the 10 ns base
-clock and equivalence with the resynthesized netlist. It adds and removes cells, so it changes the base layers, and it
-comes ahead of the spare round.
-
-Timing ECO to 104 MHz
-~~~~~~~~~~~~~~~~~~~~~
-
-Up to release 1.2 the 104 MHz database was made by timing ECO rounds that could resize, buffer, add or move standard
-cells, and it had base layers of its own. From release 1.3 it keeps the base layers of the spare database. The timing
-round works on the routed metal database and may use spare cells and change wires, and nothing else. It first times
-the metal database at 9.615 ns at both corners, one corner a session, and where nothing is short of sign-off's bars it
-goes on with the database unchanged. A hold fix takes a spare buffer, as in a metal round.
+The 104 MHz database keeps the base layers of the spare database. Its timing round works on the routed spare database
+and may use spare cells and change wires, and nothing else. It first times the spare database at 9.615 ns at both
+corners, one corner a session, and where nothing is short of sign-off's bars it goes on with the database unchanged. A
+hold fix takes a spare buffer, as in a metal round.
 
 Its configuration (``signoff/lumihist_eco.toml``) has the goal of a core period of at most 9.615 ns and proves
-equivalence with the resynthesized copy with both patches. It keeps base_layers, ports, pins, pin order, outline, clock
-tree and placement against the spare database, with cells added, removed, resized and moved held at 0. Both databases
-therefore ship with identical pins and outline.
+equivalence with the base's netlist. It keeps base_layers, ports, pins, pin order, outline, clock tree and placement
+against the spare database, with cells added, removed, resized and moved held at 0. All three databases therefore ship
+with identical pins and outline.
 
-If 104 MHz ever needs a new cell, that cell goes in by a timing round on the functional round's database, ahead of the
-spare round, so that the spare database and with it every shipped database carries it.
+If 104 MHz ever needs a new cell, that cell goes in by a timing round on the base database, ahead of the spare round,
+so that the spare database and with it every shipped database carries it.
 
 The 110 MHz grade
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the 110 MHz grade (``build/lumihist_110``, made by ``make grade``), with the function of release 1.3.
-The RTL, the patches, the model and the testbench are unchanged. Like the 104 MHz round, the grade's rounds work on the
-routed metal database and may use spare cells and change wires, and nothing else.
+The 110 MHz grade (``build/lumihist_110``, made by ``make grade``) has the same function. Like the 104 MHz round, its
+rounds work on the routed spare database and may use spare cells and change wires, and nothing else.
 
-``make grade`` first times the metal database at 9.091 ns in both modes (func and shift) at the slow and fast corners,
+``make grade`` first times the spare database at 9.091 ns in both modes (func and shift) at the slow and fast corners,
 one session each, with two sets of standard-cell Liberty (``eco/grade_read.tcl``). The first set is the platform's copy
 (revision 0.1.3, under the flow's platform folder), which sign-off reads. The second is the kit's own (revision 0.1.4,
-under the PDK), which the flow has read since release 1.0. ``eco/group_paths.py`` then sorts every endpoint with less
-than 0.3 ns of slack by path: res_ready, SRAM read, SRAM inputs, forward into wr_q, scan, afterglow, res_* out,
-crossings and other. The platform's Liberty decides. Where no path is short by it, the grade is the metal database as
-it stands, and the figures of the kit's Liberty are kept as a record. No path was short (see Timing budget at
-104 MHz), so the 110 MHz database has the cells, wires and GDS of the 100 MHz and 104 MHz databases. Its constraints
-(the core_clk period), its views and its sign-off are its own.
+under the PDK), which the flow reads. ``eco/group_paths.py`` then sorts every endpoint with less than 0.3 ns of slack
+by path: res_ready, SRAM read, SRAM inputs, forward into wr_q, scan, afterglow, res_* out, crossings and other. The
+platform's Liberty decides. Where no path is short by it, the grade is the spare database as it stands, and the figures
+of the kit's Liberty are kept as a record. Its constraints (the core_clk period), its views and its sign-off are its own.
 
 Its configuration (``signoff/lumihist_110.toml``) has the goal of a core period of at most 9.091 ns and proves
-equivalence with the resynthesized copy with both patches. It keeps base_layers, ports, pins, pin order, outline, clock
-tree and placement against the spare database, with cells added, removed, resized and moved held at 0. ``make
-check-layers-110`` compares its GDS with the spare database's layer by layer. No register clock pin was moved. A round
-that moves a clock pin or changes the tree must list those nets under except in the configuration, with the reason,
-because the clock leaves have little room. ``make check-clocks-110`` runs the project's clock report on the grade
-(slew at every tree pin at every corner and mode, register spread and port skew).
+equivalence with the base's netlist. It keeps base_layers, ports, pins, pin order, outline, clock tree and placement
+against the spare database, with cells added, removed, resized and moved held at 0. ``make check-layers-110`` compares
+its GDS with the spare database's layer by layer. ``make check-clocks-110`` runs the project's clock report on the
+grade (slew at every tree pin at every corner and mode, register spread and port skew).
 
 A grade that cannot be met on spare cells and wires is first sought in further metal-only attempts. Only after three
 of them have missed for a reason that the reports show may a round change cells. The grade then has base masks of its
 own: its configuration drops the base_layers keep and says why, its DRC runs with the kit's extra rules, and a later
 metal revision of the grade must be made on its own base layers rather than the spare database's.
 
-Make writes the grade's design file (``build/lumihist_110/design.json``) from the metal database's with core_clk at
-9.091 ns. Every bench run, the gate simulations, the workload (no crossing lost), the backlog run and the power
-workload therefore run at the grade's period. The backlog run keeps bx_clk at 17 ns, which is still shorter than two
-core cycles (18.18 ns), so the FIFO stays backlogged and the core takes 2.0 cycles per crossing. The period must come
-from the design file, because sign-off counts its extra bench runs only for coverage and mutants, and not at a release.
-The figures of the grade's clean run are in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
-databases*.
+Make writes the grade's design file (``build/lumihist_110/design.json``) from the patched copy's with core_clk at
+9.091 ns. Every bench run, the gate simulations, the workload (no crossing lost), the backlog run and the power workload
+therefore run at the grade's period. The backlog run keeps bx_clk at 17 ns, which is still shorter than two core cycles
+(18.18 ns), so the FIFO stays backlogged and the core takes 2.0 cycles per crossing. The period must come from the
+design file, because sign-off counts its extra bench runs only for coverage and mutants, and not at a release.
 
 Spare cells
 -----------
 
-The databases of release 1.2 hold no spare logic, so a change after the base layers are released would need new base
-masks. From release 1.3 the base layers carry clusters of spare cells, from which a later fix can be wired on the metal
-layers alone (see Metal-only revisions).
+The L's base layers carry clusters of spare cells, from which a later fix can be wired on the metal layers alone (see
+Metal-only revisions).
 
 Cluster
 ~~~~~~~
@@ -874,7 +868,7 @@ every logic cell must lie within 250 um (Manhattan) of a complete cluster of fre
 location, which is the mean of its gates' positions. The flop counts for completeness, and its own distance from the
 gates is reported apart.
 
-``eco/spare_sites.py`` picks the sites on the routed database of the functional round. It takes sites greedily among
+``eco/spare_sites.py`` picks the sites on the routed base database. It takes sites greedily among
 the logic cells' own positions until every logic cell lies within 235 um of one. It then drops every cluster whose
 cells all lie within reach of others, and moves each of the rest towards the cells that the others cover least. The
 15 um between 235 um and the 250 um requirement leaves room for legalization, which moves the members a little off
@@ -895,24 +889,23 @@ The clusters of each region are counted in the run record *Release 1.3: the spar
 A spare counts as free only while its inputs are on tie cells (the flop's clock and reset aside), its output is open,
 and its master and place are those of the spare database. ``scripts/spare_reach.py`` measures the reach over complete
 clusters of free spares only. On the spare database the 250 um reach is a limit (``make check-spare-reach``). A metal
-revision uses spares up, so on the metal database and the 110 MHz grade, whose REVISION takes 15 to 17 spares of the
-clusters southwest00, southwest01, southwest04 and southwest05 (see below), the reach and the free spares of each cluster are recorded
-figures instead (``make check-spare-reach-metal``, ``make check-spare-reach-110``). They are given in the run record
-*Release 1.4: the 110 MHz grade*. ``make check-spare-reach-selftest`` shows the check failing with one cluster taken
-out, and with one gate of that cluster wired to logic, so that a used spare is never counted as free.
+revision uses spares up, so on a revised database the reach and the free spares of each cluster are recorded figures
+instead (``make check-spare-reach-110`` records them on the 110 MHz grade). ``make check-spare-reach-selftest`` shows
+the check failing with one cluster taken out, and with one gate of that cluster wired to logic, so that a used spare is
+never counted as free.
 
 Spare round
 ~~~~~~~~~~~
 
-The spare round works on the routed database of the functional round. Every existing cell stays locked in place. The
+The spare round works on the routed base database. Every existing cell stays locked in place. The
 clusters are placed around their sites and legalized, the tie nets and the changed clock and reset leaves are routed,
 the fill is placed again and the GDS is written.
 
-Its configuration (``signoff/lumihist_spare_eco.toml``) proves equivalence with the resynthesized copy of release 1.2,
-because the function is unchanged. It keeps logic, ports, pins, pin order, outline, clock tree and placement against
-the functional round's database, with spare_* excepted, since every spare flop is a new register to the logic keep and
-a new sink to the clock-tree keep. It holds the cells added to 2% of the base's 32,257 instances (645), which is room
-for 37 clusters, and allows none removed, resized or moved.
+Its configuration (``signoff/lumihist_spare_eco.toml``) proves equivalence with the base's netlist, because the
+function is unchanged. It keeps logic, ports, pins, pin order, outline, clock tree and placement against the base
+database, with spare_* excepted, since every spare flop is a new register to the logic keep and a new sink to the
+clock-tree keep. It holds the cells added to 2% of the base's instances, which is room for 37 clusters, and allows none
+removed, resized or moved.
 
 Metal-only revisions
 --------------------
@@ -920,8 +913,7 @@ Metal-only revisions
 A metal revision changes only Metal1 to Metal5 and Via1 to Via4, so only those nine masks are made again and the base
 layers of the spare database stay as they are. Every metal revision that changes the function raises the minor number
 of REVISION together with its own fix (*lumihist interface*, Registers). A metal revision that changes only timing
-keeps the number, because REVISION names the function revision. The 110 MHz grade therefore reads 0x00000103, like
-both databases of release 1.3.
+keeps the number, because REVISION names the function revision.
 
 The change is kept as a patch in ``eco/``, which make applies to a copy of the sources after the patches before it,
 and the copy is resynthesized with the frozen script. The metal round works on the routed spare database and builds the
@@ -934,43 +926,24 @@ The round's configuration proves equivalence with the resynthesized copy with ev
 base_layers, ports, pins, pin order, outline, clock tree and placement against the spare database, and holds cells
 added, removed, resized and moved to 0. ``scripts/gds_layers.py`` compares the round's GDS with the spare database's
 layer by layer and fails if any layer other than Metal1 to Metal5 and Via1 to Via4 differs (``make
-check-layers-metal``, and ``make check-layers-eco`` and ``make check-layers-110`` for the 104 MHz and 110 MHz
-databases). ``make check-layers-selftest`` shows it failing on a copy with one standard cell moved.
+check-layers-eco`` and ``make check-layers-110`` for the 104 MHz and 110 MHz databases). ``make check-layers-selftest``
+shows it failing on a copy with one standard cell moved.
 
-REVISION in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 takes one real change through this path, so that the path is proved before a fix needs it. The change is
-the REVISION register, in ``eco/revision.patch``, which make applies after release 1.2's ``eco/mask.patch``.
-
-REVISION reads a constant, so in the layout the change is one term in the next state of the register file's read
-register, in the three bits that are 1 in 0x00000103 (bits 0, 1 and 8). The term is 1 when a read of 0x0006 is
-served: the request level is synchronized and not yet acknowledged, the access is a read, and the address equals
-0x0006. Of the 16 address bits only bits 1 and 2 are 1. A NAND3 therefore takes those two and the synchronized request,
-NOR gates take the other 14 address bits, the write flag and the acknowledge level, and NAND and NOR gates join the
-partial terms. For each of the three bits one spare MUX2, selected by the term, passes the term in place of the old
-next state. The gates come from the clusters nearest the read register, and the change needs no flop.
-
-The round checks the antenna rule on the nets that it routed and mends a break in up to three more passes. Each pass
-routes the breaking net again with no Metal5 capacity, so that it joins its driver below Metal5, and cuts it with a
-spare buffer towards the gate whose input breaks the ratio. The select drives six mux pins around the read register,
-so a spare buffer beside the last decode gate drives it, because the kit's smallest NOR3 rose there in 2.53 ns on one
-layout, over the slew limit of 2.51 ns. Release 1.3's layout needed neither pass and had no select buffer, and its
-REVISION takes 15 spares. The rebuilt layout of release 1.4 takes 17: the two buffers and the same 15 gates (run record
-*Release 1.4: the 110 MHz grade, clean make signoff of six databases*).
+Release 1.3 took REVISION through this path on release 1.1's layout (``eco/metal_round.tcl``, run at commit 7fc486a). In
+the layouts of release 3.0 REVISION is ordinary logic of the register file, synthesized from the patched copy. Its
+value stays 0x00000103: the function repairs of release 3.0 came with new layouts rather than a metal revision, and
+they left the register as it was, so REVISION does not tell a part with the repairs from one without them.
 
 Compact derivative
 ------------------
 
 The luminometer's other back-end chip variant places the link serializer outside the block, so it has no use for the
-L's notch. It takes the block as a plain rectangle and pays for it by area. Release 2.0 therefore adds
-``lumihist_compact``, a second layout of the function of release 1.3 on a rectangle at 70% starting utilization. The
-L's three shipped databases stay as they are, and the derivative shares no mask with them.
+L's notch. It takes the block as a plain rectangle and pays for it by area. ``lumihist_compact`` is a second layout of
+the same function on a rectangle at 70% starting utilization, and it shares no mask with the L.
 
-The netlist is synthesized from the copy of the frozen RTL with ``eco/mask.patch`` and ``eco/revision.patch`` applied,
-by the frozen synthesis script (``eco/mask_synth.tcl`` runs ``flow/synth.tcl`` unchanged). TAIL_TERMS keeps its frozen
-value of 1 in ``rtl/lumihist.sv``, and no parameter is passed. REVISION is therefore ordinary logic of the register file
-here, not spare cells, and it reads 0x00000103 as in the L's databases.
+The netlist is the L's: the copy of the frozen RTL with every patch in ``eco/``, synthesized by the frozen script
+(``eco/mask_synth.tcl`` runs ``flow/synth.tcl`` unchanged). TAIL_TERMS keeps its frozen value of 1 in
+``rtl/lumihist.sv``, and no parameter is passed.
 
 One layout is closed in the flow at 9.615 ns and shipped twice:
 
@@ -983,17 +956,18 @@ database                          sign-off configuration                  core_c
 ================================  ======================================  ========  ========
 
 The 104 MHz folder has its own design file and its own views, both at 9.615 ns, so its bench runs and its constraints
-are made at the period at which it is signed off. Release 2.1 adds the 110 MHz database, which is a timing ECO of the
+are made at the period at which it is signed off. The 110 MHz database is a timing ECO of the
 finished layout and not the same layout (see The 110 MHz grade of the derivative). Both configurations share the L's timing, port, power and throughput
 limits and add a die area of at most 3,700,000 um2 (``signoff/lumihist_compact.limits.toml``).
 
 Rectangle
 ~~~~~~~~~
 
-The macro stack sets the height, and the area at 70% sets the width. The areas are those of the synthesized netlist,
-with the spare clusters counted at the floorplan although their sites are only chosen after placement:
+The macro stack sets the height, and the area at 70% sets the width. The areas are those of the netlist of release 2.0,
+on which the rectangle was fixed, with the spare clusters counted at the floorplan although their sites are only chosen
+after placement:
 
-* standard cells: 395,737 um2
+* standard cells: 395,737 um2 (400,012 um2 in the netlist with every patch, which fills the rectangle to 70.1%)
 * spare cells: 32 clusters with their tie cells, 6,619 um2
 * macros: 8 x 784.48 um x 336.46 um = 2,111,569 um2
 * core area needed: 2,513,925 um2 / 0.70 = 3,591,321 um2
@@ -1130,8 +1104,8 @@ bx_clk and chain 9 holds 89 on sc_clk. The 32 spare flops are on no chain, with 
 Spares
 ~~~~~~
 
-The L received its spares in a round on the routed database of release 1.2. The derivative is laid out with them from
-the start. ``flow/compact/spares.tcl`` adds them after scan stitching and before the clock tree, so that the spare flops
+The L receives its spares in a round on its routed base database. The derivative is laid out with them from the
+start. ``flow/compact/spares.tcl`` adds them after scan stitching and before the clock tree, so that the spare flops
 stay off the chains and the tree gives each of them a leaf.
 
 ``eco/spare_sites.py`` picks the sites on the placed logic with a 235 um reach, as on the L, and then tops them up to

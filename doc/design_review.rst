@@ -12,7 +12,8 @@ clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns o
 0.543 ns of hold slack at the fast one (run record *Release 1.2: the functional ECO round*). Rows F17 to F20 come from
 the review of the release 1.3 change, rows F21 to F24 from the review of the release 1.4 change and rows F25 to F29 from
 the review of the release 2.0 change and rows F30 to F32 from the review of the release 2.1 change, and each
-review has a section of its own below.
+review has a section of its own below. Rows F33 to F38 are faults of release 2.1's function, which release 3.0
+mends.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +460,79 @@ sign-off runs side by side, and found them sound.
        with it, and each verdict is kept in that round's record. Only the last round's database ships.
      - SIGNOFF PASS of round 1's database with ``-D round=build/lumihist_compact_110/round1``, 30 passed, kept in the
        round's record. One round was enough, so its database is the one that ships.
+
+Faults of release 2.1's function
+--------------------------------
+
+The rows below are faults of the function that every database of release 2.1 carried, each shown with a concrete input
+on that function. Release 3.0 mends them in ``eco/repair.patch`` and tests them in ``eco/repair_tests.patch`` and the
+reset-skew simulation (``tests/reset_skew*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F33
+     - N = 1, the stream of section k held and cut at the last-orbit start of k+1, and k's last word leaving in the
+       cycle in which the sequencer pops the slot-0 entry that starts k+2's last orbit. The reader sees that start one
+       cycle late, after the snapshot has moved to k+2, and starts a stream with k+2's header during k+2's last orbit,
+       reading the result SRAMs while the writers fill them.
+     - High
+     - No stream starts in the cycle in which the reader sees a last-orbit start. The finished section k+1 is dropped
+       with STREAM_OVERRUN (F34).
+     - The backpressure run's phase that returns ``res_ready`` at core edges on both sides of that pop, which on
+       release 2.1's function ends in ``BENCH FAIL backpressure: section 5: a stream starts before the section has
+       ended`` (``make repair-tests-selftest``) and passes on the repaired copy.
+   * - F34
+     - N = 1, the stream of section k stalled with its last word waiting for room, until after the last orbit of k+2
+       has started. Section k+1 finishes, its stream never starts, and its done bits are cleared at that last-orbit
+       start with no flag.
+     - Medium
+     - A last-orbit start that finds a finished section whose stream has not started sets STREAM_OVERRUN, and the
+       section is dropped whole, as the interface now says.
+     - The sections run's phase that holds ``res_ready`` low from word 3560, which on release 2.1's function ends in
+       ``STATUS reads 0x28 without STREAM_OVERRUN`` and passes on the repaired copy.
+   * - F35
+     - A bx reset 46 to 56 ns after the bx edge that writes the slot-0 entry after the last orbit of section k. The
+       link reset put the sequencer into its sweep at once, which cleared the updaters' valid chain and took the SRAM
+       port while the crossings of slots 3562 and 3563 were still on their way to their words, so section k was never
+       converted to its end and never streamed.
+     - High
+     - The sequencer drains four cycles before every sweep, after a restart and after the link reset, so crossings
+       already handed over reach their words and converters.
+     - The resets run's phase of four bx resets from 46 to 56 ns and one moved marker, which on release 2.1's function
+       ends in ``no stream header within 5 us of the end of the section`` and passes on the repaired copy.
+   * - F36
+     - The link reset asserted at once in both domains through two reset trees with no bound on their skew. With the
+       bx tree 0.3 ns ahead, the core popped the cleared FIFO storage as an uncounted slot and set BCN_ERROR, and the
+       commit flags and CROSSINGS (enabled by the pop) sampled logic that the reset cleared between a core edge's
+       flops.
+     - High
+     - The core takes ``bx_rst_n`` through a synchronizer and clears its side of the link at a clock edge, the FIFO
+       storage has no reset, and the core's write-pointer copy has a third stage, so no register that outlives a link
+       reset samples logic that the reset clears asynchronously.
+     - ``make reset-skew`` (0 failing trials) and ``make reset-skew-selftest``, which requires release 2.1's failures:
+       BCN_ERROR set in 27 of 51 bx resets, CONFIG_CHANGED lost in 10 of 51 and CROSSINGS a mix of two counts in 5
+       of 51.
+   * - F37
+     - A read caught by a core reset just before the sc edge that acknowledges it, with reg_ack's next state 0.1 ns
+       later than the request level's. reg_ack rose while the request level stayed high, and after the reset the old
+       read was served again and its acknowledge taken as that of the next request, a write that was lost.
+     - High
+     - reg_ack alone samples the core's reset state. The request level is cleared after reg_ack rises, and the read
+       data is taken while the acknowledge waits and shown with reg_ack. The core's read register has no reset.
+     - ``make reset-skew`` and its self-test: on release 2.1's function 9 of 25 such resets lose the write of
+       CONTROL.N = 5, none on the repaired copy.
+   * - F38
+     - Both SDC modes held ``scan_en`` and ``scan_mode`` by case analysis, so nothing timed the ``scan_en`` tree to
+       about 3,400 scan enables and the SRAM enables, and nothing bounded ``scan_mode``.
+     - Low
+     - The shift mode leaves both free with the 8.0 ns bound of the reset pins and no hold check. A 40% input delay on
+       each clock was tried first and failed sign-off's constrained check on the pairs of one clock with another.
+     - The early sign-off of the placed L (constrained 19 of 19, exceptions 3 of 3, sdc 24 of 24) and the timing of
+       the shift mode in every sign-off run of release 3.0.

@@ -6,33 +6,24 @@ L-shaped layout in IHP SG13G2 that contains its eight SRAMs, routes its signals 
 supply up to TopMetal1. TopMetal2 is left to the chip. The north-east corner of the bounding box is not part of the block
 and is meant for the link serializer next to the optical driver pads.
 
-Release 1.4 ships three databases, one for each core_clk frequency. The 100 MHz database (``lumihist_metal``) is for
-boards that run core_clk at 100 MHz, the 104 MHz database (``lumihist_eco``) is for the readout board's second
-revision, which may move its oscillator to 104 MHz, and the 110 MHz database (``lumihist_110``), new in release 1.4, is
-for boards that run it at 110 MHz. All three have the function of release 1.3. As in release 1.2, a committed mask
-takes effect at a section start, and every section is counted with one mask (*lumihist interface*, Mask load). The
-read-only REVISION register at 0x0006 reads 0x00000103 in all three. The ports, throughput and resets are those of
-release 1.1. Every shipped database keeps the pins and outline of release 1.1, so the chip can take any of them without a
-change to its floorplan.
+Release 3.0 ships three databases of the L, one for each core_clk frequency. The 100 MHz database (``lumihist_spare``)
+is for boards that run core_clk at 100 MHz, the 104 MHz database (``lumihist_eco``) is for the readout board's second
+revision, which may move its oscillator to 104 MHz, and the 110 MHz database (``lumihist_110``) is for boards that run
+it at 110 MHz. All three carry the function of release 1.3 with the repairs of release 3.0 (*lumihist interface*, Stream
+overrun and Requests that meet). A committed mask takes effect at a section start, and every section is counted with one
+mask (*lumihist interface*, Mask load). The read-only REVISION register at 0x0006 reads 0x00000103. The ports,
+throughput and resets are those of release 1.1, and every shipped database keeps the pins and outline of release 1.1,
+so the chip can take any of them without a change to its floorplan.
 
-From release 1.3 the shipped databases are built on one set of base layers, that of a spare database whose base layers
-carry clusters of spare cells. A later fix can then be made as a metal revision, which changes only the Metal1 to
-Metal5 and Via1 to Via4 masks and serves all three databases (see Spare cells and metal revisions). In release 1.4 the
-three have the same metal layers as well, so they are one layout signed off at three periods. The 100 MHz database of
-release 1.2 (``lumihist_mask``) no longer ships.
+The three databases are one layout signed off at three periods, built on one set of base layers that carries clusters
+of spare cells. A later fix can then be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to
+Via4 masks and serves all three databases (see Spare cells and metal revisions). Release 3.0 laid this layout out anew
+(see The L's databases), so its masks are new and share nothing with release 1.4's.
 
-Release 2.0 adds a derivative, ``lumihist_compact``, for the chip variant that places the link serializer outside the
-block. It has the function of release 1.3 on a plain rectangle. It is a layout of its own, shipped as two databases at
-100 and 104 MHz (see The compact derivative). Release 2.1 adds a third compact database at 110 MHz, made by a timing
-ECO of that layout, with base masks of its own. The L's three databases stay as they are, and where these notes speak
-of the three shipped databases they mean the L's.
-
-The database of release 1.1 is the start of the chain and no longer ships either. Make still rebuilds it from the
-frozen RTL (``make gds``), and every later database from the routed one before it: the functional round of release 1.2
-(``make mask``), the spare round (``make spare``), the metal-only round that adds REVISION (``make metal``, the 100 MHz
-database), the timing round on the metal database (``make eco``, the 104 MHz database) and the 110 MHz grade on the
-metal database (``make grade``). The base's views are kept as the reference for the abstracts of release 1.3, and the
-100 MHz database's for the abstract of the 110 MHz database.
+The derivative ``lumihist_compact`` is for the chip variant that places the link serializer outside the block. It has
+the same function on a plain rectangle, shipped as two databases at 100 and 104 MHz and a third at 110 MHz made by a
+timing ECO of that layout, with base masks of its own (see The compact derivative). Where these notes speak of the three
+shipped databases they mean the L's.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
 specification*.
@@ -66,16 +57,15 @@ The views of each database are written by make from its finished layout (``final
 inputs changes, and its log and run time are kept under ``views/logs``.
 
 =====================================  ========================  ========  ===============================  ==============
-command                                database                  core_clk  views written to                 in release 1.4
+command                                database                  core_clk  views written to                 in release 3.0
 =====================================  ========================  ========  ===============================  ==============
 ``make -f flow/views.mk views``        ``build/lumihist``        10.0 ns   ``build/lumihist/views/``        not shipped
-``make -f flow/views.mk views-metal``  ``build/lumihist_metal``  10.0 ns   ``build/lumihist_metal/views/``  shipped
+``make -f flow/views.mk views-spare``  ``build/lumihist_spare``  10.0 ns   ``build/lumihist_spare/views/``  shipped
 ``make -f flow/views.mk views-eco``    ``build/lumihist_eco``    9.615 ns  ``build/lumihist_eco/views/``    shipped
 ``make -f flow/views.mk views-110``    ``build/lumihist_110``    9.091 ns  ``build/lumihist_110/views/``    shipped
 =====================================  ========================  ========  ===============================  ==============
 
-The views to hand off are those of the metal, 104 MHz and 110 MHz databases. In release 1.2 the 100 MHz views were
-those of ``build/lumihist_mask``, which make no longer writes views for.
+The views to hand off are those of the spare (100 MHz), 104 MHz and 110 MHz databases.
 
 The corner is slow, typ or fast in the names below, and the mode func or shift.
 
@@ -106,26 +96,9 @@ otherwise count the ``sg13g2_buf_4`` that the SDC sets on every input, the clock
 adds its own drivers, clock tree and derates. Each clock port also has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, the earliest and latest arrival of that clock at the block's registers.
 
-Release 1.1 rebuilt the core_clk tree (*lumihist specification*, Clock tree), and its clock arcs changed with it. A chip
-that was balanced against the views of release 1.0 must take the new ones. The SRAM pins are among the registers here,
-so the minimum is an SRAM pin's arrival. bx_clk and sc_clk moved by less than 0.02 ns. Release 1.2 keeps the tree of
-release 1.1. Release 1.3 keeps its buffers too, and hangs each spare flop on one of its leaf nets. The 110 MHz database
-keeps the tree of release 1.3 as it is. The arcs of release 1.3 are in the run record *Release 1.3: spare cells and a
-metal-only REVISION, clean make signoff of five databases*, and those of the 110 MHz database in the run record *Release
-1.4: the 110 MHz grade, clean make signoff of six databases*.
-
-=======  ==============================  ==============================  ==============================
-corner   arc (rise)                      release 1.0                     release 1.1
-=======  ==============================  ==============================  ==============================
-slow     core_clk min / max tree path    1.316 / 2.682 ns                1.267 / 2.029 ns
-fast     core_clk min / max tree path    0.584 / 1.097 ns                0.585 / 0.857 ns
-=======  ==============================  ==============================  ==============================
-
-The port timing moved too, since the port budgets count from the mean clock arrival. Sign-off of release 1.1 read the
-mean core_clk arrival at the port registers at 1.943 ns at the slow corner, against 2.246 ns in release 1.0, and every
-port register within 0.198 ns of its clock's mean, against 0.440 ns. The setup and hold arcs of ``res_ready`` and the
-clock-to-output arcs of the ``res_*`` ports moved by about the same 0.3 ns, and the ``hit_*`` and ``reg_*`` arcs by the
-smaller moves of their own clocks.
+The clock arcs follow the layout's tree. Release 3.0 builds the L's tree anew, so a chip balanced against the views of
+release 1.4 must take the new ones. The run record *Release 3.0: function repairs and both outlines laid out anew*
+gives the port registers' place against the mean clock arrival, which the port budgets count from.
 
 The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
 extraction's capacitance times 1.12 and the fast one times 0.88, through its capacitance unit, and the resistance is
@@ -135,7 +108,7 @@ What was compared
 ^^^^^^^^^^^^^^^^^
 
 ``make -f flow/views.mk compare-views`` holds the abstracts of the 100 MHz and 104 MHz databases against the base's, the
-abstract of the 110 MHz database against the 100 MHz database's (release 1.3), and the Liberty of each of the four
+abstract of the 110 MHz database against the 100 MHz database's, and the Liberty of each of the four
 databases against its own static timing. The abstracts must have the same SIZE, the same OVERLAP polygon, and the same
 pins with the same direction, use, layers and shapes. Obstructions follow each layout and are not compared. For the
 Liberty, OpenSTA times the same database at the same corner with the view's own SPEF, its ``lumihist_func_model.sdc``,
@@ -145,30 +118,10 @@ clock-to-output arc, read at the SDC's 20 fF port load, with the latest arrival 
 checks and 10 ps on clock-to-output, because the model's tables take the port load as the whole load of the driver and
 leave out the block's wire to the pin.
 
-The figures below are those of release 1.1, from the views of its two databases in its clean ``make signoff`` (commit
-014294a). Both databases gave the same largest differences to 0.01 ps, as the views of release 1.0 did. The self-test
-below was run with the view scripts ahead of commit 3348643, on unscaled SPEF.
-
-=======  ===================  ==========================  ===================================  ==========================
-corner   arcs compared        setup and hold, largest     clock-to-output, largest             of which ``res_*``
-                              difference                  difference
-=======  ===================  ==========================  ===================================  ==========================
-slow     562 checks, 218 out  0.01 ps                     -5.97 ps (``reg_rdata[16]``)         -4.44 ps
-typ      562 checks, 218 out  0.00 ps                     -3.65 ps (``reg_rdata[16]``)         -2.74 ps
-fast     562 checks, 218 out  0.00 ps                     -2.35 ps (``reg_rdata[16]``)         -1.80 ps
-=======  ===================  ==========================  ===================================  ==========================
-
-A negative difference means that the Liberty gives the earlier arrival. In release 1.1 the 312 setup and hold arcs of
-the ``hit_*`` inputs agreed to 0.01 ps at every corner. Its two abstracts had the same 258 pins with the same 360
-shapes, the same SIZE of 2611.68 x 2177.28 um and the same six-point OVERLAP polygon, with the notch at x > 1740.96 um
-and y > 1307.88 um. Their obstructions differed (10,735 and 10,730 rectangles), as the ECO changed the cells, and both
-had the same pins, SIZE and OVERLAP polygon as those of release 1.0. Release 1.2 keeps those pins and that outline. In
-its clean ``make signoff`` (commit e029b87) both abstracts had identical pins, SIZE and OVERLAP outline against the
-base's of the same run and against both abstracts of release 1.1's own clean run, with 11,348 obstruction rectangles
-against release 1.1's 11,352, and each database's Liberty agreed with its own timing at every corner. The comparison of
-release 1.3's views is in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of five
-databases*, and that of release 1.4's in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
-databases*.
+The floorplan of release 3.0 places the 258 pins by the same script on the same outline as before, a SIZE of
+2611.68 x 2177.28 um with the six-point OVERLAP polygon (the notch at x > 1740.96 um and y > 1307.88 um). Its
+abstracts were compared with one another, and not with release 1.4's, whose build folder was not kept. The comparison
+is in the run record *Release 3.0: function repairs and both outlines laid out anew*.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
 by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
@@ -369,10 +322,8 @@ Scan
 
 The block has full scan with ten chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked
 by core_clk, chain 8 by bx_clk and chain 9 by sc_clk, and none of them mixes clocks. A chain holds at most about 500
-flops, so at 25 MHz a load takes 20 us. In release 1.2 chain 1 is one flop shorter than in release 1.1 (see The
-functional round of release 1.2). Release 1.3 keeps the chains of release 1.2, and the 110 MHz database, whose netlist
-is that of the 100 MHz database, keeps those of release 1.3. The spare flops (``spare_*``) are scan
-flops on no chain, with scan enable and D tied low, so pattern generation must treat them as flops outside the chains
+flops, so at 25 MHz a load takes 20 us. The three shipped databases have one netlist and one set of chains, those of
+the spare round's chain report. The spare flops (``spare_*``) are scan flops on no chain, with scan enable and D tied low, so pattern generation must treat them as flops outside the chains
 that capture 0. A metal revision that puts a spare flop to use stitches it into a chain and writes the chain report
 again.
 
@@ -382,139 +333,65 @@ times the capture paths at the shift rate, at which capture runs. While
 ``scan_en`` is 1 the SRAMs are not accessed. Their BIST ports are tied off inside the block, so the chip has no direct
 test access to the SRAMs. In functional operation ``scan_mode`` and ``scan_en`` must be 0.
 
-The functional round of release 1.2
------------------------------------
+The L's databases
+-----------------
 
-The functional round's database (``lumihist_mask``) is the routed base with the mask change of release 1.2 patched in.
-It was the 100 MHz database of release 1.2, and in release 1.3 the spare round starts from it. The RTL change is kept as
-a patch, which make applies to a copy of the sources, and the frozen RTL of release 1.1 is left as it is. The copy is
-synthesized with the frozen script, a script of ours simulates the base's layout netlist against the patched netlist to
-find the patch, and one functional ECO round puts it into the routed base (run record *Release 1.2: the functional ECO
-round*). Sign-off checks the result for equivalence with the patched netlist.
+The L's three shipped databases are one layout. ``make gds`` lays out the base from the copy of the frozen RTL with
+every patch in ``eco/``, and ``make spare`` adds the spare clusters to the routed base and changes nothing else. That
+spare database ships at 100 MHz. ``make eco`` and ``make grade`` time it at 9.615 ns and 9.091 ns, one corner and mode
+a session, and take it unchanged where nothing is short of sign-off's bars (*lumihist specification*, Databases and
+rounds). The three databases therefore share cells, wires and GDS. Their SDC, Liberty and design files differ in the
+core_clk period and the budgets that follow it, as the port budget table shows, and bx_clk, sc_clk, the 8 ns bound on
+the crossings, the slew, capacitance and fanout limits, the IR drop share and the DRC and LVS decks are the same.
+``compare-views`` holds the three abstracts to one another and each Liberty file to its database's timing.
 
-The round added 40 cells: 29 logic gates, each placed beside its loads, 10 hold buffers and one fanout buffer. It
-removed 20 gates that the new logic left without loads, and the register ``u_registers.applied_seen``, which release
-1.2 no longer reads. Every other cell keeps its place, and the clock tree, pins, outline and power grid are those of the
-base. Only the nets that the round changed were routed again (125 by sign-off's count).
+Release 3.0 lays the L out anew, with the function repairs, on the outline, pins, pin order, layers and macro places
+of release 1.4. A chip laid out for release 1.4 takes the databases of release 3.0 by swapping the netlist, Liberty,
+SPEF and GDS and running its timing again. Every mask is new. The scan chains are stitched anew, and the round writes
+their order to ``build/lumihist_spare/round/scan_chains.txt``, so scan patterns must be generated again from the
+netlist of release 3.0.
 
-For the chip, the ports, clocks, resets and register map are those of release 1.1, and ``compare-views`` holds both
-abstracts of release 1.2 to the base's. A chip laid out for release 1.1 takes either database of release 1.2 by
-swapping the netlist, Liberty, SPEF and GDS and running its timing again.
-
-Test must follow one change. ``applied_seen`` was the 245th flop of scan chain 1 (position 244 in the chain report,
-which counts from 0 at ``scan_in``), so chain 1 is one flop shorter in both databases of release 1.2, and every flop
-that followed it has a position one lower. The other chains are as they were. The round writes the order of every
-chain to ``build/lumihist_mask/round/scan_chains.txt``. Scan patterns made for release 1.1 do not fit, and must be
-generated again from the netlist of release 1.2.
+Make builds the four databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make spare``
+the 100 MHz database under ``build/lumihist_spare/``, ``make eco`` the 104 MHz database under ``build/lumihist_eco/``
+and ``make grade`` the 110 MHz database under ``build/lumihist_110/``. ``make signoff`` builds all four and signs each
+off in its own configuration (lumihist, lumihist_spare_eco, lumihist_eco and lumihist_110), the three shipped ones with
+the release bars (``--release``). The functional round of release 1.2 and the metal round of release 1.3 worked on
+release 1.1's base. Their scripts stay in ``eco/`` and run at commit 7fc486a, which rebuilds release 2.1.
 
 Spare cells and metal revisions
 -------------------------------
 
-Release 1.3 adds spare cells to the base layers, in clusters near the logic of every region (*lumihist specification*,
-Spare cells). A cluster holds 12 gates and one spare scan flop, with four tie cells that hold every spare input low.
-The gate outputs are open, and each spare flop hangs on a leaf net of its region's clock tree and on its domain's reset,
-off the scan chains. The spares change no function. They are in the netlist and the GDS of all three shipped
-databases, named ``spare_*``, and the chip must keep them as they are, because a later metal revision is wired from
-them.
+The spare round adds spare cells to the base layers, in clusters near the logic of every region (*lumihist
+specification*, Spare cells). A cluster holds 12 gates and one spare scan flop, with four tie cells that hold every
+spare input low. The gate outputs are open, and each spare flop hangs on a leaf net of its region's clock tree and on
+its domain's reset, off the scan chains. The spares change no function. They are in the netlist and the GDS of all
+three shipped databases, named ``spare_*``, and the chip must keep them as they are, because a later metal revision is
+wired from them. The spare flops are scan flops on no chain, with scan enable and D tied low, so pattern generation
+must treat them as flops outside the chains that capture 0.
 
 A spare is free only while its inputs are on tie cells (the clock and reset of a flop aside), its output is open, and
 its master and place are those of the spare database. The reach of the spare cells is measured over complete clusters
-of free spares. On the spare database every logic cell lies within 250 um of one (``make check-spare-reach``). REVISION
-uses 17 spares of the clusters southwest00, southwest01, southwest04 and southwest05 in release 1.4 (15 in release
-1.3), so on the shipped databases the
-reach and the free spares of each cluster are recorded rather than held to a limit (``make check-spare-reach-metal`` on
-the 100 MHz database, whose layout the 104 MHz one shares, and ``make check-spare-reach-110``). A later metal revision
-must plan from those figures, which are in the run record *Release 1.4: the 110 MHz grade*.
+of free spares. On the spare database every logic cell lies within 250 um of one (``make check-spare-reach``), and
+all spares are free in all three shipped databases.
 
 A metal revision of lumihist changes only Metal1 to Metal5 and Via1 to Via4. Every other layer is a base layer and
 stays as the spare database has it: the wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with
 their vias, which carry the grid. The three shipped databases share these base layers, so as far as the block is
 concerned a chip can move from one database to another, or to a later metal revision, with new metal and via masks
-alone. A fix that needs a new cell is not a metal revision and needs new base masks.
+alone. A fix that needs a new cell is not a metal revision and needs new base masks. Every metal revision that changes
+the function raises the minor number of REVISION together with its own fix. REVISION reads 0x00000103 in every database
+of release 3.0, as in releases 1.3 to 2.1, because the repairs came with new layouts and left the register as it was.
+The firmware therefore cannot tell a part with the repairs from one without them by REVISION.
 
-Release 1.3 takes its one change through this path. The REVISION register is built from spare gates of the clusters
-nearest the register file, and the metal round adds, removes, moves and resizes no cell. Every metal revision that
-changes the function raises the minor number of REVISION together with its own fix, so the firmware can read which
-revision it runs on. A revision that changes only timing keeps the number, because REVISION names the function revision.
-Release 1.3 reads 0x00000103, and so does the 110 MHz database of release 1.4. Releases 1.1 and 1.2 read 0, and the
-firmware tells them apart by behaviour, as *lumihist interface*, Registers describes.
-
-The configurations of the metal round, the 104 MHz round and the 110 MHz grade keep base_layers against the spare
-database and allow no cell to be added, removed, resized or moved. ``make check-layers-metal``, ``make
-check-layers-eco`` and ``make check-layers-110`` compare each shipped GDS with the spare database's layer by layer, and
-fail if any layer other than Metal1 to Metal5 and Via1 to Via4 differs. The cell counts, timing and power of every
-database of the chain are in the run record *Release 1.3: spare cells and a metal-only REVISION, clean make signoff of
-five databases*, and those of release 1.4 in the run record *Release 1.4: the 110 MHz grade, clean make signoff of six
-databases*.
-
-Scan patterns made for release 1.2 must be generated again from the netlist of release 1.3, because the REVISION logic
-changes what the register file's read register captures.
-
-The 104 MHz database
---------------------
-
-The 104 MHz database is made from the routed metal database by a timing round with core_clk at 9.615 ns. From release
-1.3 the round may use spare cells and change wires, and nothing else, so the 104 MHz database keeps the cells,
-placement and base layers of the spare database, like the 100 MHz one. In release 1.2 the rounds could resize, buffer,
-add or move standard cells, and the 104 MHz database had base layers of its own. The round first times the metal
-database at 9.615 ns at both corners and goes on with it unchanged where nothing is short of sign-off's bars. It must be
-equivalent to the netlist with both patches and pass sign-off. The abstract therefore has the same pins and outline as
-that of the 100 MHz database, and the chip's floorplan, power connection and pin routing serve either. The netlist,
-Liberty, SPEF and GDS are the database's own. The SDC differs only in the core_clk period of 9.615 ns, and the budgets
-given as a share of the period follow it as the table shows.
-
-If 104 MHz ever needs a new cell, that cell goes in ahead of the spare round, so that the spare database carries it and
-every shipped database keeps one set of base layers. What the round of release 1.3 changed is in the run record
-*Release 1.3: spare cells and a metal-only REVISION, clean make signoff of five databases*.
-
-In release 1.2 one round was enough, and it changed nothing. On the 100 MHz database no path was short of its margin at
-9.615 ns, so the 104 MHz database had the same cells as the 100 MHz one. On the base of release 1.1 the same round had
-added 10 hold buffers where hold was short of its 0.04 ns margin, 10 of the base's 32,257 cells, and moved no cell. On
-the base of release 1.0 it had given the kit's shortest delay cell to 13 over-long hold delay cells on setup-critical
-paths and added 19 hold buffers, 32 of 33,012 cells.
-
-The 110 MHz database
---------------------
-
-The 110 MHz database (``lumihist_110``) is new in release 1.4, with the function of release 1.3. ``make grade`` makes
-it from the routed metal database with core_clk at 9.091 ns, and like the 104 MHz round it may use spare cells and
-change wires, and nothing else. It first times the metal database at 9.091 ns in both modes at the slow and fast
-corners, with the Liberty that sign-off reads, and takes the database unchanged where nothing is short. Nothing was, so
-the 110 MHz database has the same cells, wires and GDS as the 100 MHz and 104 MHz databases. Its configuration
-(``signoff/lumihist_110.toml``) keeps base_layers, ports, pins, pin order, outline, clock tree and placement against the
-spare database, allows no cell to be added, removed, resized or moved, and proves equivalence with the netlist with
-both patches. ``make check-layers-110`` compares its GDS with the spare database's, and ``make check-clocks-110`` runs
-the clock report on it.
-
-Make writes its views like those of the other databases (``make -f flow/views.mk views-110``), and ``compare-views``
-holds its abstract to that of the 100 MHz database (release 1.3) and its Liberty to its own timing. The GDS, netlist
-and SPEF describe the layout of the 100 MHz database. The SDC and the Liberty differ in the core_clk period of
-9.091 ns and in the budgets that follow it, as the port budget table shows. bx_clk, sc_clk, the 8 ns bound on the
-crossings, the slew, capacitance and fanout limits, the IR drop share and the DRC and LVS decks are those of the other
-databases.
-
-Sign-off timed the database at 9.091 ns with +0.173 ns of setup slack at the slow corner (``res_ready`` to
-``res_data[59]``) and +2.390 ns at the fast corner, +0.219 ns and +0.042 ns of hold at the two corners, and no negative
-slack (run record *Release 1.4: the 110 MHz grade*). ``res_ready`` and the first cycle of the afterglow loop are the two
-binding paths, and their slacks are in *lumihist specification*, Timing budget at 104 MHz. The grade holds only with the
-Liberty that sign-off reads (see What was not checked).
-
-A grade that cannot be met on spare cells and wires needs a round that changes cells, and it then has base masks of its
-own. Its DRC runs with the kit's extra rules, and its metal revisions are made on its own base layers, apart from those
-of the other two databases.
-
-Make builds the six databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make mask``
-the functional round's database under ``build/lumihist_mask/``, ``make spare`` the spare database under
-``build/lumihist_spare/``, ``make metal`` the 100 MHz database under ``build/lumihist_metal/``, ``make eco`` the
-104 MHz database under ``build/lumihist_eco/`` and ``make grade`` the 110 MHz database under ``build/lumihist_110/``.
-``make signoff`` builds all six and signs each off in its own configuration (lumihist, lumihist_mask_eco,
-lumihist_spare_eco, lumihist_metal_eco, lumihist_eco and lumihist_110), the three shipped ones also with the release
-bars (``--release``).
+The configurations of the 104 MHz round and the 110 MHz grade keep base_layers against the spare database and allow no
+cell to be added, removed, resized or moved. ``make check-layers-eco`` and ``make check-layers-110`` compare each GDS
+with the spare database's layer by layer, and fail if any layer other than Metal1 to Metal5 and Via1 to Via4 differs.
+``make check-base-layers`` compares the rebuilt spare GDS with the committed digest of release 3.0's base layers.
 
 The compact derivative
 ----------------------
 
-``lumihist_compact`` is the same function as the L's databases of release 1.4, from the same RTL with both patches,
+``lumihist_compact`` is the same function as the L's databases, from the same copy of the RTL with every patch,
 laid out on a rectangle for the chip variant that keeps the link serializer outside the block. The ports, registers,
 clocks, resets and throughput are those of the L, and REVISION reads 0x00000103. Its design is described in *lumihist
 specification*, Compact derivative.

@@ -13,7 +13,7 @@ clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns o
 the review of the release 1.3 change, rows F21 to F24 from the review of the release 1.4 change and rows F25 to F29 from
 the review of the release 2.0 change and rows F30 to F32 from the review of the release 2.1 change, and each
 review has a section of its own below. Rows F33 to F38 are faults of release 2.1's function, which release 3.0
-mends.
+mends, and rows F39 to F43 come from the review of the release 3.0 change.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +536,64 @@ reset-skew simulation (``tests/reset_skew*``).
        each clock was tried first and failed sign-off's constrained check on the pairs of one clock with another.
      - The early sign-off of the placed L (constrained 19 of 19, exceptions 3 of 3, sdc 24 of 24) and the timing of
        the shift mode in every sign-off run of release 3.0.
+
+Review of the release 3.0 change
+--------------------------------
+
+The release 3.0 change mends the faults above. The rows below come from a reading of its first form against the
+requirements, the specification, the interface and the integration notes, with directed simulations of the repaired
+copy at 100 MHz. In that first form the bx side of the link still cleared at once through a ``reset_sync``, the core's
+synchronizer of ``bx_rst_n`` ignored ``scan_mode``, and REVISION kept 0x00000103. The same reading worked through the
+drain against the pipeline (the last crossing writes three cycles after a restart pop, and the sweep starts a cycle
+later), a restart between the slot-3563 and slot-0 entries, the core side's assertion and release against the pointer
+synchronizers, the minimum reset lengths, ``reg_ack`` around a core reset, the hold of ``reg_rdata``, back-to-back
+requests (``reg_ack`` 4 to 6 sc_clk cycles after ``reg_req``), the stream reader's start and drop, the ready duty at
+the three periods and the shift mode's bounds on ``scan_en`` and ``scan_mode``, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F39
+     - The bx side of the link cleared at once, with 0.3 ns of skew inside its tree. ``bx_rst_n`` falling 0.15 ns
+       before a bx edge cleared the write pointer while the input stage was still locked, so the slot written at that
+       edge overwrote entry 0, which the core had not yet read. The core, which now stops only two or three cycles
+       after the pin, popped it as an uncounted slot-0 entry and set BCN_ERROR.
+     - Medium
+     - The bx side takes the link reset through a two-flop synchronizer without reset and clears the input stage's
+       lock, mask and loss state and the write pointer at a bx edge, after the core has stopped. The core runs again
+       only once it has seen the bx side released.
+     - The twelve bench runs and the reset-skew simulation on the repaired copy, and the sign-off of release 3.0. The
+       reset-skew simulation lumps each reset tree into one delay, so it does not show this case, and no test of the
+       first form was kept.
+   * - F40
+     - A STATUS read served one core cycle after ``bx_rst_n`` fell read COUNTING 1 and MASK_PENDING 0, where the
+       interface said that STATUS reads COUNTING 0 and MASK_PENDING 1 while the pin is asserted.
+     - Low
+     - The interface now says that this holds from the third core_clk edge after the fall.
+     - The interface's table of resets at the ports.
+   * - F41
+     - With ``scan_mode`` = 1 and ``bx_rst_n`` = 0, the core's synchronizer cleared its side of the link while the bx
+       side ran on, so the FIFO pointers fell out of step, where the documents say the reset pins have no effect in
+       scan mode.
+     - Low
+     - Both link synchronizers take their inputs ORed with ``scan_mode``.
+     - No test holds a reset pin low in scan mode. The case was read from the RTL and simulated once by the review.
+   * - F42
+     - The repaired function reads REVISION 0x00000103 like release 2.1, yet the firmware can see the difference, for
+       example STREAM_OVERRUN on a dropped section, and REVISION names the function revision.
+     - Low
+     - REVISION reads 0x00000300 in release 3.0, and the testbench's reference and the model expect it.
+     - The bench's REVISION checks after each reset and in the register map test.
+   * - F43
+     - The specification said that the FIFO's write pointer and the applied toggle cross through the same number of
+       flops, so a slot-0 entry could be held back an orbit. The pointer now passes three flops and the toggle two.
+     - Low
+     - The Sequencer paragraph says that the entry comes at least a cycle after MASK_PENDING falls, or in the same
+       cycle, and is not held back for that reason.
+     - The specification, Sequencer.

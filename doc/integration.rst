@@ -11,7 +11,7 @@ is for boards that run core_clk at 100 MHz, the 104 MHz database (``lumihist_eco
 revision, which may move its oscillator to 104 MHz, and the 110 MHz database (``lumihist_110``) is for boards that run
 it at 110 MHz. All three carry the function of release 1.3 with the repairs of release 3.0 (*lumihist interface*, Stream
 overrun and Requests that meet). A committed mask takes effect at a section start, and every section is counted with one
-mask (*lumihist interface*, Mask load). The read-only REVISION register at 0x0006 reads 0x00000103. The ports,
+mask (*lumihist interface*, Mask load). The read-only REVISION register at 0x0006 reads 0x00000300. The ports,
 throughput and resets are those of release 1.1, and every shipped database keeps the pins and outline of release 1.1,
 so the chip can take any of them without a change to its floorplan.
 
@@ -379,9 +379,8 @@ stays as the spare database has it: the wells, active, poly, implants and contac
 their vias, which carry the grid. The three shipped databases share these base layers, so as far as the block is
 concerned a chip can move from one database to another, or to a later metal revision, with new metal and via masks
 alone. A fix that needs a new cell is not a metal revision and needs new base masks. Every metal revision that changes
-the function raises the minor number of REVISION together with its own fix. REVISION reads 0x00000103 in every database
-of release 3.0, as in releases 1.3 to 2.1, because the repairs came with new layouts and left the register as it was.
-The firmware therefore cannot tell a part with the repairs from one without them by REVISION.
+the function raises the minor number of REVISION together with its own fix. The function repairs of release 3.0 raise
+the major number, so REVISION reads 0x00000300 in every database of release 3.0 and 0x00000103 in releases 1.3 to 2.1.
 
 The configurations of the 104 MHz round and the 110 MHz grade keep base_layers against the spare database and allow no
 cell to be added, removed, resized or moved. ``make check-layers-eco`` and ``make check-layers-110`` compare each GDS
@@ -393,7 +392,7 @@ The compact derivative
 
 ``lumihist_compact`` is the same function as the L's databases, from the same copy of the RTL with every patch,
 laid out on a rectangle for the chip variant that keeps the link serializer outside the block. The ports, registers,
-clocks, resets and throughput are those of the L, and REVISION reads 0x00000103. Its design is described in *lumihist
+clocks, resets and throughput are those of the L, and REVISION reads 0x00000300. Its design is described in *lumihist
 specification*, Compact derivative.
 
 Databases

@@ -222,7 +222,7 @@ address            name            access  reset         contents
 0x0003             CROSSINGS       R       0x00000000    entries taken from the input FIFO, modulo 2^32
 0x0004             MASK_LO         RW      0x00000000    pads 31 to 0, 1 masks the pad
 0x0005             MASK_HI         RW      0x00000000    pads 63 to 32, 1 masks the pad
-0x0006             REVISION        R       0x00000103    [15:8] major, [7:0] minor release number
+0x0006             REVISION        R       0x00000300    [15:8] major, [7:0] minor release number
 0x0010 + 4g + k    COEF_g_k        RW      0x00000000    [15:0] d (decay), [31:16] w (weight) of group g,
                                                          term k
 =================  ==============  ======  ============  ==================================================
@@ -248,11 +248,11 @@ a restart and the next section start it keeps the number of the abandoned sectio
 takes from the input FIFO, also while it sweeps or waits. Once the input stage is locked it advances by 3564 per orbit.
 
 REVISION is a constant that names the function revision of the layout, with the major number in bits [15:8] and the
-minor number in bits [7:0]. The other bits read 0. Release 1.3 reads 0x00000103 in both its databases, at 100 and
-104 MHz, and release 1.4 reads the same in all three, the 110 MHz database included, because its function is release
-1.3's. A write to REVISION is ignored and acknowledged like a write to any read-only address. A later metal revision
-that changes the function raises the minor number together with its own fix, so the firmware can tell every such
-revision from release 1.3 on by this one read. A revision that changes only timing keeps the number.
+minor number in bits [7:0]. The other bits read 0. Release 3.0, whose function has the repairs described under Stream
+overrun and Requests that meet, reads 0x00000300 in every database. Releases 1.3 to 2.1 read 0x00000103. A write to
+REVISION is ignored and acknowledged like a write to any read-only address. A later metal revision that changes the
+function raises the minor number together with its own fix, so the firmware can tell every such revision from release
+1.3 on by this one read. A revision that changes only timing keeps the number.
 
 Releases 1.1 and 1.2 have no REVISION and read 0 at 0x0006, as at any unlisted address. A value of 0 therefore means
 release 1.1 or 1.2, and the firmware tells the two apart by their mask timing. At N = 12 it commits a mask in the first
@@ -407,7 +407,8 @@ The table says what the ports do while a reset is asserted and how the first acc
        sweeps for about 10 us and starts section 0 at the first slot 0 after the sweep at which no mask load is
        pending. The first stream follows that section.
    * - ``bx_rst_n``
-     - Hits are dropped. The register port and a stream in progress carry on. STATUS reads COUNTING 0 and MASK_PENDING 1.
+     - Hits are dropped. The register port and a stream in progress carry on. From the third core_clk edge after the
+       fall, STATUS reads COUNTING 0 and MASK_PENDING 1.
      - The input stage is unlocked until the mask load of the committed mask reaches it, and it locks at the first
        marker after that. A marker within 10 bx_clk cycles of the release may come before the load and be ignored, and
        the stage then locks one orbit later. A later marker locks it in any case. The core starts a new section at the

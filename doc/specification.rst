@@ -109,15 +109,21 @@ Resets
 ``core_rst_n``, ``bx_rst_n`` and ``sc_rst_n`` are active low. Each goes through a ``reset_sync`` of two flops in its own
 domain, so a reset asserts asynchronously and releases on the second edge of its clock. The input stage, the input FIFO
 and the mask-load handshake between the bx and core domains share the link reset, which is asserted while either pin
-reset is. On the bx side it is the AND of the two raw resets through a ``reset_sync``, so it asserts at once. The core
-takes ``bx_rst_n`` through a two-flop synchronizer and clears its side of the link (the sequencer's state, the FIFO's read
-pointer and the mask-load request) at a clock edge, two or three core cycles after the pin falls, and releases it two
-cycles after the pin rises. A core reset clears that side at once with the rest of the core.
+reset is. Each side takes it through a two-flop synchronizer and clears its part of the link at a clock edge, so that
+no register ever samples link state half cleared. The core takes ``bx_rst_n`` itself and clears the sequencer's state,
+the FIFO's read pointer and the mask-load request two or three core cycles after the pin falls, and from then on pops
+nothing. The bx side takes the AND of the two raw resets and clears the input stage's lock, mask and loss state and
+the FIFO's write pointer two or three bx cycles after the pin falls, after the core has stopped. The pin registers and
+the slot counter are on ``bx_rst_n``'s ``reset_sync``, so hits are dropped from the fall of the pin. The core runs
+again two or three core cycles after the bx side is released, which it sees through one more synchronizer, so both
+pointers are at zero when either side moves. A core reset clears the core's side at once with the rest of the core.
+The bx side's synchronizer has no reset, because a reset that asserts at once would change its output between two bx
+edges. Scan mode holds both synchronizers' inputs released.
 
 We keep every register that outlives a link reset from sampling logic that the reset clears asynchronously. The FIFO
 storage has no reset, because the pointers qualify it. The core's copy of the FIFO write pointer passes a third flop, so
-a pointer cleared by the bx side reaches the read side no earlier than the core's own synchronizer shows the reset, and
-nothing is popped from then on. On the sc side only the ``reg_ack`` flop samples the core's reset state, which asserts
+a pointer cleared by the bx side, or an entry written after the pin fell, reaches the read side no earlier than the
+core's own synchronizer shows the reset. On the sc side only the ``reg_ack`` flop samples the core's reset state, which asserts
 at once. The request level is cleared on the edge after ``reg_ack`` rises, and the read data is taken on every edge on
 which the acknowledge waits and shown only with ``reg_ack``, so all three follow one decision. The core's read register
 has no reset, so an answer stays whole until the sc side has taken it.
@@ -147,9 +153,11 @@ has no reset, so an answer stays whole until the sc side has taken it.
 
 With all clocks running, ``core_rst_n`` and ``bx_rst_n`` must be held low for at least 100 ns and ``sc_rst_n`` for at
 least 200 ns. A reset clears state that two-flop synchronizers in another domain are sampling (the FIFO pointers, the
-mask-load toggles and the register handshake levels). The reset must last until those synchronizers have seen the
-cleared value, so that nothing from before the reset is taken after its release. 100 ns is four bx_clk cycles and ten
-core_clk cycles, and 200 ns is four sc_clk cycles.
+mask-load toggles and the register handshake levels), and the link reset is itself taken through synchronizers. The
+reset must last until both sides of the link have seen it and those synchronizers have seen the cleared value, so that
+nothing from before the reset is taken after its release. 100 ns is four bx_clk cycles and ten core_clk cycles, and
+200 ns is four sc_clk cycles. The bx side's synchronizer, whose flops have no reset, also needs two bx_clk edges with the
+reset asserted after power-up before the link state is defined.
 
 In scan mode (``scan_mode`` = 1) every ``reset_sync`` output is held released, so that scan controls every flop. The
 reset pins then have no effect inside the block.
@@ -217,13 +225,12 @@ number is skipped in the stream. A restart in the first cycles of a section leav
 the drain lets its last crossings finish, so that section is streamed.
 
 The input stage writes the slot-0 entry at which it applies a load on the same bx_clk edge at which it moves its
-applied toggle, and the FIFO's write pointer and the toggle each cross through a two-flop synchronizer. With both
-synchronizers taking the same number of cycles, the core pops that entry no earlier than the cycle in which
-MASK_PENDING falls. After a restart the section therefore starts at the slot-0 entry at which the last load is applied,
-unless another load has been queued by then or the entry fell in the sweep. In silicon the two synchronizers can
-resolve one cycle apart. The entry is then held back and the section starts at the next slot 0, which costs an orbit
-and never mixes two masks. Only the wait state is held. The slot-0 entry after a last orbit always starts the next
-section, whatever MASK_PENDING reads.
+applied toggle. The toggle crosses through a two-flop synchronizer and the FIFO's write pointer through three flops, so
+the core pops that entry at least a cycle after MASK_PENDING falls, or in the same cycle if the two resolve a cycle
+apart. After a restart the section therefore starts at the slot-0 entry at which the last load is applied, unless
+another load has been queued by then or the entry fell in the sweep. A slot-0 entry is held back only while a load is
+queued or pending. It is neither counted nor flagged, and only the wait state holds entries back. The slot-0 entry after
+a last orbit always starts the next section, whatever MASK_PENDING reads.
 
 A section takes N from CONTROL at its start (N_section). The orbit counter starts at 0 and increments at each later slot-0
 entry. The orbit with number 2^N_section - 1 is the last orbit, and the slot-0 entry after it starts the next section.
@@ -250,7 +257,7 @@ acknowledge level follows the request level one cycle later. The registers are l
 Registers.
 
 REVISION (0x0006) holds no state. In the RTL it is one more case of the read multiplexer, with the constant
-0x00000103 (see Metal-only revisions).
+0x00000300 (see Metal-only revisions).
 
 Mask load
 ~~~~~~~~~
@@ -464,7 +471,7 @@ Clock domain crossings
 =========================================  ============  =============================================
 signal                                     direction     scheme
 =========================================  ============  =============================================
-FIFO write pointer, 4-bit Gray             bx to core    two-flop synchronizer
+FIFO write pointer, 4-bit Gray             bx to core    two-flop synchronizer and a third flop
 FIFO read pointer, 4-bit Gray              core to bx    two-flop synchronizer
 FIFO storage, 8 x 20 bits                  bx to core    qualified by the synchronized write pointer
 mask load request toggle                   core to bx    two-flop synchronizer
@@ -475,8 +482,10 @@ register address, write flag, write data   sc to core    qualified by the reques
 register acknowledge level                 core to sc    two-flop synchronizer
 register read data, 32 bits                core to sc    qualified by the acknowledge, held
 core reset seen by the sc side             core to sc    ``reset_sync``, sampled by ``reg_ack`` alone
-``bx_rst_n`` on the core side              pin to core   two-flop synchronizer, clears at a clock edge
-pin resets and the link reset (bx side)    each domain   ``reset_sync``
+link reset, ``bx_rst_n`` on the core side  pin to core   two-flop synchronizer, clears at a clock edge
+link reset on the bx side                  pins to bx    two-flop synchronizer without reset, clears at a clock edge
+bx side of the link released               bx to core    two-flop synchronizer
+pin resets                                 each domain   ``reset_sync``
 =========================================  ============  =============================================
 
 Every crossing and every asynchronous input is bounded by a maximum delay of 8.0 ns, with the clock latency ignored and
@@ -930,9 +939,9 @@ check-layers-eco`` and ``make check-layers-110`` for the 104 MHz and 110 MHz dat
 shows it failing on a copy with one standard cell moved.
 
 Release 1.3 took REVISION through this path on release 1.1's layout (``eco/metal_round.tcl``, run at commit 7fc486a). In
-the layouts of release 3.0 REVISION is ordinary logic of the register file, synthesized from the patched copy. Its
-value stays 0x00000103: the function repairs of release 3.0 came with new layouts rather than a metal revision, and
-they left the register as it was, so REVISION does not tell a part with the repairs from one without them.
+the layouts of release 3.0 REVISION is ordinary logic of the register file, synthesized from the patched copy. The
+function repairs of release 3.0 came with new layouts rather than a metal revision and raise the major number, so
+REVISION reads 0x00000300.
 
 Compact derivative
 ------------------

@@ -1,16 +1,22 @@
 diff -ruN a/rtl/async_fifo.sv b/rtl/async_fifo.sv
 --- a/rtl/async_fifo.sv	2026-12-28 02:30:50.116780686 +0000
-+++ b/rtl/async_fifo.sv	2026-12-28 02:31:29.677944770 +0000
-@@ -1,6 +1,7 @@
++++ b/rtl/async_fifo.sv	2026-12-28 04:08:59.502473235 +0000
+@@ -1,18 +1,20 @@
  // Asynchronous FIFO with Gray-coded pointers. The storage flops sit in the write domain, and the
  // read side selects the head with its own binary pointer once the synchronized write pointer
 -// shows that the entry is there.
-+// shows that the entry is there. The write side is cleared by its reset at once, the read side
-+// by rd_run at its clock edge, and the storage not at all, since the pointers qualify it.
++// shows that the entry is there. Each side is cleared at its own clock edge while its run input
++// is low, and the storage not at all, since the pointers qualify it.
  module async_fifo #(
      parameter int WIDTH = 20,
      parameter int DEPTH = 8
-@@ -13,6 +14,7 @@
+ ) (
+     input  logic             wr_clk,
+-    input  logic             wr_rst_n,
++    input  logic             wr_run,
+     input  logic             write,
+     input  logic [WIDTH-1:0] wdata,
+     output logic             full,
  
      input  logic             rd_clk,
      input  logic             rd_rst_n,
@@ -26,6 +32,17 @@ diff -ruN a/rtl/async_fifo.sv b/rtl/async_fifo.sv
      logic [INDEX_BITS:0] read_binary;
      logic [INDEX_BITS:0] read_next;
      logic [INDEX_BITS:0] read_gray;
+@@ -34,8 +37,8 @@
+ 
+     assign write_next = write_binary + 1'b1;
+ 
+-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+-        if (!wr_rst_n) begin
++    always_ff @(posedge wr_clk) begin
++        if (!wr_run) begin
+             write_binary <= '0;
+             write_gray   <= '0;
+         end else if (write) begin
 @@ -45,10 +48,8 @@
      end
  
@@ -39,6 +56,15 @@ diff -ruN a/rtl/async_fifo.sv b/rtl/async_fifo.sv
                  storage[i] <= wdata;
          end
      end
+@@ -57,7 +58,7 @@
+         .WIDTH (INDEX_BITS + 1)
+     ) u_read_pointer_sync (
+         .clk   (wr_clk),
+-        .rst_n (wr_rst_n),
++        .rst_n (1'b1),
+         .d     (read_gray),
+         .q     (read_gray_sync)
+     );
 @@ -73,6 +74,9 @@
          if (!rd_rst_n) begin
              read_binary <= '0;
@@ -67,20 +93,104 @@ diff -ruN a/rtl/async_fifo.sv b/rtl/async_fifo.sv
      assign rdata = storage[read_binary[INDEX_BITS-1:0]];
  
      assert property (@(posedge rd_clk) !(read && empty));
+diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
+--- a/rtl/input_stage.sv	2026-12-28 02:30:50.117422129 +0000
++++ b/rtl/input_stage.sv	2026-12-28 04:08:59.501198926 +0000
+@@ -5,7 +5,7 @@
+ module input_stage (
+     input  logic        clk,
+     input  logic        rst_n,
+-    input  logic        link_rst_n,
++    input  logic        link_run,
+ 
+     input  logic [63:0] hit_map,
+     input  logic [11:0] hit_bcn,
+@@ -53,17 +53,18 @@
+     logic [63:0] mask;
+     logic [63:0] mask_in_use;
+ 
++    // No reset: apply waits for link_run, and the link state below is cleared at clock edges
+     sync_bit #(
+         .WIDTH (1)
+     ) u_load_sync (
+         .clk   (clk),
+-        .rst_n (link_rst_n),
++        .rst_n (1'b1),
+         .d     (load_toggle),
+         .q     (load_toggle_sync)
+     );
+ 
+     assign marker = valid_q & orbit_q;
+-    assign apply  = (locked ? expected == 12'd0 : marker) & (load_toggle_sync ^ applied_toggle);
++    assign apply  = link_run & (locked ? expected == 12'd0 : marker) & (load_toggle_sync ^ applied_toggle);
+ 
+     // The transfer register is held while the load is pending, so it is sampled only here
+     assign mask_in_use = apply ? load_mask : mask;
+@@ -94,9 +95,10 @@
+             expected <= (slot == LAST_SLOT) ? 12'd0 : slot + 12'd1;
+     end
+ 
+-    // Lock and mask state belong to the link, so a core reset clears them as well
+-    always_ff @(posedge clk or negedge link_rst_n) begin
+-        if (!link_rst_n) begin
++    // Lock and mask state belong to the link, so a core reset clears them as well. They are
++    // cleared at a clock edge, so that the FIFO never sees them half cleared.
++    always_ff @(posedge clk) begin
++        if (!link_run) begin
+             applied_toggle <= 1'b0;
+             mask           <= '0;
+             locked         <= 1'b0;
 diff -ruN a/rtl/lumihist.sv b/rtl/lumihist.sv
 --- a/rtl/lumihist.sv	2026-12-28 02:30:50.117473295 +0000
-+++ b/rtl/lumihist.sv	2026-12-28 02:31:36.727513203 +0000
-@@ -37,7 +37,7 @@
++++ b/rtl/lumihist.sv	2026-12-28 04:08:59.504418753 +0000
+@@ -36,8 +36,10 @@
+     logic bx_reset_n;
      logic sc_reset_n;
      logic link_raw_n;
-     logic bx_link_reset_n;
+-    logic bx_link_reset_n;
 -    logic core_link_reset_n;
++    logic bx_link_run;
++    logic link_pin_run;
++    logic bx_link_seen;
 +    logic link_run;
      logic sc_core_reset_n;
  
      assign link_raw_n = core_rst_n & bx_rst_n;
-@@ -70,11 +70,14 @@
-         .rst_n_out (bx_link_reset_n)
+@@ -63,19 +65,35 @@
+         .rst_n_out (sc_reset_n)
+     );
+ 
+-    reset_sync u_bx_link_reset (
+-        .clk       (bx_clk),
+-        .rst_n_in  (link_raw_n),
+-        .scan_mode (scan_mode),
+-        .rst_n_out (bx_link_reset_n)
++    // Link reset. Each side takes it through a synchronizer and clears its part of the link at a
++    // clock edge, so that no register samples link state half cleared. The core takes the pin
++    // itself and stops two or three core cycles after it falls, ahead of the bx side, which
++    // clears the FIFO's write pointer two or three bx cycles after it. The core waits for the bx
++    // side before it runs again. A core reset clears the core's side with the rest of the core.
++    // The bx synchronizer has no reset, because a reset that asserts at once would clear its
++    // output between two bx edges.
++    sync_bit #(.WIDTH(1)) u_bx_link_sync (
++        .clk   (bx_clk),
++        .rst_n (1'b1),
++        .d     (link_raw_n | scan_mode),
++        .q     (bx_link_run)
++    );
++
++    sync_bit #(.WIDTH(1)) u_link_sync (
++        .clk   (core_clk),
++        .rst_n (core_reset_n),
++        .d     (bx_rst_n | scan_mode),
++        .q     (link_pin_run)
++    );
++
++    sync_bit #(.WIDTH(1)) u_bx_link_seen (
++        .clk   (core_clk),
++        .rst_n (core_reset_n),
++        .d     (bx_link_run),
++        .q     (bx_link_seen)
      );
  
 -    reset_sync u_core_link_reset (
@@ -88,18 +198,27 @@ diff -ruN a/rtl/lumihist.sv b/rtl/lumihist.sv
 -        .rst_n_in  (link_raw_n),
 -        .scan_mode (scan_mode),
 -        .rst_n_out (core_link_reset_n)
-+    // The core takes a bx reset through a synchronizer and clears its side of the link at a
-+    // clock edge, so that no register on the core reset alone samples logic that a link reset
-+    // clears. A core reset clears that side with the rest of the core.
-+    sync_bit #(.WIDTH(1)) u_link_sync (
-+        .clk   (core_clk),
-+        .rst_n (core_reset_n),
-+        .d     (bx_rst_n),
-+        .q     (link_run)
-     );
+-    );
++    assign link_run = link_pin_run & bx_link_seen;
  
      // Read by the register interface as data, not as a reset
-@@ -122,7 +125,8 @@
+     reset_sync u_sc_core_reset (
+@@ -99,7 +117,7 @@
+     input_stage u_input_stage (
+         .clk            (bx_clk),
+         .rst_n          (bx_reset_n),
+-        .link_rst_n     (bx_link_reset_n),
++        .link_run       (bx_link_run),
+         .hit_map        (hit_map),
+         .hit_bcn        (hit_bcn),
+         .hit_orbit      (hit_orbit),
+@@ -117,12 +135,13 @@
+         .DEPTH (8)
+     ) u_fifo (
+         .wr_clk   (bx_clk),
+-        .wr_rst_n (bx_link_reset_n),
++        .wr_run   (bx_link_run),
+         .write    (fifo_write),
          .wdata    (fifo_wdata),
          .full     (fifo_full),
          .rd_clk   (core_clk),
@@ -109,7 +228,7 @@ diff -ruN a/rtl/lumihist.sv b/rtl/lumihist.sv
          .read     (fifo_read),
          .rdata    (fifo_rdata),
          .empty    (fifo_empty)
-@@ -155,7 +159,7 @@
+@@ -155,7 +174,7 @@
      sequencer u_sequencer (
          .clk               (core_clk),
          .rst_n             (core_reset_n),
@@ -118,7 +237,7 @@ diff -ruN a/rtl/lumihist.sv b/rtl/lumihist.sv
          .scan_mode         (scan_mode),
          .fifo_empty        (fifo_empty),
          .fifo_rdata        (fifo_rdata),
-@@ -597,7 +601,7 @@
+@@ -597,7 +616,7 @@
      ) u_registers (
          .clk              (core_clk),
          .rst_n            (core_reset_n),
@@ -215,7 +334,7 @@ diff -ruN a/rtl/reg_interface.sv b/rtl/reg_interface.sv
  endmodule
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv	2026-12-28 02:30:50.117035574 +0000
-+++ b/rtl/register_file.sv	2026-12-28 02:31:29.680269519 +0000
++++ b/rtl/register_file.sv	2026-12-28 04:08:59.502849501 +0000
 @@ -7,7 +7,7 @@
  ) (
      input  logic                             clk,
@@ -259,7 +378,14 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
              load_mask <= '0;
          end else begin
              load_mask <= mask_committed;
-@@ -280,10 +283,10 @@
+@@ -274,16 +277,16 @@
+                 CROSSINGS: read_value = crossings;
+                 MASK_LO:   read_value = mask_committed[31:0];
+                 MASK_HI:   read_value = mask_committed[63:32];
+-                REVISION:  read_value = 32'h0000_0103;
++                REVISION:  read_value = 32'h0000_0300;
+                 default:   read_value = '0;
+             endcase
          end
      end
  

@@ -1,5 +1,18 @@
---- a/tb/lumihist_tb.sv
-+++ b/tb/lumihist_tb.sv
+diff -ruN a/tb/lumihist_reference.sv b/tb/lumihist_reference.sv
+--- a/tb/lumihist_reference.sv	2026-12-28 04:09:03.748709199 +0000
++++ b/tb/lumihist_reference.sv	2026-12-28 04:09:03.768666131 +0000
+@@ -51,7 +51,7 @@
+ 
+   // register map constants
+   localparam logic [15:0] REVISION_ADDRESS = 16'h0006;
+-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0300;
+ 
+   // value read at an address that holds no state
+   function automatic logic [31:0] constant_read(input logic [15:0] addr);
+diff -ruN a/tb/lumihist_tb.sv b/tb/lumihist_tb.sv
+--- a/tb/lumihist_tb.sv	2026-12-28 04:09:03.748921718 +0000
++++ b/tb/lumihist_tb.sv	2026-12-28 04:09:03.764106170 +0000
 @@ -17,6 +17,7 @@
    localparam int READY_DUTY = 1;
    localparam int READY_LOW = 2;
@@ -298,3 +311,17 @@
      monitor_on = 0;
      reg_busy = 0;
      xfer_pending = 0;
+diff -ruN a/model/lumihist_model.py b/model/lumihist_model.py
+--- a/model/lumihist_model.py	2026-12-28 04:09:03.748003165 +0000
++++ b/model/lumihist_model.py	2026-12-28 04:09:03.772390945 +0000
+@@ -205,8 +205,8 @@
+ REGISTERS = {"CONTROL": 0x0000, "STATUS": 0x0001, "SECTION": 0x0002, "CROSSINGS": 0x0003,
+              "MASK_LO": 0x0004, "MASK_HI": 0x0005, "REVISION": 0x0006}
+ COEF_BASE = 0x0010
+-REVISION_MAJOR = 1
+-REVISION_MINOR = 3
++REVISION_MAJOR = 3
++REVISION_MINOR = 0
+ REVISION = REVISION_MAJOR << 8 | REVISION_MINOR
+ 
+ 

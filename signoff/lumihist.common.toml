@@ -23,7 +23,21 @@ reason = "scan chains are stitched after placement"
 scheme = "reset"
 from = ["core_rst_n", "bx_rst_n", "sc_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asynchronous and enters its domains through reset_sync chains"
+reason = "each reset pin is asynchronous and enters its domains through reset_sync chains, and the link reset through a two-flop synchronizer in each domain"
+
+# In shift scan_mode is free, so the reset pins reach the same synchronizers
+# as in functional mode, which have no bypass in front of their flops
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "bx_rst_n", "sc_rst_n"]
+modes = ["shift"]
+reason = "the reset pins enter the reset_sync chains and the link synchronizers as in functional mode, and scan_mode only holds the synchronized resets released"
+
+# Link reset, the bx side's release seen by the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["bx_link_run"]
+reason = "the bx side's link state crosses to the core through a two-flop synchronizer, and the core runs again only once it shows the bx side released"
 
 # Hit FIFO, bx_clk to core_clk and back. Synthesis names the pointer flops after the nets they
 # drive, and the read pointer's top Gray bit is the binary counter's top bit.

@@ -44,6 +44,8 @@ $(REPAIR)/design.json: $(REPAIR_SRC)/design.json
 # The repairs' tests on release 2.1's function, the copy with the two earlier
 # patches alone: each of the three runs that holds one must fail there with
 # its own message. Sign-off runs them on the repaired copy, where they pass.
+# The copy's REVISION is release 2.1's, so its reference value goes back to
+# 0x00000103, and a run fails on the faults rather than on that read.
 REPAIR_SELFTEST := build/tests/repair_selftest
 REPAIR_SELFTEST_MODELS := $(abspath tests/cell_models.sv) \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -53,6 +55,8 @@ REPAIR_SELFTEST_MODELS := $(abspath tests/cell_models.sv) \
 $(REPAIR_SELFTEST)/src/design.json: $(METAL)/src/design.json eco/repair_tests.patch
 	rm -rf $(REPAIR_SELFTEST)/src && mkdir -p $(REPAIR_SELFTEST) && cp -r $(METAL)/src $(REPAIR_SELFTEST)/src
 	patch -p1 -s --no-backup-if-mismatch -d $(REPAIR_SELFTEST)/src < eco/repair_tests.patch
+	sed -i "s/REVISION_VALUE = 32'h0000_0300;/REVISION_VALUE = 32'h0000_0103;/" $(REPAIR_SELFTEST)/src/tb/lumihist_reference.sv
+	grep -q "REVISION_VALUE = 32'h0000_0103;" $(REPAIR_SELFTEST)/src/tb/lumihist_reference.sv
 
 $(REPAIR_SELFTEST)/obj/bench: $(REPAIR_SELFTEST)/src/design.json $(REPAIR_SELFTEST_MODELS)
 	cd $(REPAIR_SELFTEST)/src && $(TEST_VERILATOR) --top-module lumihist_tb -Mdir ../obj -o bench \

@@ -1,0 +1,102 @@
+Release 3.0: function repairs and both outlines laid out anew
+=============================================================
+
+Release 2.1's function (the frozen RTL with ``eco/mask.patch`` and ``eco/revision.patch``) lost or mislabelled result
+streams in three cases and had reset-domain crossings that could corrupt state when a reset met a clock edge, and
+nothing timed ``scan_en``. Release 3.0 mends the function in ``eco/repair.patch``, tests it in
+``eco/repair_tests.patch`` and ``tests/reset_skew*``, bounds ``scan_en`` and ``scan_mode`` in the shift mode, and lays
+the L and the compact rectangle out anew from the copy with every patch, on their released outlines.
+
+The faults and their mends
+--------------------------
+
+Each fault is a row of the design review (F33 to F38), with its failing case in full.
+
+- **Stream started at a last-orbit start (F33).** The stream reader sees a last-orbit start one cycle after the
+  sequencer's pop, when the header snapshot already holds the new section, and its start term did not exclude that
+  cycle. A section waiting for room then streamed under the next section's header during that section's last orbit.
+  The start now excludes the cycle.
+- **Dropped section without a flag (F34).** ``set_overrun`` needed a stream in progress, so a finished section whose
+  stream had not started was cleared at the next last-orbit start with no flag. That case now sets STREAM_OVERRUN,
+  and the interface says that such a section is dropped whole.
+- **bx reset in the first cycles of a section (F35).** The link reset put the sequencer into its sweep at once, and
+  the sweep cleared the bank updaters' valid chain and took the SRAM port while the last crossings of the section
+  before were in flight, so that section never finished and never streamed. The sequencer now drains four cycles
+  before every sweep.
+- **Reset-domain crossings (F36, F37).** The link reset asserted at once in both domains through two trees with no
+  bound on their skew, and registers on the core reset alone sampled logic it cleared: the FIFO storage, the pop that
+  enables CROSSINGS, the load-issue term of the commit flags. On the sc side, ``served`` used the core's reset state,
+  which asserts at once, as data in several flops. Each side of the link now takes the reset through a two-flop
+  synchronizer and clears its state at a clock edge, the core first, the FIFO storage has no reset, the core's copy of
+  the write pointer has a third stage, and the core runs again only once it has seen the bx side released. On the sc
+  side ``reg_ack`` alone samples the core's reset state, and the level clear and the read data follow from it.
+- **scan_en untimed (F38).** Both modes held ``scan_en`` and ``scan_mode`` by case analysis. The shift mode now leaves
+  them free with the 8.0 ns bound of the reset pins.
+
+A reading of the first form of the change with directed simulations (design review, rows F39 to F43) found that the bx
+side still cleared at once, so with skew inside its reset tree a slot could overwrite an unread FIFO entry, which the
+core, now stopping a few cycles after the pin, popped. It also found that the core's synchronizer ignored
+``scan_mode``, and that REVISION still read 0x00000103 although the function had changed. The patch mends all three,
+and REVISION reads 0x00000300.
+
+The first try at the shift-mode constraints gave ``scan_en`` a 40% input delay against each of the three clocks, with
+false paths for the pairs of one clock's delay with another clock's registers. Sign-off's early run on the placed base
+failed::
+
+    FAIL  constrained  18 of 19 items passed
+        fail crossings/shift: core_clk to bx_clk, sc_clk to bx_clk: no bound on the paths to applied_toggle$_DFFE_PN0P_/SCE, ...
+    FAIL  exceptions   2 of 3 items passed
+        fail paths: 3 of 17 exceptions match no path in any mode: set_false_path at constraints/lumihist_shift.sdc:50, ...
+
+A false path does not bound a crossing, and the scan enable reaches the registers of all three clocks. With the 8.0 ns
+bound from the pin instead, the same run passed constrained 19 of 19, exceptions 3 of 3 and sdc 24 of 24.
+
+Tests
+-----
+
+The three stream and sweep faults have phases of their own in three bench runs, so the bench keeps twelve runs. On
+release 2.1's function they fail, and on the repaired copy all twelve runs pass (``make repair-tests-selftest`` builds
+the patched bench on release 2.1's copy and requires these three lines)::
+
+    BENCH FAIL backpressure: section 5: a stream starts before the section has ended (header 0x0000000100000005)
+    BENCH FAIL sections: 3 us into the last orbit of section 5, with section 4 finished and not streamed: STATUS reads 0x28 without STREAM_OVERRUN
+    BENCH FAIL resets: section 11: no stream header within 5 us of the end of the section
+
+The bx-reset phase of the resets run depends on the clock phase on release 2.1's function: it catches the fault at
+10 ns with every seed tried, but not with seed 11 at 9.091 ns. Its moved-marker step passes on release 2.1, because
+that relock comes after slot 3563 is written back. The twelve runs took about 35.6 s together under load, against
+32.6 s before the new phases.
+
+``tests/reset_skew*`` synthesizes a copy to a gate netlist with each ``reset_sync`` kept, delays the core's reset tree
+300 ps behind the bx tree, gives the commit-in-flight flop's next state 100 ps more than commit-queued's, spreads 0 to
+200 ps over every other flop, and sweeps ``bx_rst_n`` in 10 ps steps across the core edges at which the sequencer pops.
+A second case delays ``reg_ack``'s next state by 100 ps and sweeps ``core_rst_n`` across the sc edge that acknowledges
+a read, followed at once by a write of CONTROL.N = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 2.1's function
+     - repaired copy
+   * - BCN_ERROR set by a bx reset
+     - 27 of 51
+     - 0 of 51
+   * - CONFIG_CHANGED lost by a bx reset
+     - 10 of 51
+     - 0 of 51
+   * - CROSSINGS read as a mix of two counts
+     - 5 of 51
+     - 0 of 51
+   * - write of N = 5 lost after a read caught by a core reset
+     - 9 of 25
+     - 0 of 25
+
+With every delay at zero, release 2.1's function passes both cases, so the failures come from the modelled delays.
+The simulation lumps each reset tree into one delay, with no skew inside a tree, no wire delays and no metastability,
+so it does not show the case of row F39.
+
+Mutants on the repaired copy (the bench run of ``signoff/lumihist.toml`` with coverage and mutants, before the tests
+patch and the bx-side change) passed both bars. The survivors were 11, 90, 96, 100 and 103, as in release 2.1, and two
+new ones: 104, the enable of ``drain_count`` stuck at 1, and 108, ``load_toggle`` without its reset, which the
+synchronous clear of the link covers whenever the core reset is asserted.

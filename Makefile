@@ -57,7 +57,7 @@ FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing
 SELFTEST_INPUTS := $(BUILD)/placed.odb $(BUILD)/floorplan.odb flow/pdn.tcl scripts/check_floorplan.tcl $(SETTINGS)
 
 # Hand-off views of both databases (flow/views.mk)
-.PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco check-layers-eco \
+.PHONY: views own-checks check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco \
     check-clocks-mask check-scan-mask check-xprop-mask check-cells-mask check-tm2-mask \
     check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare check-tm2-spare \
     check-clocks-metal check-scan-metal check-xprop-metal check-cells-metal check-tm2-metal check-layers-metal \
@@ -266,8 +266,7 @@ VIEW_CHECKS := views
 SPARE_CHECKS := check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare \
     check-tm2-spare check-spare-reach check-spare-reach-selftest check-base-layers check-base-layers-selftest \
     check-layers-selftest
-ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells eco-cells-selftest check-tm2-eco \
-    check-layers-eco
+ECO_CHECKS := check-clocks-eco check-scan-eco check-xprop-eco check-cells-eco eco-cells eco-cells-selftest check-tm2-eco
 GRADE_CHECKS := check-clocks-110 check-scan-110 check-xprop-110 check-cells-110 eco-cells-110 check-tm2-110 \
     check-layers-110 check-spare-reach-110
 # The functional round takes one register out of a chain, so every later
@@ -332,10 +331,6 @@ check-xprop-eco: $(ECO)/final.v $(REPAIR)/design.json
 check-cells-eco: $(ECO)/final.odb
 	@$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO)/final.odb
 
-check-layers-eco: $(ECO)/final.gds $(SPARE)/final.gds
-	@$(MAKE) --no-print-directory check-layers \
-	    LAYERS_REFERENCE=$(SPARE)/final.gds LAYERS_GDS=$(ECO)/final.gds
-
 check-clocks-110: $(GRADE)/final.odb $(GRADE)/final.spef scripts/report_clocks.tcl
 	$(call clock_report,clocks_110,$(GRADE)/final.odb,$(GRADE)/final.spef,CORE_PERIOD=$(GRADE_PERIOD))
 
@@ -351,9 +346,9 @@ check-cells-110: $(GRADE)/final.odb
 check-tm2-110: $(GRADE)/final.gds
 	@python3 scripts/tm2_spacing.py --top lumihist $(GRADE)/final.gds
 
-check-layers-110: $(GRADE)/final.gds $(SPARE)/final.gds
+check-layers-110: $(GRADE)/final.gds $(ECO)/final.gds
 	@$(MAKE) --no-print-directory check-layers \
-	    LAYERS_REFERENCE=$(SPARE)/final.gds LAYERS_GDS=$(GRADE)/final.gds
+	    LAYERS_REFERENCE=$(ECO)/final.gds LAYERS_GDS=$(GRADE)/final.gds
 
 # Hand-off views of the base and of the three shipped databases, with the
 # comparison of the abstracts and of each Liberty file against its
@@ -369,15 +364,15 @@ own-checks:
 
 # The six shipped databases are judged with the release bars too, so that
 # nothing may stand open for them. With the release bars the drc check
-# leaves out the kit's extra rules on a block of this size, so each GDS with
-# base layers of its own (the L's 100 MHz one, which the L's 104 and 110 MHz
-# databases share, and the compact's 100 and 110 MHz ones) gets a drc run
-# without them.
+# leaves out the kit's extra rules on a block of this size, so each set of
+# base layers (the L's 100 MHz database, the L's timing round that ships at
+# 104 and 110 MHz, and the compact layout that ships at all three) gets a
+# drc run without them.
 SIGNOFF_CONFIGS := lumihist lumihist_spare_eco lumihist_eco lumihist_110 \
     lumihist_compact lumihist_compact_104 lumihist_compact_110
 SIGNOFF_RELEASED := lumihist_spare_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104 \
     lumihist_compact_110
-SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_compact_drc lumihist_compact_110_drc
+SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
 
 # Each run as name:configuration:options, the longest first. The runs go
 # SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.1's clean
@@ -389,7 +384,7 @@ SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_compact_drc lumihist_compact_110_
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ORDER := lumihist_spare_eco lumihist lumihist_eco lumihist_110 lumihist_compact lumihist_compact_110 \
-    lumihist_compact_104 lumihist_spare_eco_drc lumihist_compact_drc lumihist_compact_110_drc
+    lumihist_compact_104 lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
 signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
 SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter $(SIGNOFF_DRC),$(name)),\
     $(name):$(name:_drc=):--only=drc,$(name):$(name):$(call signoff_options,$(name))))

@@ -15,14 +15,13 @@ mask (*lumihist interface*, Mask load). The read-only REVISION register at 0x000
 throughput and resets are those of release 1.1, and every shipped database keeps the pins and outline of release 1.1,
 so the chip can take any of them without a change to its floorplan.
 
-The three databases are one layout signed off at three periods, built on one set of base layers that carries clusters
-of spare cells. A later fix can then be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to
-Via4 masks and serves all three databases (see Spare cells and metal revisions). Release 3.0 laid this layout out anew
-(see The L's databases), so its masks are new and share nothing with release 1.4's.
+The 100 MHz database is the spare database, whose base layers carry clusters of spare cells, and the 104 and 110 MHz
+databases are one timing round on it, with a few cells of a larger drive (see The L's databases). A later fix can then
+be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to Via4 masks (see Spare cells and metal
+revisions). Release 3.0 laid the L out anew, so its masks are new and share nothing with release 1.4's.
 
 The derivative ``lumihist_compact`` is for the chip variant that places the link serializer outside the block. It has
-the same function on a plain rectangle, shipped as two databases at 100 and 104 MHz and a third at 110 MHz made by a
-timing ECO of that layout, with base masks of its own (see The compact derivative). Where these notes speak of the three
+the same function on a plain rectangle, one layout shipped at 100, 104 and 110 MHz (see The compact derivative). Where these notes speak of the three
 shipped databases they mean the L's.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
@@ -336,13 +335,14 @@ test access to the SRAMs. In functional operation ``scan_mode`` and ``scan_en`` 
 The L's databases
 -----------------
 
-The L's three shipped databases are one layout. ``make gds`` lays out the base from the copy of the frozen RTL with
-every patch in ``eco/``, and ``make spare`` adds the spare clusters to the routed base and changes nothing else. That
-spare database ships at 100 MHz. ``make eco`` and ``make grade`` time it at 9.615 ns and 9.091 ns, one corner and mode
-a session, and take it unchanged where nothing is short of sign-off's bars (*lumihist specification*, Databases and
-rounds). The three databases therefore share cells, wires and GDS. Their SDC, Liberty and design files differ in the
-core_clk period and the budgets that follow it, as the port budget table shows, and bx_clk, sc_clk, the 8 ns bound on
-the crossings, the slew, capacitance and fanout limits, the IR drop share and the DRC and LVS decks are the same.
+``make gds`` lays out the L's base from the copy of the frozen RTL with every patch in ``eco/``, and ``make spare``
+adds the spare clusters to the routed base and changes nothing else. That spare database ships at 100 MHz. ``make eco``
+makes the 104 MHz database by one timing round on it at 9.091 ns, which resizes, buffers and moves a few cells
+(*lumihist specification*, Databases and rounds), and ``make grade`` takes the same database for 110 MHz. The 104 and
+110 MHz databases therefore share cells, wires and GDS, and the 100 MHz one differs from them in the round's cells and
+their nets. The three have identical pins and outline. Their SDC, Liberty and design files differ in the core_clk
+period and the budgets that follow it, as the port budget table shows, and bx_clk, sc_clk, the 8 ns bound on the
+crossings, the slew, capacitance and fanout limits, the IR drop share and the DRC and LVS decks are the same.
 ``compare-views`` holds the three abstracts to one another and each Liberty file to its database's timing.
 
 Release 3.0 lays the L out anew, with the function repairs, on the outline, pins, pin order, layers and macro places
@@ -374,18 +374,20 @@ its master and place are those of the spare database. The reach of the spare cel
 of free spares. On the spare database every logic cell lies within 250 um of one (``make check-spare-reach``), and
 all spares are free in all three shipped databases.
 
-A metal revision of lumihist changes only Metal1 to Metal5 and Via1 to Via4. Every other layer is a base layer and
-stays as the spare database has it: the wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with
-their vias, which carry the grid. The three shipped databases share these base layers, so as far as the block is
-concerned a chip can move from one database to another, or to a later metal revision, with new metal and via masks
-alone. A fix that needs a new cell is not a metal revision and needs new base masks. Every metal revision that changes
+A metal revision of lumihist changes only Metal1 to Metal5 and Via1 to Via4. Every other layer is a base layer: the
+wells, active, poly, implants and contacts, and TopMetal1 and TopMetal2 with their vias, which carry the grid. The
+100 MHz database has the spare database's base layers, and the 104 and 110 MHz databases share the timing round's,
+which differ from them in the round's few cells. A metal revision of the L is therefore drawn twice, once on each set,
+and a chip moves between 100 MHz and the faster databases with new base masks. A fix that needs a new cell is not a
+metal revision and needs new base masks. Every metal revision that changes
 the function raises the minor number of REVISION together with its own fix. The function repairs of release 3.0 raise
 the major number, so REVISION reads 0x00000300 in every database of release 3.0 and 0x00000103 in releases 1.3 to 2.1.
 
-The configurations of the 104 MHz round and the 110 MHz grade keep base_layers against the spare database and allow no
-cell to be added, removed, resized or moved. ``make check-layers-eco`` and ``make check-layers-110`` compare each GDS
-with the spare database's layer by layer, and fail if any layer other than Metal1 to Metal5 and Via1 to Via4 differs.
-``make check-base-layers`` compares the rebuilt spare GDS with the committed digest of release 3.0's base layers.
+The configurations of the 104 MHz database and the 110 MHz grade keep logic, ports, pins, pin order and outline
+against the spare database, and hold the timing round's cells to 756, the rest of the 4% cap after the spare round.
+``make check-layers-110`` compares the 110 MHz GDS with the 104 MHz one layer by layer. ``make check-base-layers``
+compares the rebuilt spare GDS with the committed digest of release 3.0's base layers, and both sets of base layers get
+a sign-off DRC run with the kit's extra rules.
 
 The compact derivative
 ----------------------
@@ -398,7 +400,7 @@ specification*, Compact derivative.
 Databases
 ~~~~~~~~~
 
-One layout, closed in the flow at 9.615 ns, is shipped twice, and a timing ECO of it is shipped at 110 MHz:
+One layout, closed in the flow at 9.615 ns, is shipped at 100, 104 and 110 MHz, each with its own constraints and views:
 
 ================================  ======================================  ========  ========
 folder                            sign-off configuration                  core_clk  board
@@ -408,32 +410,24 @@ folder                            sign-off configuration                  core_c
 ``build/lumihist_compact_110``    ``signoff/lumihist_compact_110.toml``   9.091 ns  110 MHz
 ================================  ======================================  ========  ========
 
-The first two have the same GDS, netlist and SPEF. The 104 MHz folder has its own design file and its own views, written at
-9.615 ns, so its SDC carries the budgets of that period. A board at 104 MHz must take the views of the 104 MHz folder.
-The same layout handed over with the 10 ns constraints would give the chip about 0.2 ns more of the ``res_ready`` and
-``res_*`` budgets than the block was signed off for (5.52 ns against 5.31 ns in, and 5.00 ns against 4.81 ns out).
+All three have the same GDS, netlist and SPEF. The 104 and 110 MHz folders have their own design files and their own
+views, written at 9.615 ns and 9.091 ns, so their SDC carries the budgets of their periods. A board at 104 or 110 MHz
+must take the views of its folder. The same layout handed over with the 10 ns constraints would give the chip about
+0.2 ns more of the ``res_ready`` and ``res_*`` budgets than the block was signed off for at 104 MHz (5.52 ns against
+5.31 ns in, and 5.00 ns against 4.81 ns out).
 
 Each folder gets the views listed under Views, written from its own finished layout. The die is the rectangle, so the
-LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. In release 2.0's
-clean run (commit 67080c7) the abstracts of the two folders had identical pins (258 pins, 338 pin shapes), SIZE and
-OVERLAP outline (``make compact-views``), each folder's Liberty matched its own static timing at the three corners,
-and the functional SDC of the 100 MHz folder carries a 10.0 ns core_clk and that of the 104 MHz folder 9.615 ns. In
-release 2.1's clean run (commit 7fc486a) the abstract of the 110 MHz folder had identical pins, SIZE and OVERLAP
-outline to both others (``make compact-110-views``), its Liberty matched its static timing at the three corners, and
-its functional SDC carries a 9.091 ns core_clk.
+LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. ``make
+compact-views`` and ``make compact-110-views`` hold the three abstracts to identical pins, SIZE and OVERLAP outline and
+each folder's Liberty to its own static timing, and the results of release 3.0's clean run are in its run record.
 
-The 110 MHz folder has the same netlist as the other two with three cells of a larger drive (``_24468_``,
-``_24556_`` and ``_32402_``), which also moved by up to 23 um, and those cells' ten nets routed again. Its clock tree,
-registers, macros, pins and spare cells are those of the other two, so its abstract has the same pins and SIZE. Its
-Liberty is its own, since one resized cell lies on the ``res_ready`` path (*lumihist specification*, The 110 MHz grade
-of the derivative).
+The 110 MHz folder's timing round found nothing to mend on release 3.0's layout, so its netlist, DEF and GDS are the
+compact layout's and its abstract has the same pins and SIZE. Its SDC, Liberty and design file are its own, at
+9.091 ns.
 
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
 it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of all three
-folders. A later metal revision of the 100 and 104 MHz folders, made on their base layers, serves both of them. The
-110 MHz folder has base masks of its own, because the resized cells change the active, poly, contact, implant and well
-layers and the fill. A metal revision made on the other folders' base layers therefore does not serve it, and a
-revision of the 110 MHz part must be drawn on its own base layers.
+folders, and a later metal revision made on the compact's base layers serves all three.
 
 Rectangle and pins
 ~~~~~~~~~~~~~~~~~~
@@ -536,37 +530,31 @@ Choosing a database
 -------------------
 
 Take the database that matches the board's core_clk: the 100 MHz database at 100 MHz, the 104 MHz database at
-104 MHz and the 110 MHz database at 110 MHz. The three have the same layout, and a faster database also works at a
-slower clock, but each is signed off at its own period only. Their SDC and Liberty differ in that period and in the
-port budgets that follow it, so a faster database on a slower clock holds the chip to its shorter budgets for
-``res_ready`` and the ``res_*`` outputs. Since the abstracts have identical pins, SIZE and OVERLAP outline, the choice
-can be made late, by swapping the views. The chip's timing must then be run again with the chosen views.
+104 MHz and the 110 MHz database at 110 MHz. The 104 and 110 MHz databases have the same layout, and a faster database
+also works at a slower clock, but each is signed off at its own period only. Their SDC and Liberty differ in that
+period and in the port budgets that follow it, so a faster database on a slower clock holds the chip to its shorter
+budgets for ``res_ready`` and the ``res_*`` outputs. Since the abstracts have identical pins, SIZE and OVERLAP outline,
+the choice can be made late, by swapping the views. The chip's timing must then be run again with the chosen views. A
+board family that mixes 100 MHz parts with faster ones needs both base-mask sets of the L.
 
-The base, the functional round's database and the spare database are not a choice for release 1.4. The base keeps the
-mask timing of release 1.1, in which a section can be counted with two masks (*lumihist interface*, Mask load), and
-none of the three has REVISION.
+The base database is not a choice. It has no spare cells.
 
 A chip of the variant that keeps the link serializer outside the block takes the derivative: the 100 MHz folder at
 100 MHz, the 104 MHz folder at 104 MHz and the 110 MHz folder at 110 MHz. The abstracts of the three have identical
 pins and SIZE, so here too the choice can be made late by swapping the views, and the chip's timing must be run again
-with them. The 110 MHz folder is a different layout, though, with base masks of its own. A board family that mixes
-the 110 MHz part with the others needs two mask sets of the derivative, and a metal revision must be drawn for each.
+with them. All three folders are one layout with one mask set.
 
 What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
-- The derivative's record rows were written by ``--record`` runs on the development build at commit edd9cfd, whose
-  databases release 2.0's clean run repeats byte for byte. The 110 MHz folder's rows come from a ``--record`` run on
-  round 1's database on the development build, which release 2.1's clean run repeats in its ODB, DEF and netlist.
-- The 110 MHz folder's SRAM clock window (0.3 to 0.8 ns ahead of the register mean) is held at the slow corner, as on
-  the other compact folders. At the fast corner its taps sit 0.207 to 0.335 ns ahead.
-- The L's 110 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy (revision
-  0.1.3). By the kit's newer Liberty (revision 0.1.4) on the same parasitics, the first cycle of the afterglow loop
-  misses 9.091 ns by 0.013 ns at the slow corner, on three endpoints, because the newer revision's cells on that path
-  are slower. ``res_ready`` keeps +0.083 ns and the fast-corner hold +0.013 ns (``make grade`` in release 2.0's clean
-  run). On release 1.3's layout the miss was 0.028 ns, and there our own scaled SPEF and sign-off's extraction gave the
-  same slack, so the whole difference is the Liberty revision (run record *Release 1.4: the 110 MHz grade*).
+- The record rows of every configuration were written by ``--record`` runs of the timing, power, placement, routing,
+  size and bench checks on the development build of release 3.0, whose inputs the clean run repeats.
+- The compact folders' SRAM clock window (0.3 to 0.8 ns ahead of the register mean) is held at the slow corner only.
+- The L's 100 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy
+  (revision 0.1.3), with +0.017 ns of hold at the fast corner. By the kit's newer Liberty (revision 0.1.4), which the
+  flow reads, one SRAM data input (``u_cmem_00``, ``A_DIN[3]``) is 0.007 ns short of hold at the fast corner. The
+  timing round of the 104 and 110 MHz databases mends it there, and the 100 MHz database keeps it.
 - Density was checked only for information, on the block alone, and fails as the fill section says.
 - The static IR drop is an estimate at the typical corner on one workload, without glitch power, fed at ideal points of
   an assumed chip grid. Dynamic drop was not analysed.

@@ -755,66 +755,43 @@ its own sign-off configuration, and make rebuilds the whole chain from the base.
      - 10 ns
      - yes, 100 MHz
    * - ``build/lumihist_eco``
-     - timing round at 104 MHz on the spare database, with spare cells and wires only
+     - timing round at 9.091 ns on the spare database, cells resized, buffered or moved
      - ``signoff/lumihist_eco.toml``
      - 9.615 ns
      - yes, 104 MHz
    * - ``build/lumihist_110``
-     - 110 MHz grade on the spare database (``make grade``), with spare cells and wires only
+     - the same database as ``build/lumihist_eco`` (``make grade``)
      - ``signoff/lumihist_110.toml``
      - 9.091 ns
      - yes, 110 MHz
 
-The three shipped databases share one base-layer set, that of the spare database. A later metal revision therefore
-serves all three. The base layers are all layers other than Metal1 to Metal5 and Via1 to Via4: the wells, active, poly,
-implants and contacts, and TopMetal1 and TopMetal2 with their vias, which carry the grid.
+The 100 MHz database has the base layers of the spare database, and the 104 and 110 MHz databases share the base
+layers of the timing round, so a later metal revision of the L is drawn twice, once on each set. The base layers are
+all layers other than Metal1 to Metal5 and Via1 to Via4: the wells, active, poly, implants and contacts, and TopMetal1
+and TopMetal2 with their vias, which carry the grid.
 
 ``make eco-cells`` counts the cells that all rounds from the base have added, removed, resized or moved, spare cells
-included, and holds the total to 4% of the base's instances. ``make eco-cells-110`` holds the grade's own total to the
-same cap.
+included, and holds the total to 4% of the base's instances (1,300 of 32,504). The spare round takes 544 of them, so
+the timing round may touch at most 756, which its configurations hold as a goal. ``make eco-cells-110`` holds the
+grade's own total to the same cap.
 
-Timing round to 104 MHz
-~~~~~~~~~~~~~~~~~~~~~~~
+Timing round to 104 and 110 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 104 MHz database keeps the base layers of the spare database. Its timing round works on the routed spare database
-and may use spare cells and change wires, and nothing else. It first times the spare database at 9.615 ns at both
-corners, one corner a session, and where nothing is short of sign-off's bars it goes on with the database unchanged. A
-hold fix takes a spare buffer, as in a metal round.
+The spare database meets 10 ns, and read at 9.091 ns it misses on ``res_ready`` into the output FIFO, by 0.054 ns by
+the Liberty that sign-off reads and 0.144 ns by the kit's, and the kit's Liberty reads 0.007 ns short of hold at the
+fast corner on one SRAM data input. One timing round on the routed spare database (``eco/speed_round.tcl``, the
+round of the compact's 110 MHz grade) mends both for the two faster boards. It keeps registers, clock gates, every cell
+on a clock net and the spare cells as they are, repairs setup by the kit's Liberty to a margin of 0.08 ns and then hold
+to 0.04 ns, removes no buffer, legalizes the changed cells around the locked rest and routes only their nets again. Its
+database must meet 9.091 ns in both modes at both corners by both Liberty revisions, so it also meets 9.615 ns, and it
+ships at both periods with the constraints, views and sign-off of each.
 
-Its configuration (``signoff/lumihist_eco.toml``) has the goal of a core period of at most 9.615 ns and proves
-equivalence with the base's netlist. It keeps base_layers, ports, pins, pin order, outline, clock tree and placement
-against the spare database, with cells added, removed, resized and moved held at 0. All three databases therefore ship
-with identical pins and outline.
+Both configurations (``signoff/lumihist_eco.toml`` and ``signoff/lumihist_110.toml``) prove equivalence with the
+base's netlist, keep logic, ports, pins, pin order and outline against the spare database, and hold the round's cells
+to 756. All three databases therefore ship with identical pins and outline.
 
-If 104 MHz ever needs a new cell, that cell goes in by a timing round on the base database, ahead of the spare round,
-so that the spare database and with it every shipped database carries it.
-
-The 110 MHz grade
-~~~~~~~~~~~~~~~~~
-
-The 110 MHz grade (``build/lumihist_110``, made by ``make grade``) has the same function. Like the 104 MHz round, its
-rounds work on the routed spare database and may use spare cells and change wires, and nothing else.
-
-``make grade`` first times the spare database at 9.091 ns in both modes (func and shift) at the slow and fast corners,
-one session each, with two sets of standard-cell Liberty (``eco/grade_read.tcl``). The first set is the platform's copy
-(revision 0.1.3, under the flow's platform folder), which sign-off reads. The second is the kit's own (revision 0.1.4,
-under the PDK), which the flow reads. ``eco/group_paths.py`` then sorts every endpoint with less than 0.3 ns of slack
-by path: res_ready, SRAM read, SRAM inputs, forward into wr_q, scan, afterglow, res_* out, crossings and other. The
-platform's Liberty decides. Where no path is short by it, the grade is the spare database as it stands, and the figures
-of the kit's Liberty are kept as a record. Its constraints (the core_clk period), its views and its sign-off are its own.
-
-Its configuration (``signoff/lumihist_110.toml``) has the goal of a core period of at most 9.091 ns and proves
-equivalence with the base's netlist. It keeps base_layers, ports, pins, pin order, outline, clock tree and placement
-against the spare database, with cells added, removed, resized and moved held at 0. ``make check-layers-110`` compares
-its GDS with the spare database's layer by layer. ``make check-clocks-110`` runs the project's clock report on the
-grade (slew at every tree pin at every corner and mode, register spread and port skew).
-
-A grade that cannot be met on spare cells and wires is first sought in further metal-only attempts. Only after three
-of them have missed for a reason that the reports show may a round change cells. The grade then has base masks of its
-own: its configuration drops the base_layers keep and says why, its DRC runs with the kit's extra rules, and a later
-metal revision of the grade must be made on its own base layers rather than the spare database's.
-
-Make writes the grade's design file (``build/lumihist_110/design.json``) from the patched copy's with core_clk at
+Make writes the 110 MHz design file (``build/lumihist_110/design.json``) from the patched copy's with core_clk at
 9.091 ns. Every bench run, the gate simulations, the workload (no crossing lost), the backlog run and the power workload
 therefore run at the grade's period. The backlog run keeps bx_clk at 17 ns, which is still shorter than two core cycles
 (18.18 ns), so the FIFO stays backlogged and the core takes 2.0 cycles per crossing. The period must come from the
@@ -965,9 +942,10 @@ database                          sign-off configuration                  core_c
 ================================  ======================================  ========  ========
 
 The 104 MHz folder has its own design file and its own views, both at 9.615 ns, so its bench runs and its constraints
-are made at the period at which it is signed off. The 110 MHz database is a timing ECO of the
-finished layout and not the same layout (see The 110 MHz grade of the derivative). Both configurations share the L's timing, port, power and throughput
-limits and add a die area of at most 3,700,000 um2 (``signoff/lumihist_compact.limits.toml``).
+are made at the period at which it is signed off. The 110 MHz database comes from a timing round on the finished
+layout, which on release 3.0's layout changed nothing (see The 110 MHz grade of the derivative). The three
+configurations share the L's timing, port, power and throughput limits and add a die area of at most 3,700,000 um2
+(``signoff/lumihist_compact.limits.toml``).
 
 Rectangle
 ~~~~~~~~~
@@ -1162,50 +1140,36 @@ two nets over the slew limit and two hold cells, and routed six nets again.
 The 110 MHz grade of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Boards with the 110 MHz oscillator need a compact part too. It is made as the L's 104 MHz database was made under the
-late-change rules: timing rounds on the routed database, with the netlist's function, the macros, the pins, the outline
-and the grid frozen. Each round may resize, buffer, add or move standard cells and nothing else. It routes again only
-the nets whose pins changed or moved, and must come out DRC and antenna clean. The rounds start from the finished
-compact database (``build/lumihist_compact/final.odb``) and write ``build/lumihist_compact_110``. The compact's 100 and
-104 MHz databases stay as they are.
+Boards with the 110 MHz oscillator need a compact part too. It is made under the late-change rules: timing rounds on
+the routed database, with the netlist's function, the macros, the pins, the outline and the grid frozen. Each round may
+resize, buffer, add or move standard cells and nothing else. It routes again only the nets whose pins changed or moved,
+and must come out DRC and antenna clean. The rounds start from the finished compact database
+(``build/lumihist_compact/final.odb``) and write ``build/lumihist_compact_110``.
 
 ``make compact-110`` first reads the finished database at 9.091 ns in both modes at both corners with both
-standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). Only
-one group of paths was short. The first afterglow cycle of ``u_afterglow_0`` read -0.263 ns by the kit's Liberty 0.1.4
-(TNS -0.486 ns) and -0.016 ns by the platform's 0.1.3, and every other path stayed positive, ``res_ready`` at
-+0.159 ns and +0.248 ns. The worst path spent 7.83 ns in cells and 0.11 ns in wire. Two weak drivers carried most of
-it. An ``and2_1`` drove 0.129 pF of column wire in 0.70 ns with an output slew of 0.81 ns, and a ``nand2_1`` drove
-0.080 pF in 0.66 ns.
+standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). The
+compact layout of release 3.0 meets 9.091 ns as it stands: +0.440 ns of setup at the slow corner and +0.066 ns of hold
+at the fast one by the platform's Liberty 0.1.3, and +0.200 ns and +0.041 ns by the kit's 0.1.4. The worst setup path
+is the first afterglow cycle of ``u_afterglow_0``.
 
-Round 1 (``flow/compact/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold
-with the rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they
-are, so the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares
-stay free. Existing buffers are not removed. The round resized three cells, both weak drivers above and an ``a21oi_1``
-on the ``res_ready`` path that drove 0.080 pF, and legalization moved the same three. It added no hold cell and routed
-10 nets again. By the kit's Liberty the flow then reads +0.131 ns of setup at the slow corner (worst path in the log
-converter ``u_log_1``, untouched) and +0.048 ns of hold at the fast one, and by the platform's Liberty +0.323 ns and
-+0.073 ns, with TNS 0 in both modes at both corners. One round was enough, so the 110 MHz database is round 1's.
-
-The recursion loop (``sum_row_q`` back into the first cycle) was not skewed or retimed, since a skewed capture register
-would only move slack round the loop. The part keeps the compact's limits at every corner and mode: register spread
-0.443 ns at the slow corner (at most 0.50 ns), worst tree pin 0.593 ns (at most 0.6 ns), SRAM clock pins 0.678 to
-0.791 ns ahead of the register mean at the slow corner (window 0.3 to 0.8 ns), 536 hold cells (at most 753) and every
-logic cell within 250 um of a complete cluster of free spares. Three cells resized and three moved are 6 of the
-1,310 cells (4% of the compact's 32,760) that the rounds may touch.
+Round 1 (``eco/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold with the
+rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they are, so
+the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares stay
+free. Existing buffers are not removed. On release 3.0's layout every path was already above those margins, so the
+round changed no cell and no wire, and its DEF and netlist equal the compact's byte for byte. The 110 MHz database
+is therefore the compact layout with a design file, constraints, views and sign-off of its own at 9.091 ns. It shares
+the compact's base masks, and a metal revision of the compact serves all three folders. The round stays in the flow,
+so that a later layout that misses 9.091 ns is mended in the same way.
 
 ``signoff/lumihist_compact_110.toml`` holds the part to the L's and the compact's limits with the compact's power
 feed, a design file of its own at 9.091 ns (so every bench run and the throughput figures are made at that period), a
 power workload at ``+period_ns=9.091``, and a goal of a core period of at most 9.091 ns. Its [frozen] table keeps
 logic, ports, pins, pin order and outline against the compact base, which leaves placement and the clock tree free for
-the rounds, and a goal holds the sum of cells added, removed, resized and moved to 1,310. A round's database is signed
-off with the same file, its folder given as ``-D round=FOLDER``. ``make compact-110-cells`` counts the same cells
-against the compact's DEF and fails on a moved or changed macro. The part's views are written at 9.091 ns.
-
-The resized and moved cells change the active, poly, contact, implant and well layers and the fill, so the 110 MHz part
-has base masks of its own. A metal revision made on the compact base's layers does not apply to it, and a revision of
-the part must be drawn on its own base layers. Its GDS is therefore checked with the kit's extra DRC rules as well.
-The round is recorded in the run record *Compact derivative at 110 MHz: reading and timing round 1*, and the figures
-of the part's clean run in the run record *Release 2.1: the compact part at 110 MHz*.
+the rounds, and a goal holds the sum of cells added, removed, resized and moved to 1,310, 4% of the compact's placed
+cells. A round's database is signed off with the same file, its folder given as ``-D round=FOLDER``. ``make
+compact-110-cells`` counts the same cells against the compact's DEF and fails on a moved or changed macro. The part's
+views are written at 9.091 ns. The figures of the part are in the run record *Release 3.0: function repairs and both
+outlines laid out anew*.
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -1222,17 +1186,14 @@ count. Five runs of that scan stage on release 1.4's placed database gave four d
 DEF and a different object order. The route stage itself repeats: three runs from release 1.4's clock-tree database,
 alone, under load and in a clean environment, gave release 1.4's routed database byte for byte.
 
-The scan stage now frees those nets in an order given by ``scan_tie_order``. The L gives the order that release 1.4's
-clean run happened to take, read from that run's scanned database, so that a rebuild repeats release 1.4's layout, and
-the derivative frees them in name order. A script of the derivative that creates or frees database objects must also
+The scan stage now frees those nets in an order given by ``scan_tie_order``. The L keeps the order that release 1.4's
+clean run happened to take, read from that run's scanned database, and the derivative frees them in name order. A script of the derivative that creates or frees database objects must also
 do so in an order fixed by names, never by handles.
 
-The L keeps ``flow/route.tcl`` and ``flow/hold.tcl`` byte for byte, and the change to the scan stage leaves its
-rebuilt scanned, clock-tree and routed databases equal to release 1.4's. A change to a shared stage can move the hold
-cells and routes of a rebuilt L, and with the hold cells its base layers, which its three shipped databases share.
-The layer comparisons hold each shipped GDS to the spare database of the same build, so they would move with it and
-pass. ``make signoff`` therefore also compares the rebuilt spare GDS with a committed digest of the released base
-layers, layer by layer (``make check-base-layers``).
+A change to a shared stage can move the hold cells and routes of a rebuilt L, and with the hold cells its base
+layers. A comparison of two GDS files of the same build would move with them and pass, so ``make signoff`` also
+compares the rebuilt spare GDS with a committed digest of the released base layers of release 3.0, layer by layer
+(``make check-base-layers``).
 
 On the derivative, two builds from one commit in two folders and two environments are compared DEF by DEF after
 placement, after the tree and after routing (run record *Repeatability of the L's route stage, and the scan stage's

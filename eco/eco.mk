@@ -8,6 +8,13 @@ ECO ?= build/lumihist_eco
 ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(FLOW_SDC)
 # Reports that time the shift mode as well
 ECO_REPORT_SDC := constraints/lumihist_shift.sdc
+
+# Liberty that sign-off reads, for the rounds' timing beside the kit's
+GRADE_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
+GRADE_LIBERTY_signoff_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(GRADE_SRAM_LIB)_slow_1p08V_125C.lib
+GRADE_LIBERTY_signoff_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(GRADE_SRAM_LIB)_fast_1p32V_m55C.lib
 ECO_MODES := func shift
 ECO_CORNERS := slow fast
 
@@ -156,20 +163,36 @@ mask-cells: $(BUILD)/final.def $(MASK)/final.def
 
 eco: $(ECO)/final.gds eco-timing
 
-# The 104 MHz database keeps the spare database's layout: its round may use
-# spare cells and wires only, and it checks first whether the period needs
-# either. It stops with the paths that are short of sign-off's bars.
+# The 104 and 110 MHz databases are one timing round on the spare database
+# at 9.091 ns, under the late-change rules: cells are resized, buffered or
+# moved with the registers, the tree and the spares kept, and only their
+# nets are routed again. The round must meet 9.091 ns by both Liberty
+# revisions, so it meets 9.615 ns as well. eco/round1.tcl, which only
+# timed a database and stopped where it was short, ran on release 1.1's
+# layout and is kept for that.
 INPUTS_eco_round1 := ECO_INPUTS_1
-ECO_INPUTS_1 := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/round1.tcl $(ECO_COMMON)
+ECO_INPUTS_1 := $(SPARE)/final.odb $(SPARE)/final.spef eco/speed_round.tcl $(ECO_COMMON)
 $(STAMPS)/eco_round1.sha256: $(ECO_INPUTS_1)
 
-$(ECO)/round1/check.txt: $(STAMPS)/eco_round1.sha256
-	$(call run_stage,eco_round1_slow,env CORNER=slow $(OPENROAD) eco/round1.tcl)
-	$(call run_stage,eco_round1_fast,env CORNER=fast $(OPENROAD) eco/round1.tcl)
-	cat $(ECO)/round1/check_slow.txt $(ECO)/round1/check_fast.txt > $@
+$(ECO)/round1/final.odb $(ECO)/round1/final.def $(ECO)/round1/final.v $(ECO)/round1/final.spef &: \
+    $(STAMPS)/eco_round1.sha256
+	@mkdir -p $(ECO)/round1
+	$(call run_stage,eco_round1,env ROUND=1 ROUND_INPUT=$(SPARE) ROUND_DIR=$(ECO)/round1 $(OPENROAD) eco/speed_round.tcl)
 
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds &: $(ECO)/round1/check.txt $(SPARE)/final.gds
-	for view in odb def v spef gds; do cp $(SPARE)/final.$$view $(ECO)/final.$$view; done
+$(ECO)/round1/final.gds: $(ECO)/round1/final.def flow/gds.py
+	$(call run_stage,eco_round1_gds,klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds.py)
+
+INPUTS_eco_round1_timing := ECO_ROUND1_TIMING_INPUTS
+ECO_ROUND1_TIMING_INPUTS := $(ECO)/round1/final.odb $(ECO)/round1/final.spef eco/grade_read.tcl eco/group_paths.py \
+    $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON) $(ECO_REPORT_SDC)
+$(STAMPS)/eco_round1_timing.sha256: $(ECO_ROUND1_TIMING_INPUTS)
+
+$(ECO)/round1/timing/paths.txt: $(STAMPS)/eco_round1_timing.sha256
+	$(call speed_timing,$(ECO)/round1,$(ECO)/round1/timing)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds &: $(ECO)/round1/timing/paths.txt \
+    $(ECO)/round1/final.gds
+	for view in odb def v spef gds; do cp $(ECO)/round1/final.$$view $(ECO)/final.$$view; done
 
 $(ECO)/layout.png: $(ECO)/final.def scripts/draw_layout.py
 	$(call run_stage,eco_picture,env DEF=$(ECO)/final.def PNG=$@ klayout -zz -r scripts/draw_layout.py)
@@ -350,21 +373,13 @@ $(METAL)/round/timing.txt: $(STAMPS)/metal_timing.sha256
 metal-timing: $(METAL)/round/timing.txt
 
 
-# The 110 MHz grade. Its rounds may use spare cells and wires only, so that
-# it keeps the spare database's base layers. It first times the spare
-# database at the grade's period, in both modes at both corners,
-# with the Liberty that sign-off reads and with the kit's newer one. Where
-# nothing is short by the first, the grade is the spare database as it
-# stands, and the second is kept as a record.
+# The 110 MHz grade is the timing round's database, timed again at the
+# grade's period in both modes at both corners, with the Liberty that
+# sign-off reads, which decides, and with the kit's newer one, kept as a
+# record.
 GRADE ?= build/lumihist_110
 GRADE_MODES := func shift
 GRADE_CORNERS := slow fast
-GRADE_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
-GRADE_LIBERTY_signoff_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(GRADE_SRAM_LIB)_slow_1p08V_125C.lib
-GRADE_LIBERTY_signoff_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(GRADE_SRAM_LIB)_fast_1p32V_m55C.lib
-
 .PHONY: grade grade-timing eco-cells-110
 
 grade: $(GRADE)/final.gds $(GRADE)/design.json grade-timing
@@ -379,7 +394,7 @@ $(GRADE)/design.json: $(REPAIR)/design.json
 	jq --argjson period $(GRADE_PERIOD) '$(GRADE_DESIGN_PERIOD)' $< > $@.new && mv $@.new $@
 
 INPUTS_grade_check := GRADE_CHECK_INPUTS
-GRADE_CHECK_INPUTS := $(SPARE)/round/final.odb $(SPARE)/round/final.spef eco/grade_read.tcl eco/group_paths.py \
+GRADE_CHECK_INPUTS := $(ECO)/round1/final.odb $(ECO)/round1/final.spef eco/grade_read.tcl eco/group_paths.py \
     $(GRADE_LIBERTY_signoff_slow) $(GRADE_LIBERTY_signoff_fast) $(ECO_COMMON) $(ECO_REPORT_SDC)
 $(STAMPS)/grade_check.sha256: $(GRADE_CHECK_INPUTS)
 
@@ -390,7 +405,7 @@ $(GRADE)/check/paths.txt: $(STAMPS)/grade_check.sha256
 	    log=$(GRADE)/check/$$liberty/$${mode}_$$corner.log; mkdir -p $(GRADE)/check/$$liberty; \
 	    files=; [ $$liberty = signoff ] && { [ $$corner = slow ] && files="$(GRADE_LIBERTY_signoff_slow)" || \
 	        files="$(GRADE_LIBERTY_signoff_fast)"; }; \
-	    env $${files:+LIBERTY="$$files"} DATABASE=$(SPARE)/round OUT_DIR=$(GRADE)/check/$$liberty MODE=$$mode \
+	    env $${files:+LIBERTY="$$files"} DATABASE=$(ECO)/round1 OUT_DIR=$(GRADE)/check/$$liberty MODE=$$mode \
 	        CORNER=$$corner PERIOD=$(GRADE_PERIOD) SLACK_BAR=0.3 $(OPENROAD) eco/grade_read.tcl > $$log 2>&1 || \
 	        { tail -5 $$log; exit 1; }; \
 	done; done; done; echo $$(( $$(date +%s) - start )) > $(LOGS)/grade_check.seconds
@@ -398,8 +413,8 @@ $(GRADE)/check/paths.txt: $(STAMPS)/grade_check.sha256
 	    --record kit=$(GRADE)/check/kit > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
-$(GRADE)/final.odb $(GRADE)/final.def $(GRADE)/final.v $(GRADE)/final.spef $(GRADE)/final.gds &: $(GRADE)/check/paths.txt $(SPARE)/final.gds
-	for view in odb def v spef gds; do cp $(SPARE)/final.$$view $(GRADE)/final.$$view; done
+$(GRADE)/final.odb $(GRADE)/final.def $(GRADE)/final.v $(GRADE)/final.spef $(GRADE)/final.gds &: $(GRADE)/check/paths.txt $(ECO)/final.gds
+	for view in odb def v spef gds; do cp $(ECO)/final.$$view $(GRADE)/final.$$view; done
 
 grade-timing: $(GRADE)/check/paths.txt
 

@@ -1,9 +1,9 @@
 # Check of the released base layers: every layer of the spare GDS but Metal1-Metal5 and Via1-Via4
-# against the committed digest of release 1.4's spare database, with its self-tests
+# against the committed digest of release 3.0's spare database, with its self-tests
 #   include scripts/base_layers.mk   (after scripts/spare_checks.mk)
 
 SPARE ?= build/lumihist_spare
-BASE_LAYERS_DIGEST ?= tests/cases/base_layers_release_1_4.txt
+BASE_LAYERS_DIGEST ?= tests/cases/base_layers_release_3_0.txt
 PYTHON_EXE ?= python3
 CHECKS_BUILD ?= build/checks
 GDS_LAYERS ?= $(PYTHON_EXE) scripts/gds_layers.py

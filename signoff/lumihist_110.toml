@@ -1,6 +1,6 @@
 # Sign-off of the lumihist 110 MHz database (core_clk at 9.091 ns). Its
-# layout is the spare database as it stands, which sign-off times at the
-# grade's period with the bars met.
+# layout is that of the 104 MHz database, the timing round at 9.091 ns on
+# the spare database.
 include = [
     "signoff/lumihist.limits.toml",
     "signoff/lumihist.power.toml",
@@ -33,28 +33,21 @@ sdc = ["constraints/lumihist_shift.sdc"]
 [power]
 workload = "test=workload,seed=1 +period_ns=9.091"
 
-# The spare database as it stands, so that all three shipped databases
-# share one set of base layers
+# The timing round resizes, buffers and moves cells of the spare database
+# and nothing else, so the logic and the block's edge are held to that
+# database. Placement and the clock tree stay free for the round, and the
+# base layers are the round's own.
 [frozen]
 start = "build/lumihist_spare/final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
 
 [[goal]]
 figure = "period_ns"
 max = 9.091
 
+# The late change's cap of 4% of the base's 32,504 placed cells (1,300),
+# all rounds from the base counted, less the spare round's 544 cells
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 756

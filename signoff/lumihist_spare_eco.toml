@@ -34,10 +34,10 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 except = ["spare_*"]
 reason = "the spare clusters: each spare flop is a new register, clocked from an ungated leaf of its region's tree so that a metal round can use it, and is a new sink of that tree"
 
-# 2% of the base database's 32,257 placed cells, tie cells included
+# 2% of the base database's 32,504 placed cells, tie cells included
 [[goal]]
 figure = "cells_added"
-max = 645
+max = 650
 
 [[goal]]
 figure = "cells_removed"

@@ -57,15 +57,15 @@ compact-110-reading: $(COMPACT_110)/reading/paths.txt
 # reading shows short or near it (the first afterglow cycle and res_ready),
 # with the registers, the tree and the spares kept as they are
 INPUTS_compact_110_round1 := COMPACT_110_ROUND1_INPUTS
-COMPACT_110_ROUND1_INPUTS := $(COMPACT)/final.odb $(COMPACT)/final.spef flow/compact/speed_round.tcl $(ECO_COMMON) \
+COMPACT_110_ROUND1_INPUTS := $(COMPACT)/final.odb $(COMPACT)/final.spef eco/speed_round.tcl $(ECO_COMMON) \
     $(COMPACT_SETTINGS)
 $(STAMPS)/compact_110_round1.sha256: $(COMPACT_110_ROUND1_INPUTS)
 
 $(COMPACT_110)/round1/final.odb $(COMPACT_110)/round1/final.def $(COMPACT_110)/round1/final.v \
     $(COMPACT_110)/round1/final.spef &: $(STAMPS)/compact_110_round1.sha256
 	@mkdir -p $(COMPACT_110)/round1
-	$(call speed_stage,round1,env ROUND=1 ROUND_INPUT=$(COMPACT) ROUND_DIR=$(COMPACT_110)/round1 \
-	    $(OPENROAD) flow/compact/speed_round.tcl)
+	$(call speed_stage,round1,env OUTLINE=compact ROUND=1 ROUND_INPUT=$(COMPACT) ROUND_DIR=$(COMPACT_110)/round1 \
+	    $(OPENROAD) eco/speed_round.tcl)
 
 $(COMPACT_110)/round1/final.gds: $(COMPACT_110)/round1/final.def flow/gds.py
 	$(call speed_stage,round1_gds,klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds.py)

@@ -1,8 +1,10 @@
-# Timing round of the compact's 110 MHz grade on a routed database, made
+# Timing round at 110 MHz on a routed database of either outline, made
 # under the late-change rules: cells are resized, buffered or moved, and
 # only their nets are routed again
 source flow/settings.tcl
-source flow/compact/settings.tcl
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    source flow/compact/settings.tcl
+}
 source eco/settings.tcl
 set eco_period 9.091
 set round $::env(ROUND)

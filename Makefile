@@ -374,17 +374,17 @@ SIGNOFF_RELEASED := lumihist_spare_eco lumihist_eco lumihist_110 lumihist_compac
     lumihist_compact_110
 SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
 
-# Each run as name:configuration:options, the longest first. The runs go
-# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each. In release 2.1's clean
-# run a run's process tree peaked at up to 10.86 GiB at three jobs on the L
-# and 6.57 GiB on the compact (scripts/tree_memory.py records it beside each
-# log). The peaks of the four runs that start together add to 39.0 GiB, so
-# with the own checks' largest step (3.75 GiB) they stay under 43 GiB of the
-# machine's 47.
+# Each run as name:configuration:options, the L's and the compact's in
+# turn, so that no four L runs start together. The runs go SIGNOFF_PARALLEL
+# at a time with SIGNOFF_JOBS each. In release 2.1's clean run a run's
+# process tree peaked at up to 10.86 GiB at three jobs on the L and 6.57 GiB
+# on the compact (scripts/tree_memory.py records it beside each log), so two
+# of each stay near 35 GiB, and with the own checks' largest step (3.75 GiB)
+# under 40 GiB of the machine's 47.
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
-SIGNOFF_ORDER := lumihist_spare_eco lumihist lumihist_eco lumihist_110 lumihist_compact lumihist_compact_110 \
-    lumihist_compact_104 lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
+SIGNOFF_ORDER := lumihist_spare_eco lumihist_compact lumihist lumihist_compact_110 lumihist_eco lumihist_compact_104 \
+    lumihist_110 lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
 signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
 SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter $(SIGNOFF_DRC),$(name)),\
     $(name):$(name:_drc=):--only=drc,$(name):$(name):$(call signoff_options,$(name))))

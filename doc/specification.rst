@@ -557,25 +557,12 @@ At the 100 MHz base every one of these paths gains 0.385 ns.
 
 The 110 MHz grade runs core_clk at 9.091 ns, so every path loses 0.524 ns against 104 MHz and 8.79 ns is left for a
 register-to-register path. The uncertainties, the derate and the shares of the period stay as they are, and
-``res_ready`` arrives at 5.018 ns. Sign-off timed the metal database at 9.091 ns (run record *Release 1.4: the 110 MHz
-grade*), with these setup slacks at the slow corner:
-
-================================================================================  ==========
-path, with its worst endpoint                                                     slack
-================================================================================  ==========
-``res_ready`` to the output FIFO (``res_ready`` to ``res_data[59]``)              +0.173 ns
-afterglow, first cycle (``mu_slot[10]`` to ``u_afterglow_0.sum_row_q[12]``)       +0.260 ns
-result SRAM read into the stream reader                                           +0.607 ns
-forward into ``wr_q``                                                             +0.691 ns
-counter SRAM read into ``rd_q``                                                   +1.086 ns
-``res_*`` outputs                                                                 +1.965 ns
-SRAM inputs                                                                       +4.10 ns
-================================================================================  ==========
-
-At 110 MHz the two binding paths are therefore ``res_ready`` and the first cycle of the afterglow loop. Setup has
-+2.390 ns at the fast corner. Hold has +0.219 ns at the slow corner and +0.042 ns at the fast one (``scan_in[5]`` into a
-scan input), and the total negative slack is 0. The kit's newer standard-cell Liberty reads the afterglow cells slower,
-and by it the first cycle misses 9.091 ns by 0.028 ns (*lumihist integration notes*, What was not checked).
+``res_ready`` arrives at 5.018 ns. On release 3.0's L the binding path at 9.091 ns was ``res_ready`` into the output
+FIFO, which the spare database missed by 0.054 ns by sign-off's Liberty, with three long-wire buffers and a weak
+``nor2_1`` on it. The timing round resized those cells (see Timing round to 104 and 110 MHz), and sign-off timed its
+database at 9.091 ns with +0.495 ns of setup at the slow corner and +2.439 ns at the fast one, +0.264 ns and +0.066 ns
+of hold, and no negative slack. The compact layout meets 9.091 ns as it stands, with the first afterglow cycle as its
+worst path (see The 110 MHz grade of the derivative).
 
 Size
 ----

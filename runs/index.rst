@@ -432,3 +432,35 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.504 (L shipped), 0.503 (compact)
      - ``release_2_1.rst``
+   * - Release 3.0, first layouts from the copy with every patch, stopped at the floorplan report (L box
+       2613.60 x 2177.28 um over the die area goal, rectangle 2079.84 um wide)
+     - f7c7009
+     - spare round (L), 110 MHz round (compact), then stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.400 at synthesis
+     - ``release_3_0.rst``
+   * - Release 3.0, L and compact laid out on the released outlines, L spare database read at 9.091 ns
+     - e0d3952
+     - spare round (L), finished layout (compact)
+     - -0.054 at 9.091 (L spare, sign-off's Liberty; -0.144 by the kit's), +0.440 at 9.091 (compact)
+     - -0.114 (L), 0.000 (compact)
+     - +0.019 (L, fast, sign-off's Liberty; -0.007 by the kit's), +0.066 (compact)
+     - 0
+     - 0
+     - 0.399 at synthesis
+     - ``release_3_0.rst``
+   * - Release 3.0, L timing round at 9.091 ns on the spare database (6 resized, 1 moved, 2 added, 23 nets routed
+       again)
+     - b3c1c98
+     - timing round
+     - +0.495 at 9.091 (sign-off's Liberty), +0.313 (kit's)
+     - 0.000
+     - +0.066 (fast, sign-off's Liberty), +0.037 (kit's)
+     - 0
+     - 0
+     - -
+     - ``release_3_0.rst``

@@ -91,3 +91,34 @@ true as the condition of the ``wr_q`` load (``rtl/bank_updater.sv`` line 174, wh
 the mutation of survivor 108 of the base draw in the first table, so its reason stands for 110. It was not applied by
 hand to the patched copy. The score of these runs stays 29 of 30 and 16 of 20, with 11, 96, 100, 103 and 110
 surviving.
+
+Release 3.0
+-----------
+
+The draw of release 3.0 mutates the copy with every patch, the repairs included (``signoff/lumihist.toml`` in the
+sign-off run of commit 2cf026d's tree). It gave 29 of 30 over all modules (2 more proved equivalent) and 14 of 20 in
+control logic, which is the bar with no margin. Survivors 11, 90, 97, 101 and 104 are the earlier survivors 11, 90, 96,
+100 and 103, renumbered because the repairs moved the draw, and keep their reasons. Two are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutant
+     - Why no run at the ports shows it
+   * - 105
+     - ``drain_count`` counts in every state, not only in the drain (``sequencer.sv`` line 127)
+     - The count is cleared with the link and wraps to zero at the end of each drain, so the drain after a link reset
+       keeps its four cycles. A restart from a counted section then drains for one to four cycles, and only a crossing
+       still in flight at the sweep's start is lost, which needs the restart within three cycles of the pop of slot 3563
+       of a last orbit. The only entry there is the slot-0 entry after it, which restarts only if it carries a FIFO loss,
+       and the bench cannot aim a loss at one slot.
+   * - 109
+     - ``load_toggle`` without its reset (``register_file.sv`` line 153)
+     - The synchronous clear of the link holds ``load_toggle`` at 0 whenever the core reset is asserted, because the core
+       reset also clears the link synchronizer, so the toggle differs only until the first core edge of a reset. The bx
+       side, which samples it, is in reset then too.
+
+Neither was applied by hand to the copy, and neither has a test. The testbench is locked, and the repairs' tests patch
+holds only the tests of the faults it mends.

@@ -100,3 +100,71 @@ Mutants on the repaired copy (the bench run of ``signoff/lumihist.toml`` with co
 patch and the bx-side change) passed both bars. The survivors were 11, 90, 96, 100 and 103, as in release 2.1, and two
 new ones: 104, the enable of ``drain_count`` stuck at 1, and 108, ``load_toggle`` without its reset, which the
 synchronous clear of the link covers whenever the core reset is asserted.
+
+Layouts
+-------
+
+Both outlines are laid out anew from the copy with every patch (24,592 cells at synthesis, 400,012 um2 of standard
+cells against 396,292 um2 at the L's RTL freeze). The first runs sized each outline from the new netlist and came out
+larger: the L's box was 2613.60 x 2177.28 um, over the specification's die area of 5,686,400 um2, and the rectangle
+2079.84 um wide instead of 2076.48 um. The floorplans now size each outline from the cell area of the netlist on which
+it was fixed (``outline_cell_area``), and both outlines, pin places and macro places are the released ones again: the
+L at 52.0% and the rectangle at 70.1% at floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - L
+     - compact
+   * - placed cells
+     - 32,504 (base), 33,048 with the spares
+     - 33,040 with the spares
+   * - flow timing at the tree, kit Liberty, slow corner
+     - +0.143 ns at 10 ns (``res_ready`` to ``res_data[51]``)
+     - -
+   * - global route, setup at 10 ns / 9.615 ns after repair
+     - +0.328 ns at 10 ns
+     - -
+   * - hold on the extracted routes, fast corner
+     - -0.047 ns before, +0.034 ns after 2 hold buffers
+     - -
+   * - stage time, all stages
+     - 3,655 s (route 1,997 s)
+     - 2,389 s
+
+The L's spare round placed 32 clusters (416 spare cells and 128 tie cells, 544 cells). Read at 9.091 ns, the spare
+database missed on ``res_ready`` (-0.054 ns by sign-off's Liberty, -0.144 ns by the kit's), and the kit's Liberty read
+one SRAM data input 0.007 ns short of hold at the fast corner, so ``eco/round1.tcl``, which only checks, stopped the
+104 MHz database::
+
+    Error: round1.tcl, 34 paths short of sign-off's bars at the fast corner (build/lumihist_eco/round1/paths_fast.txt)
+
+The ``res_ready`` path ran from the pin through three long-wire buffers and a ``nor2_1`` whose output slew was 0.76 ns.
+The compact's timing round (``eco/speed_round.tcl``) now serves the L as well. On the spare database it resized six
+cells of that path (``_24389_``, ``_31305_``, ``place7312``, ``place7544``, ``wire11204``, ``wire11205``), moved one and
+added two hold buffers, and routed 23 nets again: 9 of the 756 cells left of the 4% cap after the spare round. The
+round's database ships at 104 and 110 MHz and has base layers of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing at 9.091 ns
+     - setup slow / fast
+     - hold slow / fast
+   * - spare database, sign-off's Liberty
+     - -0.054 / +2.255 ns
+     - +0.257 / +0.019 ns
+   * - spare database, kit's Liberty
+     - -0.144 / +2.201 ns
+     - +0.212 / -0.007 ns
+   * - timing round, sign-off's Liberty
+     - +0.495 / +2.439 ns
+     - +0.264 / +0.066 ns
+   * - timing round, kit's Liberty
+     - +0.313 / +2.390 ns
+     - +0.217 / +0.037 ns
+
+The compact layout meets 9.091 ns as it stands (+0.440 / +2.543 ns setup and +0.227 / +0.066 ns hold by sign-off's
+Liberty, +0.200 / +2.482 and +0.199 / +0.041 by the kit's). Its round found nothing under its margins, and its DEF and
+netlist equal the compact's byte for byte, so all three compact folders are one layout.

@@ -464,3 +464,16 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - -
      - ``release_3_0.rst``
+   * - Release 3.0, ``make signoff`` of seven configurations in the development tree (SIGNOFF PASS for all, the six
+       shipped ones with the release bars; all three extra-rule DRC runs passing; own checks fail on the compact tree's slew and
+       spread and its views)
+     - 2cf026d
+     - sign-off of all seven databases
+     - +0.353 at 10.0, +0.729 at 9.615, +0.495 at 9.091 (L), +0.968 at 10.0, +0.796 at 9.615, +0.440 at 9.091
+       (compact)
+     - 0.000
+     - +0.019 (L 100 MHz), +0.066 (L 104 and 110 MHz, compact)
+     - 0
+     - 0
+     - 0.509 (L shipped), 0.508 (compact)
+     - ``release_3_0.rst``

@@ -168,3 +168,81 @@ round's database ships at 104 and 110 MHz and has base layers of its own.
 The compact layout meets 9.091 ns as it stands (+0.440 / +2.543 ns setup and +0.227 / +0.066 ns hold by sign-off's
 Liberty, +0.200 / +2.482 and +0.199 / +0.041 by the kit's). Its round found nothing under its margins, and its DEF and
 netlist equal the compact's byte for byte, so all three compact folders are one layout.
+
+Sign-off
+--------
+
+The rows of ``runs/signoff.csv`` come from ``--record`` runs of the timing, power, placement, routing, size and bench
+checks on the development build (commit ee47264). ``make signoff`` then ran at commit 2cf026d in the development tree,
+with ``THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_PARALLEL=4``. Its databases were those that make had built from the same inputs
+in that tree, with the compact's 110 MHz round run again because its script had moved. No fresh clone was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - peak
+     - wall
+   * - lumihist_spare_eco, --release
+     - SIGNOFF PASS, 31 passed
+     - 9.33 GiB
+     - 2,490 s
+   * - lumihist_compact, --release
+     - SIGNOFF PASS, 30 passed
+     - 5.65 GiB
+     - 2,421 s
+   * - lumihist
+     - SIGNOFF PASS, 30 passed
+     - 9.52 GiB
+     - 3,531 s
+   * - lumihist_compact_110, --release
+     - SIGNOFF PASS, 31 passed
+     - 6.81 GiB
+     - 2,484 s
+   * - lumihist_eco, --release
+     - SIGNOFF PASS, 31 passed
+     - 7.64 GiB
+     - 2,966 s
+   * - lumihist_compact_104, --release
+     - SIGNOFF PASS, 30 passed
+     - 6.37 GiB
+     - 2,739 s
+   * - lumihist_110, --release
+     - SIGNOFF PASS, 31 passed
+     - 7.33 GiB
+     - 2,976 s
+   * - lumihist_spare_eco ``--only drc`` (extra rules)
+     - PASS drc 3 of 3, 2,805 s
+     - 8.20 GiB
+     - 2,808 s
+   * - lumihist_eco ``--only drc`` (extra rules)
+     - PASS drc 3 of 3, 2,857 s
+     - 8.16 GiB
+     - 2,861 s
+   * - lumihist_compact ``--only drc`` (extra rules)
+     - PASS drc 3 of 3, 1,794 s
+     - 6.19 GiB
+     - 1,796 s
+
+The own checks passed on the L: the reset-skew simulation and both self-tests, the clock reports of every L database
+(register spread 0.343 ns, worst tree pin 0.220 ns at the slow corner), the scan shift through all ten chains, the
+four-state simulations, 589 hold cells, TopMetal2 spacing, spare reach (worst 239.9 um, the farthest spare flop 468.3 um
+from its cluster's gates), the base-layer digest, the rounds' cells (553 of 1,300) and the views, whose abstracts have
+identical pins, SIZE and outline and whose Liberty matched each database's timing. Five own checks failed, all on the
+compact layout, which all three compact folders share:
+
+- ``check-clocks-compact``, ``-104`` and ``-110``. One leaf net of ``u_log_1``'s gated clock
+  (``clknet_3_5_0_u_log_1.gated_clk``) runs from its buffer at (933.6, 521.6) um to three branch and two sink buffers
+  at 430 to 830 um in x and 930 to 1,346 um in y. At the slow corner they see 0.678 to 0.695 ns of clock-path slew
+  (0.614 to 0.632 ns at the typical corner), over our 0.6 ns limit, and the core_clk registers spread by 0.624 ns, over
+  0.50 ns. Sign-off's clock checks pass. The tree stage must split that net near its driver.
+- ``compact-views`` and ``compact-110-views``. At the slow corner the Liberty gives the clock-to-output of
+  ``reg_rdata[20]``, ``res_data[59]`` and ``res_data[60]`` 10.13 to 11.11 ps earlier than the static timing, over our
+  10 ps tolerance. ``reg_rdata`` now leaves through a mux of two registers.
+
+These stand in ``signoff/pending``, so make signoff fails and the compact part is not signed off by the project's own
+definition, although the sign-off command passes it with the release bars.
+
+CI passed on a clean clone of commit 2cf026d with an empty HOME in 1,117 s after copying the sources, beside the
+sign-off run.

@@ -84,11 +84,13 @@ ci-flow: place check-floorplan check-floorplan-selftest cts check-clocks check-c
 
 # A stage runs again when the content of its inputs changes. Each stamp
 # holds the hash of its stage's inputs and is rewritten only when it differs.
+# Several makes can read one stamp at once (the repaired copy's), so each
+# writes the hash to a file of its own and renames it over the stamp.
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@test -n "$(strip $($(INPUTS_$*)))" || { echo "no inputs for stage $*"; exit 1; }
-	@sha256sum $($(INPUTS_$*)) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; new=$@.$$$$.new; sha256sum $($(INPUTS_$*)) | sha256sum > $$new || { rm -f $$new; exit 1; }; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS_synth := SYNTH_INPUTS
 INPUTS_floorplan := FLOORPLAN_INPUTS

@@ -95,6 +95,107 @@ proc spread {registers} {
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Long tree nets. One net of the u_log_1 subtree ran from the result channel
+# to the counter channel with six loads and extracted at 0.695 ns where the
+# estimate read 0.405 ns, while no other tree pin was estimated over 0.30 ns.
+# A net estimated over that figure gets its far loads grouped by distance,
+# and each group a repeater halfway between the driver and the group.
+set clock_split_slew 0.30
+set clock_split_near 150.0
+set clock_split_group 400.0
+set clock_split_rounds 2
+
+proc input_slew {iterm} {
+    set pin [pin_of $iterm]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc distance {a b} {
+    global dbu
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+# Loads joined while any member of a group lies within the group distance
+proc load_groups {loads} {
+    global clock_split_group
+    set groups {}
+    foreach iterm $loads {
+        set joined [list $iterm]
+        set others {}
+        foreach group $groups {
+            set close 0
+            foreach member $group {
+                if {[distance $iterm $member] <= $clock_split_group} {
+                    set close 1
+                    break
+                }
+            }
+            if {$close} {
+                lappend joined {*}$group
+            } else {
+                lappend others $group
+            }
+        }
+        set groups [linsert $others end $joined]
+    }
+    return $groups
+}
+
+set repeaters 0
+set split_report {}
+for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+    set splits {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        set slow 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend loads $iterm
+            if {[input_slew $iterm] > $clock_split_slew} {
+                set slow 1
+            }
+        }
+        if {!$slow || $driver eq ""} continue
+        set far {}
+        foreach iterm $loads {
+            if {[distance $iterm $driver] > $clock_split_near} {
+                lappend far $iterm
+            }
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach group [load_groups $far] {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {($driver_x + $sum_x / [llength $group]) / 2.0 / $dbu}]
+            set y [expr {($driver_y + $sum_y / [llength $group]) / 2.0 / $dbu}]
+            lappend splits [list [$net getName] [lmap iterm $group {pin_of $iterm}] $x $y]
+        }
+    }
+    foreach split $splits {
+        lassign $split name pins x y
+        insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_split_repeater_$repeaters -net_name clock_split_net_$repeaters
+        lappend split_report [format "round %d: %s, %d loads behind clock_split_repeater_%d at (%.1f, %.1f)" \
+            $round $name [llength $pins] $repeaters $x $y]
+        incr repeaters
+    }
+    if {![llength $splits]} break
+    estimate_parasitics -placement
+}
+
 set pads 0
 proc add_pads {inst pin count} {
     global clock_pad_buffer pads dbu
@@ -113,6 +214,10 @@ proc add_pads {inst pin count} {
 # of its input, so that delay is shared where it can be. The next round
 # measures again.
 set report [open $report_dir/balance.txt w]
+foreach line $split_report {
+    puts $report $line
+}
+puts $report "$repeaters repeaters on long tree nets"
 set registers [registers]
 lassign [spread $registers] low high
 puts $report [format "before: core_clk registers from %.3f to %.3f ns, spread %.3f ns" $low $high [expr {$high - $low}]]

@@ -53,6 +53,30 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# Output port drivers. The hand-off Liberty leaves the wire between an
+# output buffer and its pin out of the clock-to-output arcs, which costs
+# about 2.8 ps per fF behind a buf_2 at the slow corner. A buf_2 with more
+# than 2.5 fF of wire to its pin is upsized to halve that error.
+set port_wire_limit 2.5e-15
+set port_driver sg13g2_buf_4
+set port_drivers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+        set net [get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set wire [expr {[$net capacitance [sta::cmd_scene] max] - [$net pin_capacitance [sta::cmd_scene] max]}]
+        if {$wire <= $port_wire_limit} continue
+        puts [format "port driver %s of %s upsized, %.2f fF of wire" [$inst getName] [$bterm getName] \
+            [expr {$wire * 1e15}]]
+        replace_cell [$inst getName] $port_driver
+        incr port_drivers
+    }
+}
+puts "$port_drivers port drivers upsized"
+
 # Slew, capacitance and fanout on the extracted wires, then setup and hold
 # with the rounds' margins
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin

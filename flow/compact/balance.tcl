@@ -100,6 +100,12 @@ proc spread {registers} {
 # estimate read 0.405 ns, while no other tree pin was estimated over 0.30 ns.
 # A net estimated over that figure gets its far loads grouped by distance,
 # and each group a repeater halfway between the driver and the group.
+# The flow's clock wire resistance is that of the upper layers, and long
+# tree nets are routed partly on Metal2 and Metal3: with it, a net of seven
+# branch buffers about 600 um from their driver read under 0.30 ns and
+# extracted at 0.50 ns, while the platform's clock wire values read 0.49 ns.
+# The long nets are therefore judged with the platform's values, and the
+# flow's come back for the padding.
 set clock_split_slew 0.30
 set clock_split_near 150.0
 set clock_split_group 400.0
@@ -145,6 +151,8 @@ proc load_groups {loads} {
 
 set repeaters 0
 set split_report {}
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 for {set round 1} {$round <= $clock_split_rounds} {incr round} {
     set splits {}
     foreach net [$block getNets] {
@@ -195,6 +203,8 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
     if {![llength $splits]} break
     estimate_parasitics -placement
 }
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+estimate_parasitics -placement
 
 set pads 0
 proc add_pads {inst pin count} {

@@ -77,6 +77,53 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_drivers port drivers upsized"
 
+# SRAM clock taps on the extracted routes. The balance stage pads the SRAM
+# clock pins to 0.76 ns ahead of the register mean on estimated wires, and
+# extraction moved them by -0.12 to +0.04 ns, so that three came out 0.803
+# to 0.809 ns ahead against the window's 0.8 ns. Here, with the parasitics
+# scaled for the slow corner, they read 0.02 to 0.04 ns further ahead than
+# in the clock report. A pin more than sram_tap_bound ahead gets a pad in
+# front of it, next to the pin, ahead of the hold repair that follows.
+set sram_tap_bound 0.78
+proc rise_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+proc register_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrival [rise_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+lassign [register_mean] register_mean low high
+puts [format "core_clk registers from %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" $low $high \
+    [expr {$high - $low}] $register_mean]
+set sram_taps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    set pin [get_pins "[$inst getName]/A_CLK"]
+    set early [expr {$register_mean - [rise_arrival $pin]}]
+    if {$early > $sram_tap_bound} {
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $sram_pad_buffer -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_tap_pad_$sram_taps -net_name sram_tap_net_$sram_taps
+        [$iterm getNet] setSigType CLOCK
+        incr sram_taps
+    }
+    puts [format "SRAM tap %s %.3f ns ahead of the register mean, now %.3f ns" [$inst getName] $early \
+        [expr {$register_mean - [rise_arrival $pin]}]]
+}
+puts "$sram_taps SRAM clock pins padded"
+
 # Slew, capacitance and fanout on the extracted wires, then setup and hold
 # with the rounds' margins
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin

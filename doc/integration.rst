@@ -21,7 +21,8 @@ be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to
 revisions). Release 3.0 laid the L out anew, so its masks are new and share nothing with release 1.4's.
 
 The derivative ``lumihist_compact`` is for the chip variant that places the link serializer outside the block. It has
-the same function on a plain rectangle, one layout shipped at 100, 104 and 110 MHz (see The compact derivative). Where these notes speak of the three
+the same function on a plain rectangle, one layout shipped at 100 and 104 MHz and, with a timing round of two cells,
+at 110 MHz (see The compact derivative). Where these notes speak of the three
 shipped databases they mean the L's.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
@@ -400,7 +401,8 @@ specification*, Compact derivative.
 Databases
 ~~~~~~~~~
 
-One layout, closed in the flow at 9.615 ns, is shipped at 100, 104 and 110 MHz, each with its own constraints and views:
+One layout, closed in the flow at 9.615 ns, is shipped at 100 and 104 MHz, and with a timing round of two cells at
+110 MHz, each with its own constraints and views:
 
 ================================  ======================================  ========  ========
 folder                            sign-off configuration                  core_clk  board
@@ -410,7 +412,7 @@ folder                            sign-off configuration                  core_c
 ``build/lumihist_compact_110``    ``signoff/lumihist_compact_110.toml``   9.091 ns  110 MHz
 ================================  ======================================  ========  ========
 
-All three have the same GDS, netlist and SPEF. The 104 and 110 MHz folders have their own design files and their own
+The 100 and 104 MHz folders have the same GDS, netlist and SPEF. The 104 and 110 MHz folders have their own design files and their own
 views, written at 9.615 ns and 9.091 ns, so their SDC carries the budgets of their periods. A board at 104 or 110 MHz
 must take the views of its folder. The same layout handed over with the 10 ns constraints would give the chip about
 0.2 ns more of the ``res_ready`` and ``res_*`` budgets than the block was signed off for at 104 MHz (5.52 ns against
@@ -419,15 +421,17 @@ must take the views of its folder. The same layout handed over with the 10 ns co
 Each folder gets the views listed under Views, written from its own finished layout. The die is the rectangle, so the
 LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. ``make
 compact-views`` and ``make compact-110-views`` hold the three abstracts to identical pins, SIZE and OVERLAP outline and
-each folder's Liberty to its own static timing, and the results of release 3.0's clean run are in its run record.
+each folder's Liberty to its own static timing, and their results are in the run record *Release 3.0: function
+repairs and both outlines laid out anew*.
 
-The 110 MHz folder's timing round found nothing to mend on release 3.0's layout, so its netlist, DEF and GDS are the
-compact layout's and its abstract has the same pins and SIZE. Its SDC, Liberty and design file are its own, at
-9.091 ns.
+The 110 MHz folder's timing round added two hold buffers on SRAM data inputs and swapped the inputs of one gate, so its
+netlist, DEF and GDS differ from the compact layout's in those cells and their nets, and its abstract has the same pins
+and SIZE. Its SDC, Liberty and design file are its own, at 9.091 ns.
 
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
 it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of all three
-folders, and a later metal revision made on the compact's base layers serves all three.
+folders. A metal revision made on the compact's base layers serves the 100 and 104 MHz folders, and the 110 MHz
+folder's two cells give it base layers of its own.
 
 Rectangle and pins
 ~~~~~~~~~~~~~~~~~~

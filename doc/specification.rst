@@ -561,8 +561,8 @@ register-to-register path. The uncertainties, the derate and the shares of the p
 FIFO, which the spare database missed by 0.054 ns by sign-off's Liberty, with three long-wire buffers and a weak
 ``nor2_1`` on it. The timing round resized those cells (see Timing round to 104 and 110 MHz), and sign-off timed its
 database at 9.091 ns with +0.495 ns of setup at the slow corner and +2.439 ns at the fast one, +0.264 ns and +0.066 ns
-of hold, and no negative slack. The compact layout meets 9.091 ns as it stands, with the first afterglow cycle as its
-worst path (see The 110 MHz grade of the derivative).
+of hold, and no negative slack. The compact layout meets 9.091 ns after a round of two hold buffers, with a path of
+``u_log_1``'s log converter as its worst (see The 110 MHz grade of the derivative).
 
 Size
 ----
@@ -930,7 +930,7 @@ database                          sign-off configuration                  core_c
 
 The 104 MHz folder has its own design file and its own views, both at 9.615 ns, so its bench runs and its constraints
 are made at the period at which it is signed off. The 110 MHz database comes from a timing round on the finished
-layout, which on release 3.0's layout changed nothing (see The 110 MHz grade of the derivative). The three
+layout, which on the present layout added two hold buffers (see The 110 MHz grade of the derivative). The three
 configurations share the L's timing, port, power and throughput limits and add a die area of at most 3,700,000 um2
 (``signoff/lumihist_compact.limits.toml``).
 
@@ -1059,6 +1059,14 @@ lies within half a stage of 0.76 ns ahead of the register mean, as the tree stag
 data inputs need up to 1.05 ns of hold at the slow corner, and with the L's 0.70 ns the layout took 903 hold cells
 against the limit of 753, with 536 at 0.76 ns, so the derivative aims near the top of the 0.3 to 0.8 ns window. Routing starts from the balanced database.
 
+Before it pads, the balance stage splits long tree nets. A tree net with a load over 0.30 ns of estimated slew has
+its loads more than 150 um from the driver grouped (a load joins a group within 400 um of one of its members), and
+each group gets a ``sg13g2_buf_8`` repeater halfway between the driver and the group's centre, in two rounds. These
+nets are judged with the platform's clock wire values, since the flow's upper-layer values read a net of seven branch
+buffers 600 um from their driver under 0.30 ns where extraction gave 0.50 ns. The padding then reads the flow's values
+again. The closing round reads the SRAM clock taps on the extracted routes and puts a ``sg13g2_buf_8`` pad in front
+of each SRAM clock pin more than 0.78 ns ahead of the register mean, before its hold repair.
+
 =============================================================  ==================
 quantity                                                       target
 =============================================================  ==================
@@ -1121,8 +1129,9 @@ The flow repairs slew and capacitance on estimated wires, so a last miss can sho
 closing round on the routed database (``flow/compact/eco.tcl``) extracts the routes and repairs slew, capacitance, setup
 and hold there at both corners, with every other cell in place, before the finishing stage. It routes again only the
 nets it touched, with the closing steps of the L's ECO rounds (``eco/close.tcl``). On the first layout it buffered one
-clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. On the finished layout it added one buffer for
-two nets over the slew limit and two hold cells, and routed six nets again.
+clock-gate enable whose slew was 2.548 ns against the 2.507 ns limit. It also upsizes each ``sg13g2_buf_2`` that
+drives an output port through more than 2.5 fF of wire to ``sg13g2_buf_4``, since the hand-off Liberty leaves that
+wire out of the clock-to-output arcs (about 2.8 ps per fF behind a ``buf_2`` at the slow corner).
 
 The 110 MHz grade of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1135,18 +1144,17 @@ and must come out DRC and antenna clean. The rounds start from the finished comp
 
 ``make compact-110`` first reads the finished database at 9.091 ns in both modes at both corners with both
 standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). The
-compact layout of release 3.0 meets 9.091 ns as it stands: +0.440 ns of setup at the slow corner and +0.066 ns of hold
-at the fast one by the platform's Liberty 0.1.3, and +0.200 ns and +0.041 ns by the kit's 0.1.4. The worst setup path
-is the first afterglow cycle of ``u_afterglow_0``.
+present compact layout reads +0.376 ns of setup at the slow corner and +0.053 ns of hold at the fast one by the
+platform's Liberty 0.1.3, and +0.045 ns and +0.028 ns by the kit's 0.1.4. The worst setup path runs from
+``u_log_1.step_3[2]`` to ``u_log_1.log2_4[12]``.
 
 Round 1 (``eco/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold with the
 rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they are, so
 the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares stay
-free. Existing buffers are not removed. On release 3.0's layout every path was already above those margins, so the
-round changed no cell and no wire, and its DEF and netlist equal the compact's byte for byte. The 110 MHz database
-is therefore the compact layout with a design file, constraints, views and sign-off of its own at 9.091 ns. It shares
-the compact's base masks, and a metal revision of the compact serves all three folders. The round stays in the flow,
-so that a later layout that misses 9.091 ns is mended in the same way.
+free. Existing buffers are not removed. On the present layout it swapped the inputs of one gate on that path and
+added two hold buffers on SRAM data inputs, and routed their nets again. The 110 MHz database is therefore the compact
+layout with those two cells, and a design file, constraints, views and sign-off of its own at 9.091 ns. The two cells give it base
+layers of its own.
 
 ``signoff/lumihist_compact_110.toml`` holds the part to the L's and the compact's limits with the compact's power
 feed, a design file of its own at 9.091 ns (so every bench run and the throughput figures are made at that period), a

@@ -477,3 +477,26 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.509 (L shipped), 0.508 (compact)
      - ``release_3_0.rst``
+   * - Release 3.0, compact rebuilt with long tree nets split (own clock report: slew 0.501 ns, spread 0.706 ns, three
+       SRAM taps over 0.8 ns; its 110 MHz round short by the kit's Liberty)
+     - 8b67a32
+     - finished layout, 110 MHz round
+     - -0.045 at 9.091 (compact 110, kit's Liberty)
+     - -0.045
+     - -
+     - -
+     - -
+     - -
+     - ``release_3_0.rst``
+   * - Release 3.0, compact rebuilt with tree nets judged by the platform's clock wire values and SRAM taps trimmed on
+       the extracted routes; sign-off without the release bars of the three compact configurations (all checks pass
+       but record; own clock report fails on the spread, 0.709 ns)
+     - 90e21ac
+     - sign-off of the three compact databases
+     - +0.945 at 10.0, +0.772 at 9.615, +0.376 at 9.091 (compact)
+     - 0.000
+     - +0.053 (compact 100 and 104 MHz), +0.060 (110 MHz)
+     - 0
+     - 0
+     - 0.510 (compact)
+     - ``release_3_0.rst``

@@ -246,3 +246,115 @@ definition, although the sign-off command passes it with the release bars.
 
 CI passed on a clean clone of commit 2cf026d with an empty HOME in 1,117 s after copying the sources, beside the
 sign-off run.
+
+Compact clock tree and port drivers, rebuilt
+--------------------------------------------
+
+The build folder was lost with its machine, and make rebuilt every database from the committed files in an empty
+``build/`` at ``THREADS=8``. The L came out as before: ``make check-base-layers`` passed, all 14 base layers of the
+rebuilt spare GDS equal to release 3.0's digest. The compact layout was built twice, with the changes below.
+
+Commit 8b67a32 added two steps to the compact flow. The balance stage splits long tree nets: a tree net with a load
+over 0.30 ns of estimated slew gets its far loads grouped, and each group a ``buf_8`` repeater halfway to it. The
+closing round upsizes each ``buf_2`` that drives an output port through more than 2.5 fF of wire to ``buf_4``. On the
+tree database the first step added four repeaters, two on ``clknet_3_5_0_u_log_1.gated_clk`` and two on the nets
+behind them, and the closing round upsized eight port drivers. The own clock report of that layout at the slow corner:
+
+- clock-path slew 0.501 ns at worst (``clock_sink_buffer_2411424/A``, on ``clknet_3_6_0_u_log_1.gated_clk``), under 0.6 ns,
+- core_clk registers spread by 0.706 ns, over 0.50 ns,
+- three SRAM clock pins 0.803 to 0.809 ns ahead of the register mean, over 0.8 ns,
+
+and its 110 MHz round stopped at -0.045 ns of setup by the kit's Liberty (``u_log_1.step_3[2]`` to
+``u_log_1.log2_4[12]``, launched behind the same net), which the round could not buffer.
+
+``clknet_3_6_0_u_log_1.gated_clk`` drives seven branch buffers about 600 um from its driver. The flow's clock wire values
+(upper-layer resistance) estimated it under the 0.30 ns at which the stage splits, extraction put it at 0.50 ns, and
+the platform's clock wire values at 0.49 ns. Commit 90e21ac judges the tree nets with the platform's values, and adds
+to the closing round a pad in front of each SRAM clock pin more than 0.78 ns ahead of the register mean on the
+extracted routes. On the rebuilt tree database the balance stage split six nets with seven repeaters (spread 0.516 ns
+before padding and 0.350 ns after 6 pads at the flow's estimate), and the closing round upsized 8 port drivers, padded
+4 SRAM clock pins and added 73 cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compact layout, slow corner
+     - release 3.0 (2cf026d)
+     - 8b67a32
+     - 90e21ac
+   * - worst clock-path slew at a tree pin (limit 0.6 ns)
+     - 0.695 ns
+     - 0.501 ns
+     - 0.397 ns
+   * - core_clk register spread (limit 0.50 ns)
+     - 0.624 ns
+     - 0.706 ns
+     - 0.709 ns
+   * - SRAM clock pins ahead of the register mean (0.3 to 0.8 ns)
+     - within
+     - 0.670 to 0.809 ns
+     - 0.598 to 0.716 ns
+   * - largest clock-to-output difference of the views (tolerance 10 ps)
+     - 11.11 ps
+     - not run
+     - 7.65 ps (``res_data[61]``)
+   * - hold cells (at most 753)
+     - 513
+     - not counted
+     - 663
+   * - placed standard cells
+     - 33,040
+     - not counted
+     - 33,160
+
+At 90e21ac the flow timing at 9.615 ns is +0.772 / +2.774 ns of setup and +0.221 / +0.053 ns of hold by sign-off's
+Liberty (slow / fast), +0.569 / +2.714 and +0.181 / +0.028 ns by the kit's. The 110 MHz round added two cells, and the
+round's database has +0.376 / +2.539 ns of setup and +0.239 / +0.060 ns of hold by sign-off's Liberty, +0.040 / +2.479
+and +0.199 / +0.041 ns by the kit's.
+
+The spread still fails. The 64 latest registers are all below ``u_log_1``'s clock gate (leaves 12, 14 to 17, 19, 21 to
+23 and 28 of its tree), at 2.45 to 2.62 ns, while every other core_clk register arrives by 2.40 ns and the earliest at
+1.907 ns. The path to ``u_log_1.base_3[14]`` passes seven tree cells below the gate, and on two of its nets (those of
+``clock_top_buffer_1`` and ``clkbuf_3_5_0_u_log_1.gated_clk``) extraction gives 0.22 and 0.33 pF where the flow's
+estimate gives 0.13 and 0.19 pF. The flow's estimate on the
+finished database puts that register at 2.42 ns, extraction at 2.59 ns. The padding, which reads the estimate, sees
+these leaves as no later than the rest. A remedy must build that subtree shallower or balance on extracted routes, and
+was not tried.
+
+The three compact configurations were signed off at 90e21ac without the release bars, each in its own output folder
+(``-j 4``, ``-j 4`` and ``-j 3``, beside the own checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup slow / fast, shift slow
+     - hold slow / fast
+     - power, of which the clock
+   * - lumihist_compact
+     - SIGNOFF FAIL, 29 passed; record failed on ``excepted_endpoints`` (14,938, recorded 14,940)
+     - +0.945 / +2.946, +0.834 ns
+     - +0.221 / +0.053 ns
+     - 33.17 mW, 6.83 mW
+   * - lumihist_compact_104
+     - SIGNOFF FAIL, 29 passed; record failed on ``excepted_endpoints``
+     - +0.772 / +2.774, +0.834 ns
+     - +0.221 / +0.053 ns
+     - 33.51 mW, 7.09 mW
+   * - lumihist_compact_110
+     - SIGNOFF FAIL, 30 passed; record failed on ``excepted_endpoints`` and ``cells_touched`` (2, recorded 0)
+     - +0.376 / +2.539, +0.834 ns
+     - +0.239 / +0.060 ns
+     - 34.41 mW, 7.47 mW
+
+Every other check passed, DRC with the main rules and LVS among them. The record rows were those of release 3.0's
+layout, and ``--record`` runs of the design, size, exceptions, constrained, sdc, slack, power, placement, routing,
+frozen and goals checks wrote the three configurations' rows again (their goals check fails there because those runs
+measure no IR drop or bench figures). The full runs were not made again after that, the release bars were not
+applied, and the compact's extra-rule DRC run was not made on this layout. The own checks on it: clock reports fail on
+the spread in all three folders; views (largest clock-to-output difference 7.65 ps), scan shift, four-state
+simulations, hold cells (663, and 665 at 110 MHz), cell counts, TopMetal2 spacing, spare reach (worst 245.9 um),
+the 110 MHz round's cells (2 of 1,326) and flow timing pass.
+
+CI passed on a clean clone of commit 90e21ac with an empty HOME in 808 s after copying the sources.

@@ -99,8 +99,9 @@ Open, in short (`runs/release_3_0.rst` and `runs/releases.rst` give each in full
   earlier than extraction does. Tree-pin slew (0.397 ns at worst) and the SRAM taps (0.598 to 0.716 ns ahead) now
   pass. The three compact folders share the tree and stand in `signoff/pending` (`runs/release_3_0.rst`, Compact
   clock tree and port drivers, rebuilt).
-- The compact layout that this commit builds has had sign-off runs without the release bars and no extra-rule DRC run;
-  the compact's rows of `runs/signoff.csv` are those of release 3.0's layout.
+- The compact layout that this commit builds has had sign-off runs without the release bars, which failed only the
+  record check while the rows were release 3.0's layout's; the rows were recorded again after them, and the full,
+  release-bar and extra-rule DRC runs were not made again on this layout.
 - Mutants 29 of 30 and 14 of 20 in control logic, the second at its bar with no margin. 11, 90, 97, 101 and 104 are the
   earlier survivors, and 105 (the drain counter's enable stuck at 1) and 109 (`load_toggle` without its reset) are new
   and have no test (`runs/mutants.rst`).

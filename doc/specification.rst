@@ -1064,8 +1064,19 @@ its loads more than 150 um from the driver grouped (a load joins a group within 
 each group gets a ``sg13g2_buf_8`` repeater halfway between the driver and the group's centre, in two rounds. These
 nets are judged with the platform's clock wire values, since the flow's upper-layer values read a net of seven branch
 buffers 600 um from their driver under 0.30 ns where extraction gave 0.50 ns. The padding then reads the flow's values
-again. The closing round reads the SRAM clock taps on the extracted routes and puts a ``sg13g2_buf_8`` pad in front
-of each SRAM clock pin more than 0.78 ns ahead of the register mean, before its hold repair.
+again.
+
+The estimate still misses what routing does to the longest branches. Routed partly on Metal2 and Metal3, the branches
+of ``u_log_1``'s subtree extract up to 0.26 ns later than estimated, and the short leaves of three west regions up to
+0.10 ns earlier, so that a tree balanced to 0.35 ns on the estimate spreads its registers by about 0.7 ns once
+routed. A second balancing stage (``flow/compact/leaves.tcl``) therefore runs on the routed database, between routing
+and the hold repair. It reads the extracted parasitics at the slow corner as sign-off scales them, takes the stage
+delay of a pad from the balance stage's pads on those routes, and pads in one round, as above, every subtree whose
+registers all lie more than half a stage below a window of 0.36 ns under the latest register. It then pads each SRAM
+clock pin with ``sg13g2_buf_8`` stages to within half a stage of 0.76 ns ahead of the new register mean, and routes
+only the nets that it cut, with the closing steps of an ECO round. The hold stage extracts again and starts from that
+database. The closing round reads the SRAM clock taps on the extracted routes once more and puts a ``sg13g2_buf_8`` pad
+in front of each SRAM clock pin more than 0.78 ns ahead of the register mean, before its hold repair.
 
 =============================================================  ==================
 quantity                                                       target

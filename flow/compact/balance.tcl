@@ -19,81 +19,7 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc arrival_of {pin} {
-    return [get_property $pin arrival_max_rise]
-}
-
-proc pin_of {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc is_register {inst} {
-    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
-}
-
-# Registers of core_clk with their arrival and the chain of tree cells
-# above each, from its leaf driver up to the port
-proc drivers_above {inst} {
-    set chain {}
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        lappend chain $driver
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm CLK]
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return $chain
-}
-
-proc registers {} {
-    set found {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![is_register $inst]} continue
-        set arrival [arrival_of $pin]
-        if {$arrival eq ""} continue
-        lappend found [list $inst $arrival]
-    }
-    return $found
-}
-
-# Earliest and latest register below each tree cell
-proc extremes {registers} {
-    set earliest {}
-    set latest {}
-    foreach entry $registers {
-        lassign $entry inst arrival
-        foreach driver [drivers_above $inst] {
-            set name [$driver getName]
-            if {![dict exists $earliest $name] || $arrival < [dict get $earliest $name]} {
-                dict set earliest $name $arrival
-            }
-            if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
-                dict set latest $name $arrival
-            }
-        }
-    }
-    return [list $earliest $latest]
-}
-
-proc spread {registers} {
-    set arrivals [lmap entry $registers {lindex $entry 1}]
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
+source flow/compact/clock_pads.tcl
 
 # Long tree nets. One net of the u_log_1 subtree ran from the result channel
 # to the counter channel with six loads and extracted at 0.695 ns where the
@@ -206,23 +132,8 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 estimate_parasitics -placement
 
+# Rounds of padding on the estimate, each measured again
 set pads 0
-proc add_pads {inst pin count} {
-    global clock_pad_buffer pads dbu
-    lassign [$inst getLocation] x y
-    for {set pad 0} {$pad < $count} {incr pad} {
-        insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins "[$inst getName]/$pin"] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clock_leaf_pad_$pads -net_name clock_leaf_pad_net_$pads
-        incr pads
-    }
-}
-
-# Rounds of padding, from the top of the tree down. Going down each
-# register's chain, the first cell whose registers are all early by a
-# stage or more, and whose latest can take the stages, gets them in front
-# of its input, so that delay is shared where it can be. The next round
-# measures again.
 set report [open $report_dir/balance.txt w]
 foreach line $split_report {
     puts $report $line
@@ -232,33 +143,13 @@ set registers [registers]
 lassign [spread $registers] low high
 puts $report [format "before: core_clk registers from %.3f to %.3f ns, spread %.3f ns" $low $high [expr {$high - $low}]]
 for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
-    lassign [spread $registers] low high
-    set floor [expr {$high - $clock_leaf_window}]
-    lassign [extremes $registers] earliest latest
-    set padded {}
-    foreach entry $registers {
-        lassign $entry inst arrival
-        if {$arrival >= $floor} continue
-        foreach driver [lreverse [drivers_above $inst]] {
-            set name [$driver getName]
-            if {[string match clock_root_buffer* $name] || [string match clock_top_buffer* $name]} continue
-            if {$name in $padded} break
-            if {![dict exists $earliest $name]} continue
-            set need [expr {int(ceil(($floor - [dict get $earliest $name]) / $clock_pad_stage - 0.5))}]
-            set room [expr {int(floor(($high - [dict get $latest $name]) / $clock_pad_stage))}]
-            if {$need < 1 || $room < $need} continue
-            set pin [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
-            add_pads $driver $pin $need
-            lappend padded $name
-            break
-        }
-    }
+    set padded [pad_round $registers $clock_leaf_window clock_leaf_pad]
     estimate_parasitics -placement
     set registers [registers]
     lassign [spread $registers] low high
     puts $report [format "round %d: %d tree cells padded, registers from %.3f to %.3f ns, spread %.3f ns" \
-        $round [llength $padded] $low $high [expr {$high - $low}]]
-    if {![llength $padded]} break
+        $round [dict size $padded] $low $high [expr {$high - $low}]]
+    if {![dict size $padded]} break
 }
 
 # The SRAM clocks land ahead of the register mean by the planned margin, as
@@ -268,10 +159,6 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend sram_pins [$inst findITerm A_CLK]
     }
-}
-proc register_mean {registers} {
-    set arrivals [lmap entry $registers {lindex $entry 1}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 set sram_pads 0
 for {set round 0} {$round < $sram_pad_rounds} {incr round} {

@@ -12,7 +12,7 @@ COMPACT_STAGE := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD) flow/compact/stag
 COMPACT_RUN := env CORE_PERIOD=$(COMPACT_PERIOD) $(OPENROAD)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-spares compact-route-trial compact-cts compact-route \
-    compact-hold compact-eco compact-finish compact-gds compact-timing compact-ci-flow check-floorplan-compact \
+    compact-leaves compact-hold compact-eco compact-finish compact-gds compact-timing compact-ci-flow check-floorplan-compact \
     check-floorplan-compact-selftest
 
 compact-synth: $(COMPACT)/synth.v
@@ -22,6 +22,7 @@ compact-spares: $(COMPACT)/spares.odb
 compact-route-trial: $(COMPACT_REPORTS)/route_trial_timing.txt
 compact-cts: $(COMPACT)/cts.odb $(COMPACT)/balanced.odb
 compact-route: $(COMPACT)/routed.odb
+compact-leaves: $(COMPACT)/leaves/final.odb
 compact-hold: $(COMPACT)/hold.odb
 compact-eco: $(COMPACT)/eco/final.odb
 compact-finish: $(COMPACT)/final.odb
@@ -47,6 +48,7 @@ INPUTS_compact_route_trial := COMPACT_ROUTE_TRIAL_INPUTS
 INPUTS_compact_cts := COMPACT_CTS_INPUTS
 INPUTS_compact_balance := COMPACT_BALANCE_INPUTS
 INPUTS_compact_route := COMPACT_ROUTE_INPUTS
+INPUTS_compact_leaves := COMPACT_LEAVES_INPUTS
 INPUTS_compact_hold := COMPACT_HOLD_INPUTS
 INPUTS_compact_eco := COMPACT_ECO_INPUTS
 INPUTS_compact_finish := COMPACT_FINISH_INPUTS
@@ -62,11 +64,13 @@ COMPACT_SPARES_INPUTS := $(COMPACT)/scanned.odb flow/compact/spares.tcl eco/spar
 COMPACT_PLACE_TIMING_INPUTS := $(COMPACT)/spares.odb flow/compact/timing.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_ROUTE_TRIAL_INPUTS := $(COMPACT)/spares.odb flow/compact/route_trial.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_CTS_INPUTS := $(COMPACT)/spares.odb flow/cts.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl flow/compact/clock_pads.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_HOLD_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
+COMPACT_LEAVES_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/compact/leaves.tcl flow/compact/clock_pads.tcl \
+    flow/compact/round_open.tcl eco/close.tcl flow/compact/extract.tcl flow/corner_spef.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_HOLD_INPUTS := $(COMPACT)/leaves/final.odb $(COMPACT)/leaves/final.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
     $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
+COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl flow/compact/round_open.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
     $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_FINISH_INPUTS := $(COMPACT)/eco/final.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
 COMPACT_GDS_INPUTS := $(COMPACT)/final.def flow/gds.py
@@ -82,6 +86,7 @@ $(STAMPS)/compact_route_trial.sha256: $(COMPACT_ROUTE_TRIAL_INPUTS)
 $(STAMPS)/compact_cts.sha256: $(COMPACT_CTS_INPUTS)
 $(STAMPS)/compact_balance.sha256: $(COMPACT_BALANCE_INPUTS)
 $(STAMPS)/compact_route.sha256: $(COMPACT_ROUTE_INPUTS)
+$(STAMPS)/compact_leaves.sha256: $(COMPACT_LEAVES_INPUTS)
 $(STAMPS)/compact_hold.sha256: $(COMPACT_HOLD_INPUTS)
 $(STAMPS)/compact_eco.sha256: $(COMPACT_ECO_INPUTS)
 $(STAMPS)/compact_finish.sha256: $(COMPACT_FINISH_INPUTS)
@@ -125,6 +130,12 @@ $(COMPACT)/balanced.odb: $(STAMPS)/compact_balance.sha256
 
 $(COMPACT)/routed.odb $(COMPACT)/routed.spef &: $(STAMPS)/compact_route.sha256
 	$(call compact_stage,route,env STAGE=flow/route.tcl $(COMPACT_STAGE))
+
+# Clock leaves balanced again on the extracted routes
+$(COMPACT)/leaves/final.odb $(COMPACT)/leaves/final.spef &: $(STAMPS)/compact_leaves.sha256
+	$(call compact_stage,leaves,$(COMPACT_RUN) flow/compact/leaves.tcl)
+	$(call compact_stage,leaves_extract,env EXTRACT_DB=$(COMPACT)/leaves/final.odb \
+	    EXTRACT_SPEF=$(COMPACT)/leaves/final.spef $(COMPACT_RUN) flow/compact/extract.tcl)
 
 $(COMPACT)/hold.odb: $(STAMPS)/compact_hold.sha256
 	$(call compact_stage,hold,env STAGE=flow/hold.tcl $(COMPACT_STAGE))

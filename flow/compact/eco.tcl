@@ -32,26 +32,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $round_dir/electrical_before.txt
 
-# Start state of every cell and net, for the closing steps
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    set start([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terminals {}
-    foreach iterm [$net getITerms] {
-        lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    set start_net([$net getName]) [lsort $terminals]
-}
-
-remove_fillers
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+source flow/compact/round_open.tcl
 
 # Output port drivers. The hand-off Liberty leaves the wire between an
 # output buffer and its pin out of the clock-to-output arcs, which costs

@@ -24,6 +24,10 @@ dict lappend changes cts.tcl \
 # Routing starts from the database whose clock leaves are balanced
 dict lappend changes route.tcl {read_db $build_dir/cts.odb} {read_db $build_dir/balanced.odb}
 
+# The hold repair starts from the leaves balanced on the extracted routes
+dict lappend changes hold.tcl {read_db $build_dir/routed.odb} {read_db $build_dir/leaves/final.odb}
+dict lappend changes hold.tcl {write_corner_spef $build_dir/routed.spef} {write_corner_spef $build_dir/leaves/final.spef}
+
 # The final database is the closing round's
 dict lappend changes finish.tcl {read_db $build_dir/hold.odb} {read_db $build_dir/eco/final.odb}
 

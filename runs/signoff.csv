@@ -32,50 +32,50 @@ lumihist_110,timed_endpoints,24524
 lumihist_110,wire_length_um,1.80213e+06
 lumihist_compact,bench_crossings_lost,0
 lumihist_compact,bench_cycles_per_crossing,2
-lumihist_compact,cell_area_um2,509810
+lumihist_compact,cell_area_um2,510774
 lumihist_compact,core_area_um2,3.59107e+06
 lumihist_compact,die_area_um2,3.67338e+06
 lumihist_compact,excepted_endpoints,14938
 lumihist_compact,exceptions,14
-lumihist_compact,hold_slack_ns,0.053407
+lumihist_compact,hold_slack_ns,0.065128
 lumihist_compact,max_delays_ns,8
 lumihist_compact,period_ns,10
-lumihist_compact,power_mw,33.1733
-lumihist_compact,setup_slack_ns,0.834381
+lumihist_compact,power_mw,33.4015
+lumihist_compact,setup_slack_ns,0.833533
 lumihist_compact,synth_cells,24592
 lumihist_compact,timed_endpoints,24522
-lumihist_compact,wire_length_um,1.74832e+06
+lumihist_compact,wire_length_um,1.74965e+06
 lumihist_compact_104,bench_crossings_lost,0
 lumihist_compact_104,bench_cycles_per_crossing,2
-lumihist_compact_104,cell_area_um2,509810
+lumihist_compact_104,cell_area_um2,510774
 lumihist_compact_104,core_area_um2,3.59107e+06
 lumihist_compact_104,die_area_um2,3.67338e+06
 lumihist_compact_104,excepted_endpoints,14938
 lumihist_compact_104,exceptions,14
-lumihist_compact_104,hold_slack_ns,0.053407
+lumihist_compact_104,hold_slack_ns,0.065128
 lumihist_compact_104,max_delays_ns,8
 lumihist_compact_104,period_ns,9.615
-lumihist_compact_104,power_mw,33.5121
-lumihist_compact_104,setup_slack_ns,0.772419
+lumihist_compact_104,power_mw,33.7493
+lumihist_compact_104,setup_slack_ns,0.757556
 lumihist_compact_104,synth_cells,24592
 lumihist_compact_104,timed_endpoints,24522
-lumihist_compact_104,wire_length_um,1.74832e+06
+lumihist_compact_104,wire_length_um,1.74965e+06
 lumihist_compact_110,bench_crossings_lost,0
 lumihist_compact_110,bench_cycles_per_crossing,2
-lumihist_compact_110,cell_area_um2,509843
-lumihist_compact_110,cells_touched,2
+lumihist_compact_110,cell_area_um2,510774
+lumihist_compact_110,cells_touched,0
 lumihist_compact_110,core_area_um2,3.59107e+06
 lumihist_compact_110,die_area_um2,3.67338e+06
 lumihist_compact_110,excepted_endpoints,14938
 lumihist_compact_110,exceptions,14
-lumihist_compact_110,hold_slack_ns,0.060324
+lumihist_compact_110,hold_slack_ns,0.065128
 lumihist_compact_110,max_delays_ns,8
 lumihist_compact_110,period_ns,9.091
-lumihist_compact_110,power_mw,34.4058
-lumihist_compact_110,setup_slack_ns,0.375548
+lumihist_compact_110,power_mw,34.6565
+lumihist_compact_110,setup_slack_ns,0.512051
 lumihist_compact_110,synth_cells,24592
 lumihist_compact_110,timed_endpoints,24522
-lumihist_compact_110,wire_length_um,1.74836e+06
+lumihist_compact_110,wire_length_um,1.74965e+06
 lumihist_eco,bench_crossings_lost,0
 lumihist_eco,bench_cycles_per_crossing,2
 lumihist_eco,cell_area_um2,509150

@@ -451,7 +451,9 @@ sign-off runs side by side, and found them sound.
        and the specification and integration notes say that the part has base masks of its own.
      - That run: ``PASS drc 3 of 3 items passed, 1014 s`` on the 110 MHz GDS in release 2.1's clean run at commit
        7fc486a (1,051 s on the development build), and the specification's and integration notes' sections on the
-       part's base masks.
+       part's base masks. On the compact layout with its leaves balanced on the extracted routes the round changes no
+       cell, and ``scripts/gds_layers.py`` finds no layer of the 110 MHz GDS that differs from the compact's, so the
+       compact's extra-rule run stands for it.
    * - F32
      - The late-change rule has each round proved equivalent and signed off, but the plan's configuration read one
        folder, so with two rounds the first round's database would stand on the flow's timing alone.

@@ -21,8 +21,8 @@ be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to
 revisions). Release 3.0 laid the L out anew, so its masks are new and share nothing with release 1.4's.
 
 The derivative ``lumihist_compact`` is for the chip variant that places the link serializer outside the block. It has
-the same function on a plain rectangle, one layout shipped at 100 and 104 MHz and, with a timing round of two cells,
-at 110 MHz (see The compact derivative). Where these notes speak of the three
+the same function on a plain rectangle, one layout shipped at 100, 104 and 110 MHz, the last after a timing round that
+changes no cell (see The compact derivative). Where these notes speak of the three
 shipped databases they mean the L's.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
@@ -401,8 +401,8 @@ specification*, Compact derivative.
 Databases
 ~~~~~~~~~
 
-One layout, closed in the flow at 9.615 ns, is shipped at 100 and 104 MHz, and with a timing round of two cells at
-110 MHz, each with its own constraints and views:
+One layout, closed in the flow at 9.615 ns, is shipped at 100, 104 and 110 MHz (after a timing round at 9.091 ns that
+changes no cell), each with its own constraints and views:
 
 ================================  ======================================  ========  ========
 folder                            sign-off configuration                  core_clk  board
@@ -424,14 +424,13 @@ compact-views`` and ``make compact-110-views`` hold the three abstracts to ident
 each folder's Liberty to its own static timing, and their results are in the run record *Release 3.0: function
 repairs and both outlines laid out anew*.
 
-The 110 MHz folder's timing round added two hold buffers on SRAM data inputs and swapped the inputs of one gate, so its
-netlist, DEF and GDS differ from the compact layout's in those cells and their nets, and its abstract has the same pins
-and SIZE. Its SDC, Liberty and design file are its own, at 9.091 ns.
+The 110 MHz folder's timing round changes no cell on the present layout, so its netlist and layout are the compact
+layout's, and every GDS layer equals the compact's. Its SDC, Liberty and design file are its own, at 9.091 ns.
 
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
 it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of all three
-folders. A metal revision made on the compact's base layers serves the 100 and 104 MHz folders, and the 110 MHz
-folder's two cells give it base layers of its own.
+folders. A metal revision made on the compact's base layers serves all three folders, as long as the 110 MHz round
+changes no cell.
 
 Rectangle and pins
 ~~~~~~~~~~~~~~~~~~

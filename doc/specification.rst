@@ -1155,17 +1155,16 @@ and must come out DRC and antenna clean. The rounds start from the finished comp
 
 ``make compact-110`` first reads the finished database at 9.091 ns in both modes at both corners with both
 standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). The
-present compact layout reads +0.376 ns of setup at the slow corner and +0.053 ns of hold at the fast one by the
-platform's Liberty 0.1.3, and +0.045 ns and +0.028 ns by the kit's 0.1.4. The worst setup path runs from
+present compact layout reads +0.512 ns of setup at the slow corner and +0.065 ns of hold at the fast one by the
+platform's Liberty 0.1.3, and +0.184 ns and +0.041 ns by the kit's 0.1.4. The worst setup path runs from
 ``u_log_1.step_3[2]`` to ``u_log_1.log2_4[12]``.
 
 Round 1 (``eco/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold with the
 rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they are, so
 the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares stay
-free. Existing buffers are not removed. On the present layout it swapped the inputs of one gate on that path and
-added two hold buffers on SRAM data inputs, and routed their nets again. The 110 MHz database is therefore the compact
-layout with those two cells, and a design file, constraints, views and sign-off of its own at 9.091 ns. The two cells give it base
-layers of its own.
+free. Existing buffers are not removed. On the present layout it finds nothing under its margins and changes no cell,
+so the 110 MHz database is the compact layout, with a design file, constraints, views and sign-off of its own at
+9.091 ns.
 
 ``signoff/lumihist_compact_110.toml`` holds the part to the L's and the compact's limits with the compact's power
 feed, a design file of its own at 9.091 ns (so every bench run and the throughput figures are made at that period), a

@@ -500,3 +500,14 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.510 (compact)
      - ``release_3_0.rst``
+   * - Release 3.0, compact leaves balanced again on the extracted routes (own clock report: spread 0.401 ns); sign-off
+       with the release bars of the three compact configurations and the compact's extra-rule DRC run, all passed
+     - 82f2df2, baf79ba
+     - sign-off of the three compact databases
+     - +0.930 at 10.0, +0.758 at 9.615, +0.512 at 9.091 (compact)
+     - 0.000
+     - +0.065 (compact)
+     - 0
+     - 0
+     - 0.511 (compact)
+     - ``release_3_0.rst``

@@ -358,3 +358,122 @@ simulations, hold cells (663, and 665 at 110 MHz), cell counts, TopMetal2 spacin
 the 110 MHz round's cells (2 of 1,326) and flow timing pass.
 
 CI passed on a clean clone of commit 90e21ac with an empty HOME in 808 s after copying the sources.
+
+Compact clock leaves balanced on the extracted routes
+-----------------------------------------------------
+
+The spread of 0.709 ns at 90e21ac came from routing, which the balance stage cannot see: on the finished database the
+flow's estimate put ``u_log_1.base_3[14]`` at 2.42 ns and extraction at 2.59 ns, while the short leaves of regions 6, 10
+and 11 extracted up to 0.10 ns earlier than estimated. Commit 82f2df2 adds a stage between routing and the hold repair,
+``flow/compact/leaves.tcl``, that balances the leaves once more on the extracted routes (slow corner, wire capacitance
+scaled by 1.12 as sign-off scales it) and routes only the nets that it cut. The hold stage extracts again and starts
+from its database. The padding procedures are the balance stage's, now in ``flow/compact/clock_pads.tcl``, and the
+balance stage gave the same report as at 90e21ac.
+
+The stage on the routed database of 82f2df2 (``build/lumihist_compact/reports/leaves.txt``):
+
+- the pad stage read from the balance stage's seven ``buf_2`` pads on these routes, 0.142 ns (0.123 to 0.164 ns), and
+  the SRAM pad stage from its six ``buf_8`` pads, 0.098 ns;
+- core_clk registers from 1.973 to 2.741 ns before, spread 0.768 ns, mean 2.155 ns;
+- 36 pads in front of 18 tree cells (one to three each), with the window of 0.36 ns: predicted 2.343 to 2.741 ns,
+  spread 0.398 ns, mean 2.439 ns;
+- 22 pads in front of the eight SRAM clock pins (one to four each) towards 0.76 ns ahead of the predicted mean;
+- 58 cells added and 80 nets routed again, 0 DRC violations and 0 antenna violations.
+
+The pads gave less than predicted: the closing round's view of the finished database reads the registers from 2.269
+to 2.731 ns, mean 2.361 ns, so the mean moved 0.21 ns and not 0.28 ns. A pad also sharpens the slew into the tree
+cell that it drives, which makes that cell faster, and the stage delay read from single pads does not count that.
+The SRAM clock pins therefore came out 0.57 to 0.70 ns ahead of the mean and not near 0.76 ns, inside the window.
+The hold stage added 106 cells for hold (146 endpoints missed hold by up to 0.267 ns at its start) and the closing
+round 11 cells, 8 of them port drivers; it padded no SRAM pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compact layout, own clock report at the slow corner
+     - 90e21ac
+     - 82f2df2
+   * - core_clk registers (limit: spread 0.50 ns)
+     - 1.907 to 2.617 ns, spread 0.709 ns
+     - 2.209 to 2.610 ns, spread 0.401 ns
+   * - core_clk register mean
+     - 2.092 ns
+     - 2.299 ns
+   * - SRAM clock pins ahead of the register mean (0.3 to 0.8 ns)
+     - 0.598 to 0.716 ns
+     - 0.566 to 0.699 ns
+   * - worst clock-path slew at a tree pin, every corner and mode (limit 0.6 ns)
+     - 0.397 ns
+     - 0.401 ns (``clock_split_repeater_211672/A``)
+   * - result-port registers off the mean clock arrival (limit 0.5 ns)
+     - 0.164 ns
+     - 0.101 ns
+   * - hold cells (at most 753)
+     - 663
+     - 676
+   * - placed standard cells
+     - 33,160
+     - 33,227
+   * - largest clock-to-output difference of the views (tolerance 10 ps)
+     - 7.65 ps
+     - 8.07 ps (``res_data[61]``)
+
+Flow timing of the finished database at 9.615 ns (``make compact-timing``): +0.758 / +2.764 ns of setup and +0.217 /
++0.065 ns of hold by sign-off's Liberty (slow / fast), +0.654 / +2.703 and +0.188 / +0.041 ns by the kit's. At
+9.091 ns (``make compact-110``) it reads +0.512 / +2.529 ns of setup by sign-off's Liberty and +0.184 / +2.468 ns by
+the kit's (worst path ``u_log_1.step_3[2]`` to ``u_log_1.log2_4[12]``), so the 110 MHz round changed no cell and routed
+no net. ``scripts/gds_layers.py`` finds no layer of the 110 MHz GDS that differs from the compact's, so all three
+compact folders are one layout again, and the compact's extra-rule DRC run covers all three. The other own checks pass
+on the three folders: scan shift through all ten chains, the four-state simulations, hold cells, cell counts,
+TopMetal2 spacing, spare reach (worst 245.9 um), the 110 MHz round's cells (0 of at most 1,329) with its self-test,
+and the views at 10.0, 9.615 and 9.091 ns.
+
+The record rows of the three compact configurations were written again from this layout by ``--record`` runs of the
+design, size, exceptions, constrained, sdc, slack, power, placement, routing, frozen and goals checks (commit
+baf79ba), and then each configuration was signed off with the release bars in its own output folder, ``-j 3`` each,
+side by side, beside the compact's extra-rule DRC run (``--only drc``, ``-j 3``). These were single runs in the
+development tree at commit baf79ba, whose databases make had built at 82f2df2; ``make signoff`` was not run and no
+fresh clone was built. The L was not signed off again: nothing that it is built from changed after 2cf026d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup slow / fast, shift slow
+     - hold slow / fast
+     - power, of which the clock
+     - IR drop
+     - peak memory, wall time
+   * - lumihist_compact, --release
+     - SIGNOFF PASS, 30 passed
+     - +0.930 / +2.937, +0.834 ns at 10.0 ns
+     - +0.217 / +0.065 ns
+     - 33.40 mW, 7.06 mW
+     - 0.032% (0.38 mV)
+     - 6.19 GiB, 2,683 s
+   * - lumihist_compact_104, --release
+     - SIGNOFF PASS, 30 passed
+     - +0.758 / +2.764, +0.834 ns at 9.615 ns
+     - +0.217 / +0.065 ns
+     - 33.75 mW, 7.33 mW
+     - 0.033% (0.40 mV)
+     - 6.04 GiB, 2,689 s
+   * - lumihist_compact_110, --release
+     - SIGNOFF PASS, 31 passed
+     - +0.512 / +2.529, +0.834 ns at 9.091 ns
+     - +0.217 / +0.065 ns
+     - 34.66 mW, 7.72 mW
+     - 0.035% (0.42 mV)
+     - 8.47 GiB, 2,611 s
+   * - lumihist_compact ``--only drc`` (extra rules)
+     - PASS drc 3 of 3, 1,398 s
+     - -
+     - -
+     - -
+     - -
+     - not measured, about 1,400 s
+
+In all three runs the port skew is 0.101 ns, coverage 99.8% of lines and 99.7% of branches, and mutants 29 of 30 and
+14 of 20 in control logic. With these, every own check and every sign-off run of the compact part passes, and
+``signoff/pending`` has no row left, so it is removed.

@@ -19,7 +19,7 @@ laid out anew from the frozen RTL with every patch in `eco/`, on their released 
 database is its spare database (`build/lumihist_spare`, `signoff/lumihist_spare_eco.toml`), and one timing round on it
 makes the database that ships at 104 MHz (`build/lumihist_eco`, `signoff/lumihist_eco.toml`) and 110 MHz
 (`build/lumihist_110`, `signoff/lumihist_110.toml`). The compact layout ships
-at 100 MHz (`build/lumihist_compact`), 104 MHz (`build/lumihist_compact_104`) and 110 MHz (`build/lumihist_compact_110`, after a timing round of two cells),
+at 100 MHz (`build/lumihist_compact`), 104 MHz (`build/lumihist_compact_104`) and 110 MHz (`build/lumihist_compact_110`, after a timing round that changes no cell),
 each with views and a sign-off configuration of its own. The compact part is 25.5% smaller than the L.
 
 ![The L's 100 MHz database and the compact one at one scale, spare clusters in orange (scripts/draw_layout_pair.py)](runs/layout_pair.png)
@@ -30,33 +30,33 @@ The L's figures come from release 3.0's `make signoff` at commit 2cf026d (`runs/
 seven configurations, the six shipped ones with the release bars, and ran the three extra-rule DRC runs and the own
 checks, in the development tree and not in a fresh clone. Make rebuilt the L from the committed files in an empty
 build folder at commit 90e21ac, and its base layers equal release 3.0's (`make check-base-layers`). The compact's
-figures are those of the layout that commit 90e21ac builds: the own checks and flow timing of that build, and a
-sign-off run without the release bars of each compact configuration (`runs/release_3_0.rst`, Compact clock tree and
-port drivers, rebuilt).
+figures are those of the layout that commit 82f2df2 builds: the own checks and flow timing of that build, and a
+sign-off run with the release bars of each compact configuration and an extra-rule DRC run on it (`runs/release_3_0.rst`,
+Compact clock leaves balanced on the extracted routes).
 Sign-off is the `signoff` command, and only a run that ends in `SIGNOFF PASS` is signed off. Every run is listed in
 `runs/index.rst`, and the notes of releases 1.0 to 2.1 are in `runs/releases.rst`.
 
 | Target (specification) | L, 100 MHz | L, 104 MHz | L, 110 MHz | compact, 100 MHz | compact, 104 MHz | compact, 110 MHz |
 |---|---|---|---|---|---|---|
-| core_clk setup (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.353 / +2.663, +0.899 ns at 10.0 ns | +0.729 / +2.674, +0.828 ns at 9.615 ns | +0.495 / +2.439, +0.828 ns at 9.091 ns | +0.945 / +2.946, +0.834 ns at 10.0 ns | +0.772 / +2.774, +0.834 ns at 9.615 ns | +0.376 / +2.539, +0.834 ns at 9.091 ns |
-| The same by the kit's Liberty 0.1.4, which the flow reads (flow timing, slow setup / fast hold) | -0.144 / -0.007 ns at 9.091 ns, not measured at 10.0 ns | +0.313 / +0.037 ns at 9.091 ns | +0.313 / +0.037 ns | +0.569 / +0.028 ns at 9.615 ns | +0.569 / +0.028 ns at 9.615 ns | +0.040 / +0.041 ns |
-| Hold, 50 ps uncertainty, slow / fast corner | +0.257 / +0.019 ns | +0.264 / +0.066 ns | +0.264 / +0.066 ns | +0.221 / +0.053 ns | +0.221 / +0.053 ns | +0.239 / +0.060 ns |
+| core_clk setup (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.353 / +2.663, +0.899 ns at 10.0 ns | +0.729 / +2.674, +0.828 ns at 9.615 ns | +0.495 / +2.439, +0.828 ns at 9.091 ns | +0.930 / +2.937, +0.834 ns at 10.0 ns | +0.758 / +2.764, +0.834 ns at 9.615 ns | +0.512 / +2.529, +0.834 ns at 9.091 ns |
+| The same by the kit's Liberty 0.1.4, which the flow reads (flow timing, slow setup / fast hold) | -0.144 / -0.007 ns at 9.091 ns, not measured at 10.0 ns | +0.313 / +0.037 ns at 9.091 ns | +0.313 / +0.037 ns | +0.654 / +0.041 ns at 9.615 ns | +0.654 / +0.041 ns at 9.615 ns | +0.184 / +0.041 ns |
+| Hold, 50 ps uncertainty, slow / fast corner | +0.257 / +0.019 ns | +0.264 / +0.066 ns | +0.264 / +0.066 ns | +0.217 / +0.065 ns | +0.217 / +0.065 ns | +0.217 / +0.065 ns |
 | bx_clk 24.95 ns and sc_clk 50 ns, shift at 40 ns | met in both modes at every corner | met | met | met | met | met |
 | Function of release 3.0 (release 1.3's with the repairs, REVISION 0x00000300) | the bench passes on the RTL and both netlists, and equiv and rtl prove the netlist against the patched copy | the same | the same | the same, on the compact netlist | the same | the same |
 | scan_en and scan_mode bounded to 8 ns in the shift mode | met | met | met | met | met | met |
 | Crossings lost at 40.079 MHz (at most 0), core cycles per crossing with the FIFO backlogged (at most 2.0) | 0, 2.000 | 0, 2.000 at 9.615 ns | 0, 2.000 at 9.091 ns | 0, 2.000 | 0, 2.000 at 9.615 ns | 0, 2.000 at 9.091 ns |
-| Cells of every round from the base (at most 4%) | 544 of 1,300 (spare round) | 553 of 1,300 (spare round and timing round) | the same database | a base of its own | the same layout | 2 of 1,326 |
+| Cells of every round from the base (at most 4%) | 544 of 1,300 (spare round) | 553 of 1,300 (spare round and timing round) | the same database | a base of its own | the same layout | 0 of 1,329 (the round changes nothing) |
 | Spare cells, every logic cell within 250 um of a complete cluster | 544 added by the spare round (at most 650), worst 239.9 um | the same spares, all free | the same | 416 spare and 128 tie cells designed in, 32 complete clusters, worst 245.9 um | the same layout | the same spares, all free, worst 245.9 um |
-| About 30,000 placed standard cells | 33,048 | 33,050 | 33,050 | 33,160 | 33,160 | 33,162 |
+| About 30,000 placed standard cells | 33,048 | 33,050 | 33,050 | 33,227 | 33,227 | 33,227 |
 | Die area (L at most 5,686,400 um2, compact at most 3,700,000 um2) | 5,686,359 um2 box | the same | the same | 3,673,376 um2 | the same | the same |
-| Hold cells (at most 753), core_clk register spread at the slow corner (at most 0.50 ns) | 589 on the base, 0.343 ns | 589 and the round's 2, 0.343 ns | the same | 663, 0.709 ns (over the limit, own clock report) | the same | 665, 0.709 ns (over the limit) |
-| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.030% (0.36 mV) | 0.031% (0.37 mV) | 0.033% (0.39 mV) | 0.031% (0.37 mV) | 0.032% (0.38 mV) | 0.033% (0.40 mV) |
-| Registers at ports within 500 ps of the mean clock arrival | 0.093 ns | 0.093 ns | 0.093 ns | 0.164 ns | 0.164 ns | 0.164 ns |
-| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | sign-off's limits met; own clock report: worst tree pin 0.397 ns | the same | the same |
-| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same, on base layers of its own with their own extra-rule run | the same GDS | DRC 0 with the main rules, LVS clean, no TopMetal2 shape; no extra-rule run on this layout | the same GDS | DRC 0 with the main rules, LVS clean, no TopMetal2 shape; no extra-rule run |
+| Hold cells (at most 753), core_clk register spread at the slow corner (at most 0.50 ns) | 589 on the base, 0.343 ns | 589 and the round's 2, 0.343 ns | the same | 676, 0.401 ns | the same | the same |
+| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.030% (0.36 mV) | 0.031% (0.37 mV) | 0.033% (0.39 mV) | 0.032% (0.38 mV) | 0.033% (0.40 mV) | 0.035% (0.42 mV) |
+| Registers at ports within 500 ps of the mean clock arrival | 0.093 ns | 0.093 ns | 0.093 ns | 0.101 ns | 0.101 ns | 0.101 ns |
+| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | met, worst tree pin 0.401 ns | the same | the same |
+| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same, on base layers of its own with their own extra-rule run | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS (every layer equal to the compact's) |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 14 of 20 | the same RTL | the same RTL | the same | the same | the same |
-| Power on the workload, of which the clock | 33.43 mW, 7.02 mW | 33.78 mW, 7.27 mW | 34.67 mW, 7.66 mW | 33.17 mW, 6.83 mW | 33.51 mW, 7.09 mW | 34.41 mW, 7.47 mW |
-| Full sign-off | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | run without the release bars: every check passed but record (29 passed), whose rows were release 3.0's layout's and were recorded again after it; own clock report fails, so not signed off | the same (29 passed) | the same (30 passed) |
+| Power on the workload, of which the clock | 33.43 mW, 7.02 mW | 33.78 mW, 7.27 mW | 34.67 mW, 7.66 mW | 33.40 mW, 7.06 mW | 33.75 mW, 7.33 mW | 34.66 mW, 7.72 mW |
+| Full sign-off | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (30 passed), own checks pass | SIGNOFF PASS, release bars (30 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass |
 
 The 52.0% and 70.1% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
 kit-Liberty row comes from `eco/grade_read.tcl` on the finished databases. The L's 100 MHz database keeps the kit
@@ -80,28 +80,24 @@ Closed in release 3.0:
   edge too, both link synchronizers are held released in scan mode, REVISION reads 0x00000300, and the documents say
   when STATUS shows a bx reset and how the write pointer and the applied toggle race.
 - Both outlines are laid out anew on their released outlines (`runs/release_3_0.rst`). The L at 104 and 110 MHz needs
-  one timing round on the spare database (9 cells, `res_ready` and two hold buffers). The compact layout needs a round of
-  two cells at 9.091 ns.
-- The compact flow splits long clock-tree nets, judged with the platform's clock wire values, pads SRAM clock pins
-  that lie too far ahead on the extracted routes, and upsizes output-port drivers with long wires to their pins. The
-  compact's tree-pin slew (0.695 ns in release 3.0's layout) and its views (clock-to-output 11.11 ps off the static
-  timing, tolerance 10 ps) now pass our own checks: 0.397 ns, and 7.65 ps at most.
+  one timing round on the spare database (9 cells, `res_ready` and two hold buffers). The compact layout's round at
+  9.091 ns changes no cell.
+- The compact flow splits long clock-tree nets, judged with the platform's clock wire values, balances the clock
+  leaves a second time on the extracted routes between routing and the hold repair, pads SRAM clock pins that lie too
+  far ahead on the extracted routes, and upsizes output-port drivers with long wires to their pins. The compact's
+  tree-pin slew (0.695 ns in release 3.0's layout), its views (clock-to-output 11.11 ps off the static timing,
+  tolerance 10 ps) and its core_clk register spread (0.709 ns at 90e21ac, limit 0.50 ns) now pass our own checks:
+  0.401 ns, 8.07 ps and 0.401 ns.
 - `make signoff` at commit 2cf026d gave SIGNOFF PASS for all seven configurations, the six shipped ones with the
-release bars, and the three extra-rule DRC runs passed (`runs/release_3_0.rst`). The L passes every own check. The
-compact part does not (see Open), so make signoff failed and the compact part is not signed off by the project's
-own definition.
+  release bars, and the three extra-rule DRC runs passed (`runs/release_3_0.rst`); the L passes every own check. The
+  compact layout was then rebuilt at commit 82f2df2, and `signoff run --release` gave SIGNOFF PASS for its three
+  configurations, its extra-rule DRC run passed, and every compact own check passes (`runs/release_3_0.rst`, Compact
+  clock leaves balanced on the extracted routes). These were single runs in the development tree, not `make signoff`
+  and not a fresh clone; the L's databases were not signed off again at 82f2df2, whose changes touch only the compact
+  flow.
 
 Open, in short (`runs/release_3_0.rst` and `runs/releases.rst` give each in full):
 
-- The compact layout's core_clk registers spread by 0.709 ns at the slow corner in our own clock report (limit
-  0.50 ns). The 64 latest registers are all below `u_log_1`'s clock gate, at 2.45 to 2.62 ns, while every other
-  register arrives by 2.40 ns. The leaf balancing reads the placement estimate, which puts those leaves about 0.17 ns
-  earlier than extraction does. Tree-pin slew (0.397 ns at worst) and the SRAM taps (0.598 to 0.716 ns ahead) now
-  pass. The three compact folders share the tree and stand in `signoff/pending` (`runs/release_3_0.rst`, Compact
-  clock tree and port drivers, rebuilt).
-- The compact layout that this commit builds has had sign-off runs without the release bars, which failed only the
-  record check while the rows were release 3.0's layout's; the rows were recorded again after them, and the full,
-  release-bar and extra-rule DRC runs were not made again on this layout.
 - Mutants 29 of 30 and 14 of 20 in control logic, the second at its bar with no margin. 11, 90, 97, 101 and 104 are the
   earlier survivors, and 105 (the drain counter's enable stuck at 1) and 109 (`load_toggle` without its reset) are new
   and have no test (`runs/mutants.rst`).

@@ -511,3 +511,14 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.511 (compact)
      - ``release_3_0.rst``
+   * - Release 3.0, the L's four configurations signed off again on the databases rebuilt at 90e21ac (the three shipped
+       ones with the release bars), and ``make own-checks`` on every database; all passed
+     - abcad03
+     - sign-off of the L's four databases
+     - +0.358 (base), +0.353 at 10.0, +0.729 at 9.615, +0.495 at 9.091 (L)
+     - 0.000
+     - +0.017 (base), +0.019 (L 100 MHz), +0.066 (L 104 and 110 MHz)
+     - 0
+     - 0
+     - 0.509 (L shipped)
+     - ``release_3_0.rst``

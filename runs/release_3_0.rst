@@ -477,3 +477,45 @@ fresh clone was built. The L was not signed off again: nothing that it is built 
 In all three runs the port skew is 0.101 ns, coverage 99.8% of lines and 99.7% of branches, and mutants 29 of 30 and
 14 of 20 in control logic. With these, every own check and every sign-off run of the compact part passes, and
 ``signoff/pending`` has no row left, so it is removed.
+
+The L signed off again on its rebuilt databases
+-----------------------------------------------
+
+The L's databases in the development tree are those that make rebuilt from the committed files on this machine at
+90e21ac (base layers equal to release 3.0's digest); nothing they are built from changed after 2cf026d. At commit
+abcad03 the L's four configurations were signed off on them, ``-j 3`` each, side by side, beside ``make own-checks``
+(which ran every own check of the L, the compact and the views, and passed). The three shipped configurations gave
+the figures of release 3.0's ``make signoff`` to the last digit shown in the README. The L's two extra-rule DRC runs
+were not made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup slow / fast, shift slow
+     - hold slow / fast
+     - peak memory, wall time
+   * - lumihist
+     - SIGNOFF PASS, 30 passed
+     - +0.358 / +2.666, +1.175 ns at 10.0 ns
+     - +0.252 / +0.017 ns
+     - 9.45 GiB, 3,656 s
+   * - lumihist_spare_eco, --release
+     - SIGNOFF PASS, 31 passed
+     - +0.353 / +2.663, +0.899 ns at 10.0 ns
+     - +0.257 / +0.019 ns
+     - 8.05 GiB, 2,708 s
+   * - lumihist_eco, --release
+     - SIGNOFF PASS, 31 passed
+     - +0.729 / +2.674, +0.828 ns at 9.615 ns
+     - +0.264 / +0.066 ns
+     - 7.88 GiB, 2,552 s
+   * - lumihist_110, --release
+     - SIGNOFF PASS, 31 passed
+     - +0.495 / +2.439, +0.828 ns at 9.091 ns
+     - +0.264 / +0.066 ns
+     - 8.91 GiB, 2,640 s
+
+CI passed on a clean clone of commit abcad03 with an empty HOME in 804 s after copying the sources (13 min 24 s in
+all).

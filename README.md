@@ -29,10 +29,12 @@ each with views and a sign-off configuration of its own. The compact part is 25.
 The L's figures come from release 3.0's `make signoff` at commit 2cf026d (`runs/release_3_0.rst`), which signed off the
 seven configurations, the six shipped ones with the release bars, and ran the three extra-rule DRC runs and the own
 checks, in the development tree and not in a fresh clone. Make rebuilt the L from the committed files in an empty
-build folder at commit 90e21ac, and its base layers equal release 3.0's (`make check-base-layers`). The compact's
-figures are those of the layout that commit 82f2df2 builds: the own checks and flow timing of that build, and a
-sign-off run with the release bars of each compact configuration and an extra-rule DRC run on it (`runs/release_3_0.rst`,
-Compact clock leaves balanced on the extracted routes).
+build folder at commit 90e21ac, its base layers equal release 3.0's (`make check-base-layers`), and at commit abcad03
+the L's four configurations were signed off again on those databases, the three shipped ones with the figures below
+unchanged. The compact's figures are
+those of the layout that commit 82f2df2 builds: the own checks and flow timing of that build, and a sign-off run with
+the release bars of each compact configuration and an extra-rule DRC run on it (`runs/release_3_0.rst`, Compact clock
+leaves balanced on the extracted routes). `make own-checks` passed on all these databases at commit abcad03.
 Sign-off is the `signoff` command, and only a run that ends in `SIGNOFF PASS` is signed off. Every run is listed in
 `runs/index.rst`, and the notes of releases 1.0 to 2.1 are in `runs/releases.rst`.
 
@@ -89,12 +91,12 @@ Closed in release 3.0:
   tolerance 10 ps) and its core_clk register spread (0.709 ns at 90e21ac, limit 0.50 ns) now pass our own checks:
   0.401 ns, 8.07 ps and 0.401 ns.
 - `make signoff` at commit 2cf026d gave SIGNOFF PASS for all seven configurations, the six shipped ones with the
-  release bars, and the three extra-rule DRC runs passed (`runs/release_3_0.rst`); the L passes every own check. The
-  compact layout was then rebuilt at commit 82f2df2, and `signoff run --release` gave SIGNOFF PASS for its three
-  configurations, its extra-rule DRC run passed, and every compact own check passes (`runs/release_3_0.rst`, Compact
-  clock leaves balanced on the extracted routes). These were single runs in the development tree, not `make signoff`
-  and not a fresh clone; the L's databases were not signed off again at 82f2df2, whose changes touch only the compact
-  flow.
+  release bars, and the three extra-rule DRC runs passed (`runs/release_3_0.rst`). The compact layout was then rebuilt
+  at commit 82f2df2, and `signoff run --release` gave SIGNOFF PASS for its three configurations and its extra-rule DRC
+  run passed. At commit abcad03 the L's four configurations gave SIGNOFF PASS again (the three shipped ones with the
+  release bars) and `make own-checks` passed on every database. These were single runs in the development tree, not
+  `make signoff` and not a fresh clone, and the L's two extra-rule DRC runs were not made again on its rebuilt GDS
+  files (their base layers equal release 3.0's).
 
 Open, in short (`runs/release_3_0.rst` and `runs/releases.rst` give each in full):
 

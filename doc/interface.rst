@@ -310,15 +310,15 @@ loaded when the core pops the slot-0 entry of orbit 4095, and the mask applies f
 counted with the old mask throughout, MASK_PENDING reads 1 for the rest of it, and the header of k+1 has CONFIG_CHANGED.
 A commit served in orbit 4095 of section k after that pop is loaded at the last orbit of k+1, so k+1 is still counted
 with the old mask, and k+2 is the first section with the new one and the one flagged. After a core reset, a commit
-served before the input stage locks is loaded as soon as the reset load has been applied at the locking marker. The core
-does not start on the slot-0 entry of that marker, and section 0 starts one orbit later with the new mask and
-CONFIG_CHANGED set.
+served before the link reset ends goes with the reset load, and section 0 starts at the locking marker with the new mask
+and CONFIG_CHANGED set. A commit served after that but before the input stage locks is loaded as soon as the reset load
+has been applied at the locking marker, and the core does not start on the slot-0 entry of that marker, so section 0
+starts one orbit later with the new mask and CONFIG_CHANGED set.
 
 The frozen netlist of release 1.1 behaves differently. There a mask committed while a section is counted reaches the
 input stage at the next orbit marker, so the section is counted with two masks (unless the commit fell in its last
-orbit), and only CONFIG_CHANGED says so. It then marks the section in which the commit was made. The release 1.1
-database is still rebuilt by make from the frozen RTL, and the databases of releases 1.2 and 1.3 are made from it by
-ECO rounds whose patches are kept in ``eco/``. Release 1.3 keeps the mask timing of release 1.2.
+orbit), and only CONFIG_CHANGED says so. It then marks the section in which the commit was made. Releases 1.0 to 2.1
+are rebuilt by make at their own commits. Release 1.3 keeps the mask timing of release 1.2.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +403,9 @@ The table says what the ports do while a reset is asserted and how the first acc
    * - ``core_rst_n``
      - Hits are dropped. ``res_valid`` is 0. ``reg_ack`` is not raised, and a request waits.
      - The registers hold their reset values. A request that waited, or one raised in the first sc_clk cycle after the
-       release, is served on those values. The input stage locks with the default mask as after a bx reset. The core
-       sweeps for about 10 us and starts section 0 at the first slot 0 after the sweep at which no mask load is
-       pending. The first stream follows that section.
+       release, is served on those values. The input stage locks as after a bx reset, with the default mask or one
+       committed before the link reset ends. The core sweeps for about 10 us and starts section 0 at the first slot 0
+       after the sweep at which no mask load is pending. The first stream follows that section.
    * - ``bx_rst_n``
      - Hits are dropped. The register port and a stream in progress carry on. From the third core_clk edge after the
        fall, STATUS reads COUNTING 0 and MASK_PENDING 1.

@@ -139,8 +139,8 @@ has no reset, so an answer stays whole until the sc side has taken it.
      - the whole core domain (register file back to its defaults, sequencer, updaters, pipelines, stream reader,
        output FIFO) and everything on the link reset
      - The current section and any stream in progress are lost. The core sweeps the counters, requests a mask load
-       with the default mask and starts a new section (number 0) at the first slot-0 entry after the sweep with no
-       load pending (see Sequencer). The sc side is not reset.
+       with the default mask, or with one committed before the link reset ends, and starts a new section (number 0)
+       at the first slot-0 entry after the sweep with no load pending (see Sequencer). The sc side is not reset.
    * - ``bx_rst_n``
      - everything on the link reset
      - The core abandons the current section (it is neither converted nor streamed), sweeps, reloads the committed

@@ -118,3 +118,49 @@ check-hold-cells-selftest:
 	  echo "count_hold_cells on that copy failed as it must, and passed with the limit at $$count:"; \
 	  grep -hE '^(FIGURE|PASS|FAIL) |^ ' $(CHECKS_BUILD)/hold/padded.log $(CHECKS_BUILD)/hold/raised.log; } | \
 	    tee $(CHECKS_BUILD)/hold/selftest.txt
+
+# Antenna ratios by the kit's deck made stricter, on each GDS that a sign-off
+# configuration reads (the 110 MHz and compact 104 MHz folders hold copies,
+# compared byte for byte). The five runs go side by side.
+ANTENNA_THREADS ?= 2
+ANTENNA_BUILD := $(CHECKS_BUILD)/antenna
+ANTENNA_CHECK := python3 scripts/antenna_strict.py --top lumihist --threads $(ANTENNA_THREADS)
+ANTENNA_GDS := lumihist:build/lumihist/final.gds lumihist_spare:build/lumihist_spare/final.gds \
+    lumihist_eco:build/lumihist_eco/final.gds lumihist_compact:build/lumihist_compact/final.gds \
+    lumihist_compact_110:build/lumihist_compact_110/final.gds
+ANTENNA_COPIES := build/lumihist_eco/final.gds:build/lumihist_110/final.gds \
+    build/lumihist_compact/final.gds:build/lumihist_compact_104/final.gds
+
+.PHONY: check-antenna check-antenna-selftest
+
+check-antenna:
+	@mkdir -p $(ANTENNA_BUILD)
+	@status=0; for pair in $(ANTENNA_COPIES); do \
+	    cmp -s $${pair%%:*} $${pair##*:} || { echo "FAIL antenna-strict $${pair##*:} is not a copy of $${pair%%:*}"; status=1; }; \
+	done; \
+	printf '%s\n' $(ANTENNA_GDS) | xargs -P 5 -I{} bash -c 'name={}; name=$${name%%:*}; gds={}; gds=$${gds#*:}; \
+	    $(ANTENNA_CHECK) --gds $$gds --out $(ANTENNA_BUILD)/$$name > $(ANTENNA_BUILD)/$$name.txt 2>&1' || status=1; \
+	for pair in $(ANTENNA_GDS); do echo "antenna_strict on $${pair#*:}:"; \
+	    grep -E '^(FIGURE|PASS|FAIL) |^  Ant' $(ANTENNA_BUILD)/$${pair%%:*}.txt | head -12; done; \
+	exit $$status
+
+# A gate under a Metal2 plate at a ratio of 300 must fail without a diode and
+# with a diode that only Metal3 joins, and must pass with one joined on Metal2
+check-antenna-selftest:
+	@mkdir -p $(ANTENNA_BUILD)/selftest
+	@for kind in no-diode diode-metal2 diode-metal3; do \
+	    python3 scripts/antenna_strict.py --make-test-gds $(ANTENNA_BUILD)/selftest/$$kind.gds $$kind || exit 1; \
+	done
+	@for kind in no-diode diode-metal3; do \
+	    if $(ANTENNA_CHECK) --gds $(ANTENNA_BUILD)/selftest/$$kind.gds --out $(ANTENNA_BUILD)/selftest/$$kind \
+	        > $(ANTENNA_BUILD)/selftest/$$kind.txt 2>&1; then \
+	        echo "antenna_strict passed a ratio of 300 ($$kind)"; cat $(ANTENNA_BUILD)/selftest/$$kind.txt; exit 1; fi; \
+	    grep -q '^  Ant\.b_Metal2 gate at (1\.00, 0\.00) um, ratio 301\.0$$' $(ANTENNA_BUILD)/selftest/$$kind.txt || \
+	        { echo "antenna_strict failed on $$kind, but not on the Metal2 ratio"; cat $(ANTENNA_BUILD)/selftest/$$kind.txt; exit 1; }; \
+	done
+	@$(ANTENNA_CHECK) --gds $(ANTENNA_BUILD)/selftest/diode-metal2.gds --out $(ANTENNA_BUILD)/selftest/diode-metal2 \
+	    > $(ANTENNA_BUILD)/selftest/diode-metal2.txt 2>&1 || \
+	    { echo "antenna_strict failed a gate whose diode Metal2 joins"; cat $(ANTENNA_BUILD)/selftest/diode-metal2.txt; exit 1; }
+	@{ for kind in no-diode diode-metal3 diode-metal2; do echo "antenna_strict on $$kind:"; \
+	    grep -E '^(FIGURE antenna_gates|PASS|FAIL) |^  Ant' $(ANTENNA_BUILD)/selftest/$$kind.txt; done; } | \
+	    tee $(ANTENNA_BUILD)/selftest/selftest.txt

@@ -49,8 +49,8 @@ SCAN_INPUTS := $(BUILD)/placed.odb flow/scan.tcl $(FLOW_SDC) $(SETTINGS)
 CTS_INPUTS := $(BUILD)/scanned.odb flow/cts.tcl $(FLOW_SDC) $(SETTINGS)
 CLOCK_REPORT_INPUTS := $(BUILD)/cts.odb scripts/report_clocks.tcl $(SDC) $(SETTINGS)
 CTS_TIMING_INPUTS := $(BUILD)/cts.odb flow/report_timing.tcl $(FLOW_SDC) $(SETTINGS)
-ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl $(FLOW_SDC) $(SETTINGS)
-HOLD_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/hold.tcl flow/corner_spef.tcl $(FLOW_SDC) $(SETTINGS)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl flow/sram_diodes.tcl $(FLOW_SDC) $(SETTINGS)
+HOLD_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/hold.tcl flow/sram_diodes.tcl flow/corner_spef.tcl $(FLOW_SDC) $(SETTINGS)
 FINISH_INPUTS := $(BUILD)/hold.odb flow/finish.tcl $(SETTINGS)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.py
 FINAL_TIMING_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/report_timing.tcl $(FLOW_SDC) $(SETTINGS)
@@ -265,6 +265,7 @@ REPAIR_CHECKS := reset-skew reset-skew-selftest repair-tests-selftest
 BASE_CHECKS := check-clocks-final check-scan check-xprop check-cells log-converter-test long-section \
     check-hold-cells check-hold-cells-selftest check-tm2 check-tm2-selftest
 VIEW_CHECKS := views
+ANTENNA_CHECKS := check-antenna check-antenna-selftest
 SPARE_CHECKS := check-clocks-spare check-scan-spare check-scan-selftest-spare check-xprop-spare check-cells-spare \
     check-tm2-spare check-spare-reach check-spare-reach-selftest check-base-layers check-base-layers-selftest \
     check-layers-selftest
@@ -360,7 +361,7 @@ views: $(BUILD)/final.gds $(SPARE)/final.gds $(ECO)/final.gds $(GRADE)/final.gds
 
 own-checks:
 	@status=0; for check in $(REPAIR_CHECKS) $(BASE_CHECKS) $(SPARE_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
-	    $(COMPACT_CHECKS) $(COMPACT_110_CHECKS) $(VIEW_CHECKS); do \
+	    $(COMPACT_CHECKS) $(COMPACT_110_CHECKS) $(VIEW_CHECKS) $(ANTENNA_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 

@@ -13,7 +13,8 @@ clock gate, which gains one gate. On the layout of release 1.2 it has 4.244 ns o
 the review of the release 1.3 change, rows F21 to F24 from the review of the release 1.4 change and rows F25 to F29 from
 the review of the release 2.0 change and rows F30 to F32 from the review of the release 2.1 change, and each
 review has a section of its own below. Rows F33 to F38 are faults of release 2.1's function, which release 3.0
-mends, and rows F39 to F43 come from the review of the release 3.0 change.
+mends, and rows F39 to F43 come from the review of the release 3.0 change. Row F44 comes from a reading of release
+3.0's GDS with a stricter copy of the kit's antenna deck.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +600,14 @@ the three periods and the shift mode's bounds on ``scan_en`` and ``scan_mode``, 
      - The Sequencer paragraph says that the entry comes at least a cycle after MASK_PENDING falls, or in the same
        cycle, and is not held back for that reason.
      - The specification, Sequencer.
+   * - F44
+     - In release 3.0's GDS of the L, two address inputs of ``u_cmem_01`` (``A_ADDR[7]`` and ``A_ADDR[6]``) had a
+       cumulative Metal2 antenna ratio of 228 and 220 against the limit of 200, where check_antennas passed. The
+       macro's own wiring to the gate takes up to about 40% of the ratio and is missing from the LEF view, and the
+       routes reached the pins on Metal2 and joined their drivers only on Metal3. The kit's deck passes such a gate,
+       because it counts a diffusion on the net whatever the layer that joins it.
+     - High
+     - Every SRAM input that a logic cell drives has a diode beside its pin, which a straight Metal2 wire joins to it,
+       and the diode follows the pin to a new net when a repair buffers it (specification, Macros).
+     - ``make check-antenna``: the kit's deck made stricter, run on every GDS that a sign-off configuration reads, and
+       its self-test on generated gates, in CI.

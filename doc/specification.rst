@@ -660,6 +660,19 @@ spine.
 Each SRAM pin row has about 340 pins over 784 um, so each updater and writer is laid along its macro's pin edge, and
 ``rd_q`` sits within tens of microns of A_DOUT.
 
+Every SRAM input that a logic cell drives, 78 a macro (address, data, the three enables and the clock), has an antenna
+diode (``sg13g2_antennanp``, named ``sram_diode_<n>``) in the first row outside the halo, at the site that puts the
+diode's input under the pin, so that a straight Metal2 wire joins the two. Where two pins want one site, the second
+diode goes one row further out. The macro's own Metal1 and Metal2 to an input gate take up to about 40% of the antenna
+ratio in the GDS, and check_antennas reads only the gate area of the LEF. A route that reaches the pin on Metal2 and
+joins its driver only on Metal3 could then break the rule unseen, because the gate is charged by every Metal2 shape
+joined to it before Metal3 is made. The inputs tied to a constant have a tie cell each beside the pin, whose output
+protects the gate in the same way, and the A_DOUT outputs are driven from the macro's own diffusion on Metal2.
+
+The routing stage places the diodes before the first global route and moves the cells on those sites aside. Each diode
+is tagged with its pin, and where a later repair or round puts a buffer in front of the pin, the diode keeps its site
+and is moved to the pin's new net (``flow/sram_diodes.tcl``).
+
 Pins
 ~~~~
 

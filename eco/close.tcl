@@ -49,6 +49,10 @@ proc compare_with_start {} {
     }
 }
 
+# An SRAM input behind a new buffer takes its diode along to the new net
+source flow/sram_diodes.tcl
+place_sram_diodes $block
+
 legalize
 check_placement -verbose
 compare_with_start

@@ -5,7 +5,7 @@
 #   included by the Makefile after the base flow's variables
 
 ECO ?= build/lumihist_eco
-ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/settings.tcl $(FLOW_SDC)
+ECO_COMMON := eco/settings.tcl flow/corner_spef.tcl eco/open.tcl eco/close.tcl flow/sram_diodes.tcl flow/settings.tcl $(FLOW_SDC)
 # Reports that time the shift mode as well
 ECO_REPORT_SDC := constraints/lumihist_shift.sdc
 

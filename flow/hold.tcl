@@ -31,6 +31,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
+source flow/sram_diodes.tcl
+set diodes [place_sram_diodes $block]
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -47,6 +49,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 puts "[llength $changed] cells added or resized for hold"
+lappend changed {*}$diodes
 
 # Nets of the changed cells are routed again
 foreach inst $changed {

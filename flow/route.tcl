@@ -15,6 +15,16 @@ proc elapsed {label start} {
     puts [format "%s took %.1f minutes" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
 
+# Diodes beside the SRAM inputs, ahead of the first global route. They
+# hold their sites through this stage, while other cells move aside.
+source flow/sram_diodes.tcl
+set diodes [place_sram_diodes $block firm]
+foreach diode $diodes {
+    $diode setPlacementStatus FIRM
+}
+detailed_placement
+global_connect
+
 # Global route. Metal2 is kept the least crowded, since it sets the
 # detailed router's pace here.
 set start [clock seconds]
@@ -67,6 +77,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+place_sram_diodes $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -102,6 +113,9 @@ for {set round 2} {$round <= $antenna_rounds && [ant::antenna_violation_count] >
     elapsed "antenna round $round" $start
 }
 
+foreach diode $diodes {
+    $diode setPlacementStatus PLACED
+}
 write_db $build_dir/routed.odb
 
 # Parasitics for the hold check on the extracted routes, written after the

@@ -65,12 +65,12 @@ COMPACT_PLACE_TIMING_INPUTS := $(COMPACT)/spares.odb flow/compact/timing.tcl $(F
 COMPACT_ROUTE_TRIAL_INPUTS := $(COMPACT)/spares.odb flow/compact/route_trial.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_CTS_INPUTS := $(COMPACT)/spares.odb flow/cts.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_BALANCE_INPUTS := $(COMPACT)/cts.odb flow/compact/balance.tcl flow/compact/clock_pads.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_ROUTE_INPUTS := $(COMPACT)/balanced.odb flow/route.tcl flow/sram_diodes.tcl flow/compact/stage.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_LEAVES_INPUTS := $(COMPACT)/routed.odb $(COMPACT)/routed.spef flow/compact/leaves.tcl flow/compact/clock_pads.tcl \
-    flow/compact/round_open.tcl eco/close.tcl flow/compact/extract.tcl flow/corner_spef.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_HOLD_INPUTS := $(COMPACT)/leaves/final.odb $(COMPACT)/leaves/final.spef flow/hold.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
+    flow/compact/round_open.tcl eco/close.tcl flow/sram_diodes.tcl flow/compact/extract.tcl flow/corner_spef.tcl $(FLOW_SDC) $(COMPACT_SETTINGS)
+COMPACT_HOLD_INPUTS := $(COMPACT)/leaves/final.odb $(COMPACT)/leaves/final.spef flow/hold.tcl flow/sram_diodes.tcl flow/compact/stage.tcl flow/corner_spef.tcl \
     $(FLOW_SDC) $(COMPACT_SETTINGS)
-COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl flow/compact/round_open.tcl eco/settings.tcl eco/close.tcl flow/corner_spef.tcl \
+COMPACT_ECO_INPUTS := $(COMPACT)/hold.odb flow/compact/extract.tcl flow/compact/eco.tcl flow/compact/round_open.tcl eco/settings.tcl eco/close.tcl flow/sram_diodes.tcl flow/corner_spef.tcl \
     $(FLOW_SDC) $(COMPACT_SETTINGS)
 COMPACT_FINISH_INPUTS := $(COMPACT)/eco/final.odb flow/finish.tcl flow/compact/stage.tcl $(COMPACT_SETTINGS)
 COMPACT_GDS_INPUTS := $(COMPACT)/final.def flow/gds.py

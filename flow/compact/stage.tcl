@@ -35,6 +35,10 @@ dict lappend changes finish.tcl {read_db $build_dir/hold.odb} {read_db $build_di
 # hold stages read the parasitics, or their estimate, before the SDC
 dict lappend changes route.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\n" \
     "source \$platform_dir/setRC.tcl\nestimate_parasitics -placement\nread_sdc \$sdc_func\n"
+# The routing stage's estimate is made again once the SRAM diodes are in,
+# since the parasitics it holds predate them (EST-0104 at global route)
+dict lappend changes route.tcl "global_connect\n\n# Global route." \
+    "global_connect\nestimate_parasitics -placement\n\n# Global route."
 dict lappend changes hold.tcl "read_sdc \$sdc_func\nsource \$platform_dir/setRC.tcl\nset_dont_use \$dont_use\nunset_case_analysis \[get_ports scan_en\]\n" \
     "source \$platform_dir/setRC.tcl\nset_dont_use \$dont_use\n"
 dict lappend changes hold.tcl "\}\nreport_worst_slack -max -digits 3\n" \

@@ -3,7 +3,7 @@
 #   include scripts/base_layers.mk   (after scripts/spare_checks.mk)
 
 SPARE ?= build/lumihist_spare
-BASE_LAYERS_DIGEST ?= tests/cases/base_layers_release_3_0.txt
+BASE_LAYERS_DIGEST ?= tests/cases/base_layers_release_3_1.txt
 PYTHON_EXE ?= python3
 CHECKS_BUILD ?= build/checks
 GDS_LAYERS ?= $(PYTHON_EXE) scripts/gds_layers.py

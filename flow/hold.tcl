@@ -20,7 +20,7 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair with every placed cell locked
+# Repairs with every placed cell locked
 foreach inst [$block getInsts] {
     set start([$inst getName]) [[$inst getMaster] getName]
 }
@@ -30,6 +30,45 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# A driver over its capacitance limit on the extracted routes gets a buffer
+# beside it for its farthest load. The repair on the global routes met the
+# limit with its margin, but extraction read 301.7 fF of 300 on the L's
+# res_data[34] register, and repair_design reads no SPEF.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+foreach inst [$block getInsts] {
+    set by_name([string map {\\ {}} [$inst getName]]) $inst
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split 0
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set driver [[set by_name($inst_name)] findITerm $pin_name]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set farthest {}
+    set distance -1
+    foreach load [[$driver getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        lassign [[$load getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set farthest $load
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master cap_buffer_$split]
+    set net [odb::dbNet_create $block cap_net_$split]
+    [$buffer findITerm A] connect [$driver getNet]
+    $farthest disconnect
+    $farthest connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    puts "$inst_name/$pin_name: cap_buffer_$split drives [[$farthest getInst] getName], [expr {$distance / 1000.0}] um away"
+    incr split
+}
+puts "$split drivers over their capacitance limit split"
 repair_timing -hold -hold_margin $routed_hold_margin
 source flow/sram_diodes.tcl
 set diodes [place_sram_diodes $block]

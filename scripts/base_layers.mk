@@ -1,5 +1,5 @@
 # Check of the released base layers: every layer of the spare GDS but Metal1-Metal5 and Via1-Via4
-# against the committed digest of release 3.0's spare database, with its self-tests
+# against the committed digest of release 3.1's spare database, with its self-tests
 #   include scripts/base_layers.mk   (after scripts/spare_checks.mk)
 
 SPARE ?= build/lumihist_spare

@@ -45,8 +45,10 @@ keep = ["logic", "ports", "pins", "pin_order", "outline"]
 figure = "period_ns"
 max = 9.091
 
-# The late change's cap of 4% of the base's 32,504 placed cells (1,300),
-# all rounds from the base counted, less the spare round's 544 cells
+# The late change's cap of 4% of the base's placed cells, all rounds from
+# the base counted, less the spare round's cells: 1,300 less 544 in release
+# 3.0 (base of 32,504). Release 3.1's base has 33,130 and its spare round
+# adds 527, so 756 stays the tighter figure.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

@@ -34,7 +34,8 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 except = ["spare_*"]
 reason = "the spare clusters: each spare flop is a new register, clocked from an ungated leaf of its region's tree so that a metal round can use it, and is a new sink of that tree"
 
-# 2% of the base database's 32,504 placed cells, tie cells included
+# 2% of release 3.0's base of 32,504 placed cells, tie cells included, under 2%
+# of release 3.1's base of 33,130
 [[goal]]
 figure = "cells_added"
 max = 650

@@ -369,13 +369,13 @@ own-checks:
 # nothing may stand open for them. With the release bars the drc check
 # leaves out the kit's extra rules on a block of this size, so each set of
 # base layers (the L's 100 MHz database, the L's timing round that ships at
-# 104 and 110 MHz, and the compact layout that ships at all three) gets a
-# drc run without them.
+# 104 and 110 MHz, the compact layout that ships at 100 and 104 MHz, and
+# the compact's 110 MHz round, which adds a cell) gets a drc run without them.
 SIGNOFF_CONFIGS := lumihist lumihist_spare_eco lumihist_eco lumihist_110 \
     lumihist_compact lumihist_compact_104 lumihist_compact_110
 SIGNOFF_RELEASED := lumihist_spare_eco lumihist_eco lumihist_110 lumihist_compact lumihist_compact_104 \
     lumihist_compact_110
-SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
+SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc lumihist_compact_110_drc
 
 # Each run as name:configuration:options, the L's and the compact's in
 # turn, so that no four L runs start together. The runs go SIGNOFF_PARALLEL
@@ -387,7 +387,7 @@ SIGNOFF_DRC := lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ORDER := lumihist_spare_eco lumihist_compact lumihist lumihist_compact_110 lumihist_eco lumihist_compact_104 \
-    lumihist_110 lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc
+    lumihist_110 lumihist_spare_eco_drc lumihist_eco_drc lumihist_compact_drc lumihist_compact_110_drc
 signoff_options = $(if $(filter $(1),$(SIGNOFF_RELEASED)),--release)
 SIGNOFF_RUNS := $(foreach name,$(SIGNOFF_ORDER),$(if $(filter $(SIGNOFF_DRC),$(name)),\
     $(name):$(name:_drc=):--only=drc,$(name):$(name):$(call signoff_options,$(name))))

@@ -43,8 +43,9 @@ keep = ["logic", "ports", "pins", "pin_order", "outline"]
 figure = "period_ns"
 max = 9.091
 
-# The late change's cap of 4% of the compact's 32,760 placed standard
-# cells, all rounds counted from the compact base
+# The late change's cap of 4% of the compact's placed standard cells, all
+# rounds counted from the compact base: 1,310 of 32,760 in release 2.1.
+# Release 3.1's compact has 33,712 (1,348), so 1,310 stays the tighter figure.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

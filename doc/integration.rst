@@ -6,7 +6,7 @@ L-shaped layout in IHP SG13G2 that contains its eight SRAMs, routes its signals 
 supply up to TopMetal1. TopMetal2 is left to the chip. The north-east corner of the bounding box is not part of the block
 and is meant for the link serializer next to the optical driver pads.
 
-Release 3.0 ships three databases of the L, one for each core_clk frequency. The 100 MHz database (``lumihist_spare``)
+Release 3.1 ships three databases of the L, one for each core_clk frequency. The 100 MHz database (``lumihist_spare``)
 is for boards that run core_clk at 100 MHz, the 104 MHz database (``lumihist_eco``) is for the readout board's second
 revision, which may move its oscillator to 104 MHz, and the 110 MHz database (``lumihist_110``) is for boards that run
 it at 110 MHz. All three carry the function of release 1.3 with the repairs of release 3.0 (*lumihist interface*, Stream
@@ -18,11 +18,13 @@ so the chip can take any of them without a change to its floorplan.
 The 100 MHz database is the spare database, whose base layers carry clusters of spare cells, and the 104 and 110 MHz
 databases are one timing round on it, with a few cells of a larger drive (see The L's databases). A later fix can then
 be made as a metal revision, which changes only the Metal1 to Metal5 and Via1 to Via4 masks (see Spare cells and metal
-revisions). Release 3.0 laid the L out anew, so its masks are new and share nothing with release 1.4's.
+revisions). Release 3.0 laid the L out anew, so its masks are new and share nothing with release 1.4's. Release 3.1
+adds an antenna diode beside every SRAM input that logic drives, so its base masks differ from release 3.0's on
+every layer that the cells draw (Activ, GatPoly, Cont, pSD, NWell, TEXT and Recog.diode).
 
 The derivative ``lumihist_compact`` is for the chip variant that places the link serializer outside the block. It has
 the same function on a plain rectangle, one layout shipped at 100, 104 and 110 MHz, the last after a timing round that
-changes no cell (see The compact derivative). Where these notes speak of the three
+adds one hold buffer (see The compact derivative). Where these notes speak of the three
 shipped databases they mean the L's.
 
 The ports and the register map are specified in *lumihist interface*, and the design itself in *lumihist
@@ -57,7 +59,7 @@ The views of each database are written by make from its finished layout (``final
 inputs changes, and its log and run time are kept under ``views/logs``.
 
 =====================================  ========================  ========  ===============================  ==============
-command                                database                  core_clk  views written to                 in release 3.0
+command                                database                  core_clk  views written to                 in release 3.1
 =====================================  ========================  ========  ===============================  ==============
 ``make -f flow/views.mk views``        ``build/lumihist``        10.0 ns   ``build/lumihist/views/``        not shipped
 ``make -f flow/views.mk views-spare``  ``build/lumihist_spare``  10.0 ns   ``build/lumihist_spare/views/``  shipped
@@ -96,9 +98,9 @@ otherwise count the ``sg13g2_buf_4`` that the SDC sets on every input, the clock
 adds its own drivers, clock tree and derates. Each clock port also has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, the earliest and latest arrival of that clock at the block's registers.
 
-The clock arcs follow the layout's tree. Release 3.0 builds the L's tree anew, so a chip balanced against the views of
-release 1.4 must take the new ones. The run record *Release 3.0: function repairs and both outlines laid out anew*
-gives the port registers' place against the mean clock arrival, which the port budgets count from.
+The clock arcs follow the layout's tree. Releases 3.0 and 3.1 each build the L's tree anew, so a chip balanced against
+the views of an earlier release must take the new ones. The run record *Release 3.1: antenna diodes beside the SRAM
+inputs* gives the port registers' place against the mean clock arrival, which the port budgets count from.
 
 The kit's extraction rules hold a single nominal corner (model 0). As sign-off does, the slow SPEF carries that
 extraction's capacitance times 1.12 and the fast one times 0.88, through its capacitance unit, and the resistance is
@@ -119,9 +121,9 @@ checks and 10 ps on clock-to-output, because the model's tables take the port lo
 leave out the block's wire to the pin.
 
 The floorplan of release 3.0 places the 258 pins by the same script on the same outline as before, a SIZE of
-2611.68 x 2177.28 um with the six-point OVERLAP polygon (the notch at x > 1740.96 um and y > 1307.88 um). Its
-abstracts were compared with one another, and not with release 1.4's, whose build folder was not kept. The comparison
-is in the run record *Release 3.0: function repairs and both outlines laid out anew*.
+2611.68 x 2177.28 um with the six-point OVERLAP polygon (the notch at x > 1740.96 um and y > 1307.88 um). Release 3.1 keeps that
+floorplan. Its abstracts were compared with one another, and not with those of releases 1.4 and 3.0, whose build
+folders were not kept. The comparison is in the run record *Release 3.1: antenna diodes beside the SRAM inputs*.
 
 ``make -f flow/views.mk compare-views-selftest`` shows that the comparison fails on a bad view. With ``res_valid`` moved
 by 0.48 um in a copy of the abstract, it reported that pin's shapes and exited non-zero. With the slow Liberty offered as
@@ -350,7 +352,9 @@ Release 3.0 lays the L out anew, with the function repairs, on the outline, pins
 of release 1.4. A chip laid out for release 1.4 takes the databases of release 3.0 by swapping the netlist, Liberty,
 SPEF and GDS and running its timing again. Every mask is new. The scan chains are stitched anew, and the round writes
 their order to ``build/lumihist_spare/round/scan_chains.txt``, so scan patterns must be generated again from the
-netlist of release 3.0.
+netlist of release 3.0. Release 3.1 lays both outlines out again with a diode beside every SRAM input that logic
+drives, on the same outlines, pins and macro places, so a chip takes its databases in the same way, with every base
+mask new and scan patterns generated again from its netlist.
 
 Make builds the four databases from the same checkout: ``make gds`` the base under ``build/lumihist/``, ``make spare``
 the 100 MHz database under ``build/lumihist_spare/``, ``make eco`` the 104 MHz database under ``build/lumihist_eco/``
@@ -382,12 +386,12 @@ which differ from them in the round's few cells. A metal revision of the L is th
 and a chip moves between 100 MHz and the faster databases with new base masks. A fix that needs a new cell is not a
 metal revision and needs new base masks. Every metal revision that changes
 the function raises the minor number of REVISION together with its own fix. The function repairs of release 3.0 raise
-the major number, so REVISION reads 0x00000300 in every database of release 3.0 and 0x00000103 in releases 1.3 to 2.1.
+the major number, so REVISION reads 0x00000300 in every database of releases 3.0 and 3.1 and 0x00000103 in releases 1.3 to 2.1.
 
 The configurations of the 104 MHz database and the 110 MHz grade keep logic, ports, pins, pin order and outline
 against the spare database, and hold the timing round's cells to 756, the rest of the 4% cap after the spare round.
 ``make check-layers-110`` compares the 110 MHz GDS with the 104 MHz one layer by layer. ``make check-base-layers``
-compares the rebuilt spare GDS with the committed digest of release 3.0's base layers, and both sets of base layers get
+compares the rebuilt spare GDS with the committed digest of release 3.1's base layers, and both sets of base layers get
 a sign-off DRC run with the kit's extra rules.
 
 The compact derivative
@@ -402,7 +406,7 @@ Databases
 ~~~~~~~~~
 
 One layout, closed in the flow at 9.615 ns, is shipped at 100, 104 and 110 MHz (after a timing round at 9.091 ns that
-changes no cell), each with its own constraints and views:
+adds one hold buffer), each with its own constraints and views:
 
 ================================  ======================================  ========  ========
 folder                            sign-off configuration                  core_clk  board
@@ -421,16 +425,17 @@ must take the views of its folder. The same layout handed over with the 10 ns co
 Each folder gets the views listed under Views, written from its own finished layout. The die is the rectangle, so the
 LEF's SIZE (2076.48 x 1769.04 um) and its OVERLAP polygon of four vertices give the same outline. ``make
 compact-views`` and ``make compact-110-views`` hold the three abstracts to identical pins, SIZE and OVERLAP outline and
-each folder's Liberty to its own static timing, and their results are in the run record *Release 3.0: function
-repairs and both outlines laid out anew*.
+each folder's Liberty to its own static timing, and their results are in the run record *Release 3.1: antenna
+diodes beside the SRAM inputs*.
 
-The 110 MHz folder's timing round changes no cell on the present layout, so its netlist and layout are the compact
-layout's, and every GDS layer equals the compact's. Its SDC, Liberty and design file are its own, at 9.091 ns.
+The 110 MHz folder's timing round adds one hold buffer (``hold12152``, a ``dlygate4sd3_1`` before the scan input of
+``mu_value[19]``) and routes its two nets, so its netlist and layout are the compact layout's with that cell, and its
+base layers differ from the compact's in that cell alone. Its SDC, Liberty and design file are its own, at 9.091 ns.
 
 The derivative's base layers are its own. It shares no mask with the L, and a metal revision of the L does not apply to
 it. Its spare clusters (32 clusters of 13 cells, named ``spare_*`` as on the L) are in the netlist and GDS of all three
-folders. A metal revision made on the compact's base layers serves all three folders, as long as the 110 MHz round
-changes no cell.
+folders. A metal revision made on the compact's base layers serves the 100 and 104 MHz folders, and the 110 MHz
+folder needs it drawn again on its own base layers.
 
 Rectangle and pins
 ~~~~~~~~~~~~~~~~~~
@@ -545,19 +550,21 @@ The base database is not a choice. It has no spare cells.
 A chip of the variant that keeps the link serializer outside the block takes the derivative: the 100 MHz folder at
 100 MHz, the 104 MHz folder at 104 MHz and the 110 MHz folder at 110 MHz. The abstracts of the three have identical
 pins and SIZE, so here too the choice can be made late by swapping the views, and the chip's timing must be run again
-with them. All three folders are one layout with one mask set.
+with them. The 100 and 104 MHz folders are one layout with one mask set, and the 110 MHz folder's base masks differ
+from it in the round's one hold buffer.
 
 What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing is the kit's Liberty, and their function is the kit's model.
 - The record rows of every configuration were written by ``--record`` runs of the timing, power, placement, routing,
-  size and bench checks on the development build of release 3.0, whose inputs the clean run repeats.
+  size and bench checks on the development build of release 3.1 (commit 243fc03), whose inputs ``make signoff`` at
+  commit a255b77 repeats.
 - The compact folders' SRAM clock window (0.3 to 0.8 ns ahead of the register mean) is held at the slow corner only.
 - The L's 100 MHz database is signed off with the standard-cell Liberty that sign-off reads, the platform's copy
-  (revision 0.1.3), with +0.017 ns of hold at the fast corner. By the kit's newer Liberty (revision 0.1.4), which the
-  flow reads, one SRAM data input (``u_cmem_00``, ``A_DIN[3]``) is 0.007 ns short of hold at the fast corner. The
-  timing round of the 104 and 110 MHz databases mends it there, and the 100 MHz database keeps it.
+  (revision 0.1.3), with +0.062 ns of hold at the fast corner. By the kit's newer Liberty (revision 0.1.4), which the
+  flow reads, it has +0.034 ns (``u_rmem_00``, ``A_DIN[51]``) and +0.303 ns of setup at 10 ns. That reading was made
+  with ``eco/grade_read.tcl`` outside make, and no make target repeats it.
 - Density was checked only for information, on the block alone, and fails as the fill section says.
 - The static IR drop is an estimate at the typical corner on one workload, without glitch power, fed at ideal points of
   an assumed chip grid. Dynamic drop was not analysed.
@@ -566,8 +573,8 @@ What was not checked
 - The four-state simulation of the RTL runs on its elaboration by Yosys, because Icarus cannot read the RTL itself.
 - A metal revision mends antennas by layer changes in the route. How the router makes those changes on this kit was not
   reviewed, and routing congestion near the spare clusters was not looked at.
-- The kit's antenna deck, run once for information on the GDS of the 104 MHz database of release 1.0 (11 minutes),
-  found no marker, and the router's antenna check passed on both databases of that release. A stricter copy of the
-  deck, which ignores the protection of diodes of 0.16 um2 and less, flags two gate shapes inside ``u_cmem_01`` near
-  its pin edge, at x = 1300.4 um and y = 1852 to 1855 um. They belong to the kit's SRAM layout, on one of its input
-  nets, and were not looked into further.
+- Sign-off's antenna check and the router's read an SRAM input by its LEF gate area alone, without the macro's own
+  wiring to it. The antenna rule is therefore held by our own run of the kit's deck, made stricter so that a diode or
+  a driver protects a gate only from the layer that joins it (``make check-antenna``). It found no marker on the five
+  GDS files of release 3.1. It reads the SRAMs' layout as the kit draws it, and the kit's deck itself was not
+  compared with the rules document.

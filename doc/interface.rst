@@ -317,7 +317,7 @@ starts one orbit later with the new mask and CONFIG_CHANGED set.
 
 The frozen netlist of release 1.1 behaves differently. There a mask committed while a section is counted reaches the
 input stage at the next orbit marker, so the section is counted with two masks (unless the commit fell in its last
-orbit), and only CONFIG_CHANGED says so. It then marks the section in which the commit was made. Releases 1.0 to 2.1
+orbit), and only CONFIG_CHANGED says so. It then marks the section in which the commit was made. Releases 1.0 to 3.0
 are rebuilt by make at their own commits. Release 1.3 keeps the mask timing of release 1.2.
 
 When settings take effect

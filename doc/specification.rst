@@ -557,12 +557,12 @@ At the 100 MHz base every one of these paths gains 0.385 ns.
 
 The 110 MHz grade runs core_clk at 9.091 ns, so every path loses 0.524 ns against 104 MHz and 8.79 ns is left for a
 register-to-register path. The uncertainties, the derate and the shares of the period stay as they are, and
-``res_ready`` arrives at 5.018 ns. On release 3.0's L the binding path at 9.091 ns was ``res_ready`` into the output
-FIFO, which the spare database missed by 0.054 ns by sign-off's Liberty, with three long-wire buffers and a weak
-``nor2_1`` on it. The timing round resized those cells (see Timing round to 104 and 110 MHz), and sign-off timed its
-database at 9.091 ns with +0.495 ns of setup at the slow corner and +2.439 ns at the fast one, +0.264 ns and +0.066 ns
-of hold, and no negative slack. The compact layout meets 9.091 ns after a round of two hold buffers, with a path of
-``u_log_1``'s log converter as its worst (see The 110 MHz grade of the derivative).
+``res_ready`` arrives at 5.018 ns. On the L the binding path at 9.091 ns is ``res_ready`` into the output FIFO, which
+the spare database misses by 0.015 ns by sign-off's Liberty (0.104 ns by the kit's), with three long-wire buffers and a
+weak ``nor2_1`` on it. The timing round resizes those cells (see Timing round to 104 and 110 MHz), and sign-off times its
+database at 9.091 ns with +0.377 ns of setup at the slow corner and +2.383 ns at the fast one, +0.259 ns and +0.075 ns
+of hold, and no negative slack. The compact layout meets 9.091 ns as it stands, with a path of ``u_log_1``'s log
+converter as its worst, and its round adds one hold buffer (see The 110 MHz grade of the derivative).
 
 Size
 ----
@@ -771,17 +771,19 @@ all layers other than Metal1 to Metal5 and Via1 to Via4: the wells, active, poly
 and TopMetal2 with their vias, which carry the grid.
 
 ``make eco-cells`` counts the cells that all rounds from the base have added, removed, resized or moved, spare cells
-included, and holds the total to 4% of the base's instances (1,300 of 32,504). The spare round takes 544 of them, so
-the timing round may touch at most 756, which its configurations hold as a goal. ``make eco-cells-110`` holds the
+included, and holds the total to 4% of the base's instances (1,325 of 33,130 in release 3.1). The spare round takes 527
+of them. The timing round's configurations hold it to 756 as a goal, the remainder in release 3.0 (1,300 of 32,504,
+less 544 spare cells), which is the tighter figure. ``make eco-cells-110`` holds the
 grade's own total to the same cap.
 
 Timing round to 104 and 110 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare database meets 10 ns, and read at 9.091 ns it misses on ``res_ready`` into the output FIFO, by 0.054 ns by
-the Liberty that sign-off reads and 0.144 ns by the kit's, and the kit's Liberty reads 0.007 ns short of hold at the
-fast corner on one SRAM data input. One timing round on the routed spare database (``eco/speed_round.tcl``, the
-round of the compact's 110 MHz grade) mends both for the two faster boards. It keeps registers, clock gates, every cell
+The spare database meets 10 ns, and read at 9.091 ns it misses on ``res_ready`` into the output FIFO, by 0.015 ns by
+the Liberty that sign-off reads and 0.104 ns by the kit's, and the kit's Liberty gives one SRAM data input
+(``u_rmem_00``, ``A_DIN[51]``) 0.034 ns of hold at the fast corner, under the rounds' margin. One timing round on the
+routed spare database (``eco/speed_round.tcl``, the round of the compact's 110 MHz grade) mends both for the two faster
+boards: it resizes six cells of the ``res_ready`` path, moves one and adds one hold buffer. It keeps registers, clock gates, every cell
 on a clock net and the spare cells as they are, repairs setup by the kit's Liberty to a margin of 0.08 ns and then hold
 to 0.04 ns, removes no buffer, legalizes the changed cells around the locked rest and routes only their nets again. Its
 database must meet 9.091 ns in both modes at both corners by both Liberty revisions, so it also meets 9.615 ns, and it
@@ -916,7 +918,7 @@ check-layers-eco`` and ``make check-layers-110`` for the 104 MHz and 110 MHz dat
 shows it failing on a copy with one standard cell moved.
 
 Release 1.3 took REVISION through this path on release 1.1's layout (``eco/metal_round.tcl``, run at commit 7fc486a). In
-the layouts of release 3.0 REVISION is ordinary logic of the register file, synthesized from the patched copy. The
+the layouts of releases 3.0 and 3.1 REVISION is ordinary logic of the register file, synthesized from the patched copy. The
 function repairs of release 3.0 came with new layouts rather than a metal revision and raise the major number, so
 REVISION reads 0x00000300.
 
@@ -1168,26 +1170,28 @@ and must come out DRC and antenna clean. The rounds start from the finished comp
 
 ``make compact-110`` first reads the finished database at 9.091 ns in both modes at both corners with both
 standard-cell Liberty revisions, as ``make grade`` reads the L's (``eco/grade_read.tcl``, ``eco/group_paths.py``). The
-present compact layout reads +0.512 ns of setup at the slow corner and +0.065 ns of hold at the fast one by the
-platform's Liberty 0.1.3, and +0.184 ns and +0.041 ns by the kit's 0.1.4. The worst setup path runs from
-``u_log_1.step_3[2]`` to ``u_log_1.log2_4[12]``.
+present compact layout reads +0.531 ns of setup at the slow corner and +0.065 ns of hold at the fast one by the
+platform's Liberty 0.1.3, and +0.209 ns and +0.040 ns by the kit's 0.1.4. By the kit's Liberty the worst setup path
+runs from ``u_log_1.remainder_3[8]`` to ``u_log_1.log2_4[12]``, and by the platform's from ``res_ready`` into the
+output FIFO.
 
 Round 1 (``eco/speed_round.tcl``) repairs setup by the kit's Liberty to a margin of 0.08 ns, and then hold with the
 rounds' margin of 0.04 ns. Registers, clock gates, every cell on a clock net and the spares are kept as they are, so
 the tree's slews, the register spread and the SRAM taps stay as the compact base measured them, and the spares stay
-free. Existing buffers are not removed. On the present layout it finds nothing under its margins and changes no cell,
-so the 110 MHz database is the compact layout, with a design file, constraints, views and sign-off of its own at
-9.091 ns.
+free. Existing buffers are not removed. On the present layout it finds no setup path under its margin and one hold
+path, into the scan input of ``mu_value[19]``, just under the margin, and adds one hold buffer (``hold12152``) and
+routes its two nets. The 110 MHz database is therefore the compact layout with one cell more, and so has base layers
+of its own, with a design file, constraints, views and sign-off of its own at 9.091 ns.
 
 ``signoff/lumihist_compact_110.toml`` holds the part to the L's and the compact's limits with the compact's power
 feed, a design file of its own at 9.091 ns (so every bench run and the throughput figures are made at that period), a
 power workload at ``+period_ns=9.091``, and a goal of a core period of at most 9.091 ns. Its [frozen] table keeps
 logic, ports, pins, pin order and outline against the compact base, which leaves placement and the clock tree free for
 the rounds, and a goal holds the sum of cells added, removed, resized and moved to 1,310, 4% of the compact's placed
-cells. A round's database is signed off with the same file, its folder given as ``-D round=FOLDER``. ``make
+cells in release 2.1 and tighter than 4% of release 3.1's 33,712. A round's database is signed off with the same file, its folder given as ``-D round=FOLDER``. ``make
 compact-110-cells`` counts the same cells against the compact's DEF and fails on a moved or changed macro. The part's
-views are written at 9.091 ns. The figures of the part are in the run record *Release 3.0: function repairs and both
-outlines laid out anew*.
+views are written at 9.091 ns. The figures of the part are in the run record *Release 3.1: antenna diodes beside the SRAM
+inputs*.
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -1210,7 +1214,7 @@ do so in an order fixed by names, never by handles.
 
 A change to a shared stage can move the hold cells and routes of a rebuilt L, and with the hold cells its base
 layers. A comparison of two GDS files of the same build would move with them and pass, so ``make signoff`` also
-compares the rebuilt spare GDS with a committed digest of the released base layers of release 3.0, layer by layer
+compares the rebuilt spare GDS with a committed digest of the released base layers of release 3.1, layer by layer
 (``make check-base-layers``).
 
 On the derivative, two builds from one commit in two folders and two environments are compared DEF by DEF after

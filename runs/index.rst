@@ -522,3 +522,40 @@ at placement the clocks are ideal. A dash marks a figure that the run's stage do
      - 0
      - 0.509 (L shipped)
      - ``release_3_0.rst``
+   * - Release 3.1, SRAM input diodes: first ``make signoff`` of the new layouts (all seven fail ``record`` on moved
+       counts, the L's four fail ``electrical`` on ``res_data[34]`` at 301.7 fF of 300; DRC runs, antenna deck and own
+       checks pass)
+     - 3be34d9
+     - sign-off of all seven databases
+     - +0.394 (base), +0.386 at 10.0, +0.607 at 9.615, +0.373 at 9.091 (L), +0.938 at 10.0, +0.766 at 9.615, +0.531 at
+       9.091 (compact)
+     - 0.000
+     - +0.062 (L 100 MHz), +0.075 (L 104 and 110 MHz), +0.065 and +0.066 (compact)
+     - 0
+     - 0
+     - 0.512 (L shipped), 0.512 (compact)
+     - ``release_3_1.rst``
+   * - Release 3.1, capacitance buffer in the hold stage; ``--record`` runs of the seven configurations, all SIGNOFF
+       PASS without the release bars, the L's extra-rule DRC runs pass
+     - 243fc03, a255b77
+     - sign-off of all seven databases
+     - +0.394 (base), +0.392 at 10.0, +0.611 at 9.615, +0.377 at 9.091 (L), +0.938 at 10.0, +0.766 at 9.615, +0.531 at
+       9.091 (compact)
+     - 0.000
+     - +0.062 (L 100 MHz), +0.075 (L 104 and 110 MHz), +0.065 and +0.066 (compact)
+     - 0
+     - 0
+     - 0.512 (L shipped), 0.512 (compact)
+     - ``release_3_1.rst``
+   * - Release 3.1, ``make signoff`` of seven configurations in the development tree: SIGNOFF PASS for all, the six
+       shipped ones with the release bars, four extra-rule DRC runs and every own check passing
+     - 6acf6be
+     - sign-off of all seven databases
+     - +0.394 (base), +0.392 at 10.0, +0.611 at 9.615, +0.377 at 9.091 (L), +0.938 at 10.0, +0.766 at 9.615, +0.531 at
+       9.091 (compact)
+     - 0.000
+     - +0.062 (L 100 MHz), +0.075 (L 104 and 110 MHz), +0.065 and +0.066 (compact)
+     - 0
+     - 0
+     - 0.512 (L shipped), 0.512 (compact)
+     - ``release_3_1.rst``

@@ -14,58 +14,68 @@ afterglow of preceding slots and streams the results over a 64-bit valid/ready l
 Release 3.0 carries the function of release 1.3 with the repairs of `eco/repair.patch`: no stream starts under the
 header of a section whose last orbit has begun, a section dropped before its stream started sets STREAM_OVERRUN, the
 core drains its pipeline before every sweep, both sides of the link take a reset through synchronizers and clear at
-their clock edges, and `reg_ack` alone samples the core's reset state. REVISION reads 0x00000300. Both outlines are
-laid out anew from the frozen RTL with every patch in `eco/`, on their released outlines and pins. The L's 100 MHz
+their clock edges, and `reg_ack` alone samples the core's reset state. REVISION reads 0x00000300. Release 3.1 is the
+same function on new layouts of both outlines, with an antenna diode beside every SRAM input that logic drives (624
+cells), so REVISION still reads 0x00000300. Both outlines are laid out from the frozen RTL with every patch in `eco/`,
+on their released outlines and pins. The L's 100 MHz
 database is its spare database (`build/lumihist_spare`, `signoff/lumihist_spare_eco.toml`), and one timing round on it
 makes the database that ships at 104 MHz (`build/lumihist_eco`, `signoff/lumihist_eco.toml`) and 110 MHz
 (`build/lumihist_110`, `signoff/lumihist_110.toml`). The compact layout ships
-at 100 MHz (`build/lumihist_compact`), 104 MHz (`build/lumihist_compact_104`) and 110 MHz (`build/lumihist_compact_110`, after a timing round that changes no cell),
+at 100 MHz (`build/lumihist_compact`), 104 MHz (`build/lumihist_compact_104`) and 110 MHz (`build/lumihist_compact_110`, after a timing round that adds one hold buffer),
 each with views and a sign-off configuration of its own. The compact part is 25.5% smaller than the L.
 
 ![The L's 100 MHz database and the compact one at one scale, spare clusters in orange (scripts/draw_layout_pair.py)](runs/layout_pair.png)
 
 ## Targets and results
 
-The L's figures come from release 3.0's `make signoff` at commit 2cf026d (`runs/release_3_0.rst`), which signed off the
-seven configurations, the six shipped ones with the release bars, and ran the three extra-rule DRC runs and the own
-checks, in the development tree and not in a fresh clone. Make rebuilt the L from the committed files in an empty
-build folder at commit 90e21ac, its base layers equal release 3.0's (`make check-base-layers`), and at commit abcad03
-the L's four configurations were signed off again on those databases, the three shipped ones with the figures below
-unchanged. The compact's figures are
-those of the layout that commit 82f2df2 builds: the own checks and flow timing of that build, and a sign-off run with
-the release bars of each compact configuration and an extra-rule DRC run on it (`runs/release_3_0.rst`, Compact clock
-leaves balanced on the extracted routes). `make own-checks` passed on all these databases at commit abcad03.
-Sign-off is the `signoff` command, and only a run that ends in `SIGNOFF PASS` is signed off. Every run is listed in
-`runs/index.rst`, and the notes of releases 1.0 to 2.1 are in `runs/releases.rst`.
+The figures are those of release 3.1's layouts, which make built from the committed files at commit 243fc03; no
+stage's inputs have changed since. `make signoff` at commit 6acf6be signed off the seven configurations, the six
+shipped ones with the release bars, made the four extra-rule DRC runs and ran the own checks on every database, in the
+development tree and not in a fresh clone (`runs/release_3_1.rst`). Sign-off is the `signoff` command, and only a run
+that ends in `SIGNOFF PASS` is signed off. Every run is listed in `runs/index.rst`, and the notes of releases 1.0 to 3.0
+are in `runs/releases.rst` and `runs/release_3_0.rst`.
 
 | Target (specification) | L, 100 MHz | L, 104 MHz | L, 110 MHz | compact, 100 MHz | compact, 104 MHz | compact, 110 MHz |
 |---|---|---|---|---|---|---|
-| core_clk setup (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.353 / +2.663, +0.899 ns at 10.0 ns | +0.729 / +2.674, +0.828 ns at 9.615 ns | +0.495 / +2.439, +0.828 ns at 9.091 ns | +0.930 / +2.937, +0.834 ns at 10.0 ns | +0.758 / +2.764, +0.834 ns at 9.615 ns | +0.512 / +2.529, +0.834 ns at 9.091 ns |
-| The same by the kit's Liberty 0.1.4, which the flow reads (flow timing, slow setup / fast hold) | -0.144 / -0.007 ns at 9.091 ns, not measured at 10.0 ns | +0.313 / +0.037 ns at 9.091 ns | +0.313 / +0.037 ns | +0.654 / +0.041 ns at 9.615 ns | +0.654 / +0.041 ns at 9.615 ns | +0.184 / +0.041 ns |
-| Hold, 50 ps uncertainty, slow / fast corner | +0.257 / +0.019 ns | +0.264 / +0.066 ns | +0.264 / +0.066 ns | +0.217 / +0.065 ns | +0.217 / +0.065 ns | +0.217 / +0.065 ns |
+| core_clk setup (5% OCV, 0.3 ns uncertainty), func at slow / fast, shift at slow | +0.392 / +2.682, +0.712 ns at 10.0 ns | +0.611 / +2.618, +0.631 ns at 9.615 ns | +0.377 / +2.383, +0.631 ns at 9.091 ns | +0.938 / +2.941, +0.800 ns at 10.0 ns | +0.766 / +2.768, +0.800 ns at 9.615 ns | +0.531 / +2.533, +0.800 ns at 9.091 ns |
+| The same by the kit's Liberty 0.1.4, which the flow reads (slow setup / fast hold) | +0.303 / +0.034 ns at 10.0 ns, read outside make | +0.253 / +0.043 ns at 9.091 ns | +0.253 / +0.043 ns | +0.662 / +0.040 ns at 9.615 ns | +0.662 / +0.040 ns at 9.615 ns | +0.209 / +0.041 ns |
+| Hold, 50 ps uncertainty, slow / fast corner | +0.259 / +0.062 ns | +0.259 / +0.075 ns | +0.259 / +0.075 ns | +0.212 / +0.065 ns | +0.212 / +0.065 ns | +0.212 / +0.066 ns |
 | bx_clk 24.95 ns and sc_clk 50 ns, shift at 40 ns | met in both modes at every corner | met | met | met | met | met |
-| Function of release 3.0 (release 1.3's with the repairs, REVISION 0x00000300) | the bench passes on the RTL and both netlists, and equiv and rtl prove the netlist against the patched copy | the same | the same | the same, on the compact netlist | the same | the same |
+| Function of releases 3.0 and 3.1 (release 1.3's with the repairs, REVISION 0x00000300) | the bench passes on the RTL and both netlists, and equiv and rtl prove the netlist against the patched copy | the same | the same | the same, on the compact netlist | the same | the same |
 | scan_en and scan_mode bounded to 8 ns in the shift mode | met | met | met | met | met | met |
 | Crossings lost at 40.079 MHz (at most 0), core cycles per crossing with the FIFO backlogged (at most 2.0) | 0, 2.000 | 0, 2.000 at 9.615 ns | 0, 2.000 at 9.091 ns | 0, 2.000 | 0, 2.000 at 9.615 ns | 0, 2.000 at 9.091 ns |
-| Cells of every round from the base (at most 4%) | 544 of 1,300 (spare round) | 553 of 1,300 (spare round and timing round) | the same database | a base of its own | the same layout | 0 of 1,329 (the round changes nothing) |
-| Spare cells, every logic cell within 250 um of a complete cluster | 544 added by the spare round (at most 650), worst 239.9 um | the same spares, all free | the same | 416 spare and 128 tie cells designed in, 32 complete clusters, worst 245.9 um | the same layout | the same spares, all free, worst 245.9 um |
-| About 30,000 placed standard cells | 33,048 | 33,050 | 33,050 | 33,227 | 33,227 | 33,227 |
+| Cells of every round from the base (at most 4%) | 527 of 1,325 (spare round) | 535 of 1,325 (spare round, and the timing round's 1 added, 6 resized and 1 moved) | the same database | a base of its own | the same layout | 1 of 1,348 (one hold buffer) |
+| Spare cells, every logic cell within 250 um of a complete cluster | 527 added by the spare round (at most 650), 31 complete clusters, worst 237.2 um | the same spares, all free | the same | 416 spare and 128 tie cells designed in, 32 complete clusters, worst 239.5 um | the same layout | the same spares, all free, worst 239.5 um |
+| About 30,000 placed standard cells | 33,657 | 33,658 | 33,658 | 33,712 | 33,712 | 33,713 |
 | Die area (L at most 5,686,400 um2, compact at most 3,700,000 um2) | 5,686,359 um2 box | the same | the same | 3,673,376 um2 | the same | the same |
-| Hold cells (at most 753), core_clk register spread at the slow corner (at most 0.50 ns) | 589 on the base, 0.343 ns | 589 and the round's 2, 0.343 ns | the same | 676, 0.401 ns | the same | the same |
-| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.030% (0.36 mV) | 0.031% (0.37 mV) | 0.033% (0.39 mV) | 0.032% (0.38 mV) | 0.033% (0.40 mV) | 0.035% (0.42 mV) |
-| Registers at ports within 500 ps of the mean clock arrival | 0.093 ns | 0.093 ns | 0.093 ns | 0.101 ns | 0.101 ns | 0.101 ns |
-| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | met, worst tree pin 0.220 ns | met, worst tree pin 0.401 ns | the same | the same |
-| DRC and LVS with the kit's decks, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same, on base layers of its own with their own extra-rule run | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no TopMetal2 shape | the same GDS | the same GDS (every layer equal to the compact's) |
+| Hold cells (at most 753), core_clk register spread at the slow corner (at most 0.50 ns) | 571 on the base, 0.328 ns | 571 and the round's 1, 0.328 ns | the same | 515, 0.437 ns | the same | 516, 0.437 ns |
+| Static IR drop within 3% per rail (the block's share 0.5%), 400 um chip TopMetal2 pitch | 0.030% (0.36 mV) | 0.031% (0.38 mV) | 0.033% (0.40 mV) | 0.031% (0.37 mV) | 0.032% (0.38 mV) | 0.034% (0.40 mV) |
+| Registers at ports within 500 ps of the mean clock arrival | 0.095 ns | 0.095 ns | 0.095 ns | 0.112 ns | 0.112 ns | 0.112 ns |
+| Slew, capacitance and fanout limits, and clock-path slew at every tree pin, corner and mode (0.6 ns, own clock report) | met, worst tree pin 0.245 ns | met, worst tree pin 0.245 ns | met, worst tree pin 0.245 ns | met, worst tree pin 0.366 ns | the same | the same |
+| DRC and LVS with the kit's decks, antenna by the kit's deck made stricter, TopMetal2 spacing TM2.bR by our own check | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no antenna marker, no TopMetal2 shape | the same, on base layers of its own with their own extra-rule run | the same GDS | DRC 0 with the main rules, and with the extra rules in a `--only drc` run, LVS clean (SRAMs as black boxes), no antenna marker, no TopMetal2 shape | the same GDS | the same, on base layers of its own (one cell more) with their own extra-rule run |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic | 99.8% of lines, 99.7% of branches, mutants 29 of 30 and 14 of 20 | the same RTL | the same RTL | the same | the same | the same |
-| Power on the workload, of which the clock | 33.43 mW, 7.02 mW | 33.78 mW, 7.27 mW | 34.67 mW, 7.66 mW | 33.40 mW, 7.06 mW | 33.75 mW, 7.33 mW | 34.66 mW, 7.72 mW |
+| Power on the workload, of which the clock | 33.43 mW, 7.03 mW | 33.77 mW, 7.28 mW | 34.67 mW, 7.67 mW | 33.37 mW, 7.03 mW | 33.72 mW, 7.29 mW | 34.62 mW, 7.69 mW |
 | Full sign-off | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass | SIGNOFF PASS, release bars (30 passed), own checks pass | SIGNOFF PASS, release bars (30 passed), own checks pass | SIGNOFF PASS, release bars (31 passed), own checks pass |
 
 The 52.0% and 70.1% utilizations are checked by `make check-floorplan` and `make check-floorplan-compact` in CI. The
-kit-Liberty row comes from `eco/grade_read.tcl` on the finished databases. The L's 100 MHz database keeps the kit
-Liberty's 7 ps hold shortfall on one SRAM data input at the fast corner. Sign-off reads the platform's Liberty there
-and finds +0.019 ns of hold.
+kit-Liberty row comes from `eco/grade_read.tcl`, which make runs on the finished databases of the timing rounds and the
+compact. On the L's 100 MHz database it was run outside make, one session a corner, at 10.0 and 9.091 ns
+(`runs/release_3_1.rst`).
 
 ## What is closed and what is open
+
+Closed in release 3.1:
+
+- The antenna rule on the SRAM inputs (*lumihist design review*, row F44). Release 3.0's L had a cumulative Metal2
+  ratio of 228 and 220, against 200, on two address inputs of `u_cmem_01`, which sign-off's and the router's antenna
+  checks do not see because the macro's own wiring to the gate is missing from its LEF view. Every SRAM input that
+  logic drives now has a diode beside its pin that a straight Metal2 wire joins (`flow/sram_diodes.tcl`), and
+  `make check-antenna` runs the kit's deck, made stricter so that a diode or driver protects a gate only from the
+  layer that joins it, on every GDS of the configurations: no marker on any of them (`runs/release_3_1.rst`).
+- The hold stage gives a driver that extraction reads over its capacitance limit a buffer for its farthest load. On the
+  L that is `cap_buffer_0` on `res_data[34]`'s net, and on the compact nothing.
+- By the kit's Liberty the L's 100 MHz database now has +0.034 ns of hold at the fast corner, where release 3.0's was
+  7 ps short on one SRAM data input. This reading was made outside make (`runs/release_3_1.rst`).
 
 Closed in release 3.0:
 
@@ -98,28 +108,28 @@ Closed in release 3.0:
   `make signoff` and not a fresh clone, and the L's two extra-rule DRC runs were not made again on its rebuilt GDS
   files (their base layers equal release 3.0's).
 
-Open, in short (`runs/release_3_0.rst` and `runs/releases.rst` give each in full):
+Open, in short (`runs/release_3_1.rst`, `runs/release_3_0.rst` and `runs/releases.rst` give each in full):
 
 - Mutants 29 of 30 and 14 of 20 in control logic, the second at its bar with no margin. 11, 90, 97, 101 and 104 are the
   earlier survivors, and 105 (the drain counter's enable stuck at 1) and 109 (`load_toggle` without its reset) are new
   and have no test (`runs/mutants.rst`).
-- The L's 100 MHz database keeps a 7 ps hold shortfall on one SRAM data input at the fast corner by the kit's
-  Liberty 0.1.4, which the flow reads. Sign-off's Liberty gives it +0.019 ns.
-- The L's 104 and 110 MHz databases have base layers of their own, so a metal revision of the L is drawn twice.
-  Spare flops of the L sit up to 468 um from their cluster's gates.
+- The L's 104 and 110 MHz databases have base layers of their own, so a metal revision of the L is drawn twice. The
+  compact's 110 MHz database has base layers of its own too, since its round adds one hold buffer, so a metal revision
+  of the compact is drawn twice as well. Spare flops of the L sit up to 477 um from their cluster's gates.
 - Row F39's case (skew inside one reset tree) and row F41's (a reset pin low in scan mode) have no test. The
   bench's bx-reset phase catches release 2.1's fault at 10 ns, but not with every seed at 9.091 ns.
-- The abstracts of release 3.0 were compared with one another, not with release 1.4's.
+- The abstracts of release 3.1 were compared with one another, not with those of releases 1.4 and 3.0.
 - The SRAMs are black boxes to DRC and LVS, the density rules fail on the block alone (*lumihist integration notes*,
   Metal fill and density), the IR drop is static on one workload, and TM2.bR is measured by our own script.
 
 ## Rebuilding a release
 
-`make signoff` at this commit builds release 3.0: the L's base (`make gds`), its 100 MHz spare database (`make spare`),
+`make signoff` at this commit builds release 3.1: the L's base (`make gds`), its 100 MHz spare database (`make spare`),
 the timing round that ships at 104 and 110 MHz (`make eco`, `make grade`), and the compact layout at 100, 104 and
 110 MHz (`make compact-gds compact-104 compact-110`). The functional round of release 1.2 and the metal round of release
-1.3 worked on release 1.1's layout, and their scripts stay in `eco/` outside make signoff. Release 2.1 is rebuilt by
-`make signoff` at commit 7fc486a, release 2.0 at commit 67080c7, and releases 1.3 (commit b563e4e), 1.2 (commit
+1.3 worked on release 1.1's layout. Their scripts stay in `eco/` outside make signoff and CI, and they run at the
+commits of those releases, e029b87 and b563e4e. Release 3.0 is rebuilt by `make signoff` at commit a0b8732, release
+2.1 by `make signoff` at commit 7fc486a, release 2.0 at commit 67080c7, and releases 1.3 (commit b563e4e), 1.2 (commit
 e029b87), 1.1 (commit 014294a) and 1.0 (commit 4b02d78) at their commits.
 
 ## Tools
@@ -131,7 +141,7 @@ with Z3, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command, in four groups side by side: lock, design, bench, coverage and mutants of the base; lock, design and bench of the 100 MHz database's configuration, the proof, the reset-skew simulation and the self-tests of it and of the repairs' tests; the L's flow through the clock tree with its early and placement sign-off and floorplan check; the derivative's flow through placement with its floorplan check and self-test, early and placement sign-off, then the model and log converter tests and the self-tests of the TopMetal2, spare reach, layer, scan and base-layer checks on small generated inputs |
+| `.ci/run` | the test command, in four groups side by side: lock, design, bench, coverage and mutants of the base; lock, design and bench of the 100 MHz database's configuration, the proof, the reset-skew simulation and the self-tests of it and of the repairs' tests; the L's flow through the clock tree with its early and placement sign-off and floorplan check; the derivative's flow through placement with its floorplan check and self-test, early and placement sign-off, then the model and log converter tests and the self-tests of the TopMetal2, antenna, spare reach, layer, scan and base-layer checks on small generated inputs |
 | `make repair-src` | the copy of the sources with every patch in `eco/`, which both outlines synthesize |
 | `make place` | synthesis, floorplan, power grid and placement of the L, with timing at 10.0 and 9.615 ns |
 | `make check-floorplan`, `make check-floorplan-compact` | hold each placed design to its floorplan and scan targets |
@@ -144,10 +154,11 @@ with Z3, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` comman
 | `make compact-gds`, `make compact-104` | the derivative to GDS at 9.615 ns (tree, leaf balancing, routing, hold, closing round, finishing), and its 104 MHz folder |
 | `make compact-timing`, `make compact-views` | the derivative's flow timing at 9.615 ns by both Liberty revisions, and the views of both folders with their comparison |
 | `make compact-110`, `make compact-110-views` | the reading of the compact layout at 9.091 ns, the timing round on it with its timing by both Liberty revisions, and the 110 MHz views compared with the other two compact folders' |
-| `make check-base-layers` | the rebuilt spare GDS against the committed digest of release 3.0's base layers |
+| `make check-base-layers` | the rebuilt spare GDS against the committed digest of release 3.1's base layers |
+| `make check-antenna`, `make check-antenna-selftest` | the kit's antenna deck, made stricter so that a diode or driver protects a gate only from the layer that joins it, on the five distinct GDS files of the configurations, and its self-test on generated gates |
 | `make views` | the hand-off views of the L's base and three shipped databases (GDS, LEF, Liberty and SPEF per corner, SDC per mode, netlist) and their comparison |
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
-| `make signoff` | rebuilds the seven databases to GDS, signs them off four at a time with three jobs each (the six shipped ones with the release bars, and the three sets of base layers once more with the kit's extra DRC rules), records each run's peak memory, and runs the own checks on each: the reset-skew and repair tests, clock report, scan shift and four-state simulations, cell counts, hold cells, TopMetal2 spacing, spare reach, layer comparison and the base-layer digest, the rounds' cell totals, the operating-range tests and the views |
+| `make signoff` | rebuilds the seven databases to GDS, signs them off four at a time with three jobs each (the six shipped ones with the release bars, and the four sets of base layers once more with the kit's extra DRC rules), records each run's peak memory, and runs the own checks on each: the reset-skew and repair tests, clock report, scan shift and four-state simulations, cell counts, hold cells, TopMetal2 spacing, spare reach, layer comparison and the base-layer digest, the rounds' cell totals, the operating-range tests, the views and the stricter antenna deck |
 
 CI aims at 20 minutes. `.ci/run` passed on a clean clone of commit 90e21ac with an empty HOME in 808 s after copying
 the sources (13 min 28 s in all), with the compact flow running beside it. Its groups took 808 s (bench, coverage and

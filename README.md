@@ -160,13 +160,12 @@ with Z3, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff` comman
 | `make log-converter-test`, `make long-section` | the log converter over the operating range, and one N = 13 section through the top |
 | `make signoff` | rebuilds the seven databases to GDS, signs them off four at a time with three jobs each (the six shipped ones with the release bars, and the four sets of base layers once more with the kit's extra DRC rules), records each run's peak memory, and runs the own checks on each: the reset-skew and repair tests, clock report, scan shift and four-state simulations, cell counts, hold cells, TopMetal2 spacing, spare reach, layer comparison and the base-layer digest, the rounds' cell totals, the operating-range tests, the views and the stricter antenna deck |
 
-CI aims at 20 minutes. `.ci/run` passed on a clean clone of commit 90e21ac with an empty HOME in 808 s after copying
-the sources (13 min 28 s in all), with the compact flow running beside it. Its groups took 808 s (bench, coverage and
-mutants), 784 s (the 100 MHz database's bench 277 s, proof 124 s, reset-skew simulation and the repairs' self-tests
-383 s), 612 s (the L's flow 552 s, early sign-off 34 s, placement sign-off 20 s, floorplan check 6 s) and 251 s (the
-derivative's flow and checks). Before commit d3ed774 the groups' makes could write one temporary stage stamp at once,
-and a CI run on commit 0582dc4 failed there (`make ci-flow` after 0 s); each make now writes a stamp file of
-its own and renames it.
+CI aims at 20 minutes. `.ci/run` passed on a clean clone of commit bac23e8 with an empty HOME in 667 s after copying
+the sources (11 min 7 s in all). Its groups took 667 s (bench, coverage and mutants), 602 s (the 100 MHz database's
+bench 198 s, proof 112 s, reset-skew simulation and the repairs' self-tests 292 s), 456 s (the L's flow 413 s, early
+sign-off 20 s, placement sign-off 17 s, floorplan check 6 s) and 189 s (the derivative's flow and checks, the antenna
+self-test among them). Each of the groups' makes writes a stage stamp file of its own and renames it, so that
+parallel makes never share one.
 
 Build products go to `build/`, which may be a link to a cache folder.
 
